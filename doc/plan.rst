@@ -1,0 +1,456 @@
+Kangri-MUD specification
+========================
+
+Kangri-MUD is the two-user detector of a DVB-RCS2 return-link gateway demodulator. The scheduler may place two
+terminals on one carrier and time slot, and this block separates them. It takes each burst of timing-corrected
+samples once, then iterates with the turbo decoder. Every iteration makes two passes over the burst. The
+estimation pass measures both users' channels, and the cancellation pass removes the other user's regenerated
+signal from the samples and sends 5-bit max-log LLRs to the decoder. The decoder's extrinsic LLRs come back and
+become the soft symbols of the next iteration.
+
+The block is one flat level in IHP SG13G2 at 125 MHz, with 18 single-port SRAM macros. It is delivered in two
+outlines (``kangri_mud`` and ``kangri_mud_revb``) built from one frozen netlist. The ports, registers and stream
+formats are in the interface specification. This document gives the behaviour bit for bit, the schedule, the
+clocks and the floorplan. The reference model in ``model/`` follows it line by line, and where the two differ
+the model is wrong.
+
+Sizes
+-----
+
+=========================  ===========================================================
+``LANES``                  1 to 3, set to 2 (symbols processed per clock in each pass)
+burst length N             1 to 1616 symbols
+modulations                QPSK, 8PSK, 16QAM, chosen per user in the header
+iterations                 1 to 8, from the header
+segment                    8 symbols, S = ceil(N / 8) segments, at most 202
+=========================  ===========================================================
+
+A group is the ``LANES`` symbols that the lanes take in one clock. Group g holds symbols ``LANES*g + j`` for
+lanes j = 0 to ``LANES``-1, and a pass has G = ceil(N / ``LANES``) groups. Lane j handles symbol ``LANES*g + j``
+for both users.
+
+Number formats
+--------------
+
+All values are two's complement unless marked unsigned. "Unit" is the integer that stands for 1.0.
+
+===================  ===========  ======  ======================================================
+quantity             width        unit    note
+===================  ===========  ======  ======================================================
+sample r (I, Q)      16 each      2048    from ``smp_tdata``
+soft mean m (I, Q)   12 each      1024    range -2048 to 2047
+soft variance v      8 unsigned   128     0 to 255
+segment gain G       16 each      2048    I = -32768 is the reserved code (no gain)
+coefficient c        16 each      2048    saturated to +-32767
+noise weight N0      16 unsigned  2048    from the header
+phase                24 unsigned  2^24    one full turn
+frequency offset     24           2^24    phase step per symbol
+extrinsic LLR        8            8       positive means the bit is more likely 0
+output LLR           5            2       saturated to +-15
+===================  ===========  ======  ======================================================
+
+Shifts right are arithmetic (floor) unless a rounding term is written out. ``sat16(x)`` clips to -32767 to
+32767, ``sat18(x)`` to -131071 to 131071 and ``sat15(x)`` to -15 to 15. ``clip(x, a, b)`` clips to [a, b].
+
+Tables
+~~~~~~
+
+The tables are defined by formula. The RTL may store them in any form (a quarter-wave sine, say) as long as
+every entry is equal.
+
+* ``RECIP[i] = round(2**19 / (32 + i))`` for i = 0 to 31 (16384 down to 8322).
+* ``COS[i] = round(16384 * cos(2*pi*i/1024))`` and ``SIN[i] = round(16384 * sin(2*pi*i/1024))`` for i = 0 to 1023.
+* ``TANH[L] = round(1024 * tanh(L / 16))`` for L = -128 to 127.
+* ``ATAN[i] = round(65536 * atan(2**-i) / (2*pi))`` for i = 0 to 15 (8192, 4836, 2555, ...).
+
+``round`` rounds halves away from zero. The reciprocal of an unsigned x >= 1 is a pair (R, e):
+
+.. code-block:: text
+
+   recip(x):
+       e = floor(log2(x))                      # position of the leading one
+       mant = x >> (e - 5)  if e >= 5  else  x << (5 - e)     # 32 to 63
+       R = RECIP[mant - 32]
+       return R, e                             # 1/x is about R * 2**-(14 + e)
+
+Pilots
+------
+
+Symbol n is a pilot if ``n mod PILOT_PERIOD < PILOT_LEN``, with both values taken from the configuration at the
+burst's header. Pilot positions are the same for both users, and the pilot symbols are not. Each user has a
+15-bit PRBS (x^15 + x^14 + 1) started from its header seed (a seed of 0 starts from 1):
+
+.. code-block:: text
+
+   step(s):  fb = s[14] ^ s[13];  s = ((s << 1) | fb) & 0x7fff;  return fb
+
+The sequence advances twice for every symbol position, pilot or data, so bits 2n and 2n+1 belong to position n.
+The pilot at n is ``(b0 ? -724 : 724, b1 ? -724 : 724)`` with b0 = bit 2n and b1 = bit 2n+1, and its variance is 0.
+The sequence restarts from the seed at the start of every pass.
+
+Soft symbols seen by a pass
+---------------------------
+
+For user x at position n, a pass uses the soft entry (m, v):
+
+* at a pilot position, the pilot symbol with v = 0, in every iteration;
+* at a data position in the first iteration, (0, 0) with v = 128;
+* at a data position in a later iteration, the entry that the regenerator wrote from the last extrinsics.
+
+The memory is therefore never read for pilots, and never in the first iteration.
+
+Coefficients
+------------
+
+Each user x has a coefficient c_x[n] for every symbol. It is built from the track word G[k] of the symbol's
+segment (k = n >> 3, p = n & 7) and the fitted values of the estimation pass that wrote the track: the burst gain
+Gbar, the frequency offset dphi and the reference phase phiref (see the estimator).
+
+.. code-block:: text
+
+   if G[k].I == -32768:                         # reserved, no gain for this segment
+       B = Gbar;     theta = (dphi * n - phiref) mod 2**24
+   else:
+       B = G[k];     theta = ((dphi * (2*p - 7)) >> 1) mod 2**24
+   idx = ((theta + 2**13) >> 14) mod 1024
+   c.I = sat16((B.I * COS[idx] - B.Q * SIN[idx] + 2**13) >> 14)
+   c.Q = sat16((B.I * SIN[idx] + B.Q * COS[idx] + 2**13) >> 14)
+
+So an ordinary segment's gain is taken as the gain at the segment centre and turned by the offset for the
+symbol's place in the segment, and a segment without a gain gets the fitted gain on the fitted phase ramp. In the
+estimation pass of the first iteration both coefficients are forced to (0, 0), because the tracks hold no gains
+of this burst yet.
+
+Lane arithmetic
+---------------
+
+For user u the other user is o = 1 - u. In both passes a lane forms the residual, the samples minus the other
+user's regenerated signal:
+
+.. code-block:: text
+
+   t.I = (c_o.I * m_o.I - c_o.Q * m_o.Q) >> 10
+   t.Q = (c_o.I * m_o.Q + c_o.Q * m_o.I) >> 10
+   e   = r - t                                   # 18 bits, no saturation needed
+
+The second multiplier then takes ``b = c_u`` in the cancellation pass and ``b = m_u << 1`` in the estimation
+pass:
+
+.. code-block:: text
+
+   y.I = sat18((e.I * b.I + e.Q * b.Q) >> 11)
+   y.Q = sat18((e.Q * b.I - e.I * b.Q) >> 11)
+
+In the estimation pass y is the correlation z_u that goes to the estimator, together with the energy
+``q_u = (m_u.I**2 + m_u.Q**2) >> 10``. Positions at or beyond N give nothing.
+
+Demapping
+~~~~~~~~~
+
+In the cancellation pass y is the residual times the conjugate coefficient, so the noise has been turned back
+with the signal. The metrics M_b (bit b of the symbol, b = 0 is the first LLR field) are, by user u's modulation:
+
+QPSK (b0 sets the sign of I, b1 the sign of Q):
+
+.. code-block:: text
+
+   M0 = (y.I * 181) >> 6          M1 = (y.Q * 181) >> 6
+
+8PSK (b0 sign of I, b1 sign of Q, b2 set where |I| < |Q|; C = 473, S = 196):
+
+.. code-block:: text
+
+   P1 =  C*y.I + S*|y.Q|   P2 =  S*y.I + C*|y.Q|   N1 = -C*y.I + S*|y.Q|   N2 = -S*y.I + C*|y.Q|
+   M0 = (max(P1, P2) - max(N1, N2)) >> 8
+   M1 = the same with y.I and y.Q exchanged
+   M2 = ((|y.I| - |y.Q|) * 277) >> 8
+
+16QAM (b0 sign of I, b1 set for the outer amplitude of I, b2 and b3 the same for Q), with the thresholds scaled
+by the user's gain power ``a_u = (c_u.I**2 + c_u.Q**2) >> 11``:
+
+.. code-block:: text
+
+   thr = min((a_u * 648) >> 10, 131071)
+   for each axis value w (y.I gives M0 and M1, y.Q gives M2 and M3):
+       k = w                  if |w| <= thr
+       k = 2*w - thr          if w > thr
+       k = 2*w + thr          if w < -thr
+       Msign = (k * 1295) >> 10
+       Mamp  = ((thr - |w|) * 1295) >> 10
+
+Fields that the modulation does not use are 0.
+
+Weighting and rounding
+~~~~~~~~~~~~~~~~~~~~~~
+
+Every LLR is weighted by 1 / (N0 plus the interference left over from the other user), so that a badly cancelled
+user does not give over-confident LLRs. With ``a_o = (c_o.I**2 + c_o.Q**2) >> 11``:
+
+.. code-block:: text
+
+   sigma2 = max(1, N0 + ((a_o * v_o) >> 7))
+   R, e   = recip(sigma2)
+   LLR_b  = sat15((M_b * R + 2**(12 + e)) >> (13 + e))
+
+For example, QPSK with equal gains and noise 0.25 (N0 = 512) in the first iteration has v_o = 128 at data
+positions and a_o = 2048, so sigma2 = 2560 and the LLRs are weighted five times less than noise alone would give.
+
+An LLR slot is valid where its symbol is a data symbol below N. An invalid slot carries zero fields.
+
+Estimator
+---------
+
+The estimation pass sums, for each user and segment k over the symbols of the segment below N,
+``Z_k = sum z_u`` and ``E_k = sum q_u`` (unsigned). The segment gain is
+
+.. code-block:: text
+
+   if E_k >= MIN_ENERGY:
+       R, e   = recip(E_k)
+       G[k].I = sat16((Z_k.I * R + 2**(3 + e)) >> (4 + e))
+       G[k].Q = sat16((Z_k.Q * R + 2**(3 + e)) >> (4 + e))
+   else:
+       G[k] = (-32768, 0)                        # reserved
+
+and it is written to the user's track at address k. A segment whose gain is not reserved is usable. Over the
+usable segments of the pass the estimator keeps the count cnt, the sums SG.I and SG.Q of their gains, the sum SK of
+their indices, the first and last usable index, and the sum over successive usable pairs (a, b) of
+``G[b] * conj(G[a])``:
+
+.. code-block:: text
+
+   W.I += G[b].I * G[a].I + G[b].Q * G[a].Q
+   W.Q += G[b].Q * G[a].I - G[b].I * G[a].Q
+
+After the last segment it fits the burst:
+
+.. code-block:: text
+
+   if cnt == 0:  Gbar = (0, 0);  dphi = 0;  phiref = 0
+   else:
+       rc     = floor(2**16 / cnt)
+       Gbar.I = sat16((SG.I * rc + 2**15) >> 16)
+       Gbar.Q = sat16((SG.Q * rc + 2**15) >> 16)
+       if cnt >= 2:
+           rs   = floor(2**20 / (last - first))
+           dphi = wrap24((cordic(W) * (cnt - 1) * rs + 2**14) >> 15)
+       else:
+           dphi = 0
+       nbar2  = ((16 * SK + 7 * cnt) * rc + 2**15) >> 16     # twice the centroid position
+       phiref = ((dphi * nbar2) >> 1) mod 2**24
+
+``wrap24`` takes the value modulo 2^24 into -2^23 to 2^23 - 1. The phase difference between two successive usable
+segments, divided by their mean distance in symbols, is the offset per symbol. With fewer than two usable
+segments (N <= 8, or one pilot segment) the offset is 0. The fitted values are kept per set and user until the
+set's next estimation pass ends.
+
+``cordic(W)`` is the angle of W in units of 2^16 a turn, by 16 vectoring steps:
+
+.. code-block:: text
+
+   L = max(bitlength(|W.I|), bitlength(|W.Q|));  s = max(0, L - 20)
+   x = W.I >> s;  y = W.Q >> s;  z = 0
+   if x < 0:  x = -x;  y = -y;  z = 32768
+   for i in 0..15:
+       if y >= 0:  x, y, z = x + (y >> i), y - (x >> i), z + ATAN[i]
+       else:       x, y, z = x - (y >> i), y + (x >> i), z - ATAN[i]
+   return z wrapped to -32768 to 32767
+
+Regenerator
+-----------
+
+An extrinsic beat carries one user's next data symbols, four 8-bit LLRs each. Data symbols are numbered in order
+of position, pilots skipped, and the beat's symbol i is data symbol D + i, where D counts the symbols that this user
+has already received in this iteration. A symbol whose position is N or beyond is dropped. With t_k = TANH[L_k]:
+
+.. code-block:: text
+
+   QPSK:   m.I = (t0 * 724 + 512) >> 10;   m.Q = (t1 * 724 + 512) >> 10;   ex2 = 128
+   8PSK:   m.I = (t0 * (669*1024 + 277*t2) + 2**19) >> 20
+           m.Q = (t1 * (669*1024 - 277*t2) + 2**19) >> 20;                 ex2 = 128
+   16QAM:  m.I = (t0 * (2048 - t1) * 324 + 2**19) >> 20
+           m.Q = (t2 * (2048 - t3) * 324 + 2**19) >> 20
+           ex2 = 128 - (((t1 + t3) * 205 + 2048) >> 12)
+   v = clip(ex2 - ((m.I**2 + m.Q**2) >> 13), 0, 255)
+
+The entry is written at the symbol's position in the soft memory of the burst's set and the beat's user. Beats are
+accepted and dropped as the interface specification says.
+
+Bursts and the schedule
+-----------------------
+
+The intake writes a burst's samples into a free slot (FILLING). After its last sample is written it is READY. The
+slot manager runs one pass at a time and keeps every burst in one of the states FILLING, READY, ESTIMATE, CANCEL,
+WAIT_DECODER and DONE.
+
+====================  ==============================  ============================================
+resource              count                           held
+====================  ==============================  ============================================
+sample slot           3 (two 512x64 macros each)      from the header to the end of the last pass
+soft and track set    2 (A and B)                     from the first estimation to the last pass
+====================  ==============================  ============================================
+
+1. When no pass is running, the slot manager starts the estimation pass of the oldest burst that is either READY
+   with a set free, or in WAIT_DECODER with its extrinsics complete. Age is the order of header acceptance.
+2. The cancellation pass of the same burst always follows. Its first group is issued exactly T_TURN = 52 clocks
+   after the last estimation group, and no other pass starts in between.
+3. When the last cancellation group is issued, the burst enters WAIT_DECODER, or DONE after its last iteration.
+   The next estimation pass may be issued in the following clock.
+4. The extrinsics of a burst are complete when the last write of both users' final beats has left the
+   regenerator.
+5. A burst that waits more than ``DECODER_TIMEOUT`` clocks in WAIT_DECODER is closed as DONE with the timeout
+   flag. A DONE burst frees its slot and set and queues its report.
+
+Estimation groups issue one per clock. A cancellation group issues only while the free entries of the LLR FIFO,
+as last seen, exceed the groups in flight. A group counts as in flight from its issue until its FIFO entry has
+been read out, so a pause of ``llr_tready`` stalls issue and never the lane pipeline.
+
+Pipeline and latency
+--------------------
+
+Edge 0 is the clock edge at which the sample macro takes the read address of a group.
+
+====  ==========================================================================================
+edge  stage
+====  ==========================================================================================
+-1    coefficient inputs of the group registered (track word, fit values, phase, position)
+0     sample and soft macros take the address; sine table read
+1     read data captured in the register bank at the macro pins; coefficient multiply
+2     transport register at the lanes (the bus crosses the die, no logic); coefficient ready
+3, 4  regeneration multiply, other user's soft symbol times its coefficient
+5     residual
+6, 7  second multiply (scaled residual, or correlation in the estimation pass)
+8     demapping metrics
+9     weight multiply (the weight is formed beside stages 3 to 7)
+10    round and saturate to 5 bits, beat assembled
+11    FIFO entry, bypassed to the port register when the FIFO is empty: ``llr_tvalid`` rises
+====  ==========================================================================================
+
+The latency from the sample read to the first LLR out is therefore exactly 11 clocks with ``llr_tready`` high and
+the FIFO empty, against the decoder schedule's limit of 13.
+
+Two more fixed figures let a testbench see the schedule from the ports. With the detector idle and a set free,
+the first estimation read of a burst is at edge t + 4, where t is the edge at which the burst's ``smp_tlast``
+beat is accepted. T_TURN is fixed at 52 for every length.
+
+Cycle budget
+~~~~~~~~~~~~
+
+An iteration counts from the first estimation read to the edge at which the beat with ``llr_tlast`` is first
+presented:
+
+.. code-block:: text
+
+   iteration = G + (T_TURN - 1) + G + 10 = 2G + 61
+
+At two lanes and N = 1616, G = 808 and an iteration takes 1677 clocks, against the limit of 1700. One lane takes
+3293, half the rate. The turnaround covers the drain of the lanes (8 clocks to the estimator), the last segment gain
+(3), the fit (at most 30 for the 16-step CORDIC, the two reciprocals and the products) and the coefficient
+look-ahead (2), with margin.
+
+Memories
+--------
+
+==========================================  =====  ====================================================
+macro                                       count  contents
+==========================================  =====  ====================================================
+RM_IHPSG13_1P_512x64_c2_bm_bist (samples)   6      slot s in macros 2s and 2s+1
+RM_IHPSG13_1P_512x64_c2_bm_bist (soft)      8      set A user 0, set A user 1, set B user 0, set B user 1
+RM_IHPSG13_1P_256x32_c2_bm_bist (tracks)    4      one per set and user, address = segment
+==========================================  =====  ====================================================
+
+A sample word holds positions 2w (bits 31:0, I in 15:0) and 2w + 1 (bits 63:32), and word w lies in macro
+w mod 2 at address w >> 1. A soft word holds two entries in the same way, each entry being mean I (11:0), mean Q
+(23:12) and variance (31:24). A track word is G.I (15:0) and G.Q (31:16).
+
+For group g the feeder reads word ``w0 = (LANES*g) >> 1`` and, where the group reaches into it, word w0 + 1, one
+from each macro of the pair. At three lanes every group needs both, and no look-ahead register is needed. A track
+is read once a segment, ahead of the segment's first group. The estimator writes the new gain through a
+two-entry buffer in a clock without a track read, so each track macro sees at most two accesses a segment.
+
+Each macro has one user at a time, which the schedule guarantees and an assertion in every wrapper checks:
+the intake writes only the FILLING slot, the feeder reads only the slot and set of the pass, the regenerator writes
+only sets in WAIT_DECODER, and the estimator writes only the tracks of the pass. BIST inputs are tied inactive,
+``A_DLY`` is tied high, and the memory enable is forced off while ``scan_en`` is high.
+
+Clocks and resets
+-----------------
+
+``clk`` (125 MHz) runs everything but the AHB slave, which runs on ``hclk`` (50 MHz, asynchronous to ``clk``).
+The SRAM clock pins are taken from the tree about 0.5 ns ahead of the registers. The 512x64 read takes 6.42 to
+6.56 ns at the slow corner, and 6.8 to 7.1 ns after the 5 % derate (5.13 to 5.26 ns before derate for the
+256x32), so only the register bank at the pins may capture it. Address and write inputs have over 4 ns of slack,
+so the early clock costs nothing there and helps hold.
+
+Clock gates are ``sg13g2_slgcp_1`` behind ``kmud_clock_gate``, with the test enable on ``scan_en``: one for each
+half of a lane, the estimator, the regenerator and the feeder.
+
+``rst_n`` asserts asynchronously and releases through ``kmud_reset_sync`` (two flops). ``hresetn`` resets the
+AHB slave directly, because AHB releases it synchronously to ``hclk``. Each reset is synchronised into the other
+domain, and both ends of every handshake are held while either reset is asserted. The receiving side of a
+request waits two clocks longer than the reset's synchroniser, so a reset that asserts in the other domain always
+blocks the receiver before a toggle that it caused can arrive. Held data are not reset. What each reset alone does
+is in the interface specification.
+
+Every crossing is a request toggle with held data, through a two-flop synchroniser in ``kmud_sync``, bounded by
+``set_max_delay -ignore_clock_latency`` of one clk period (8.0 ns):
+
+* configuration, hclk to clk, on a write of the apply bit, taken by each burst at its header;
+* reports, clk to hclk, one record at a time from a two-record buffer;
+* status and counters, clk to hclk, as a snapshot that is renewed whenever the last one has been taken.
+
+Test
+----
+
+Full mux-D scan in 12 chains, balanced to within one flop. The flops are swapped once, after the base floorplan,
+and the chains are stitched once, in the order of the base's first global placement. That scan netlist is the
+frozen netlist from which both revisions are built, so revision B re-places it without re-stitching. In the
+shift mode ``scan_en`` and ``test_mode`` are 1, and both clocks run at 25 MHz from their ports in phase.
+``test_mode`` routes the raw reset ports around the reset synchronisers. The hclk flops sit at the end of one
+chain behind a lockup latch, no chain ends on a synchroniser's first stage, and ``scan_en`` gets its own buffer
+tree. Flops that need no reset still have a reset pin in this kit, so they take the synchronised reset or a tie
+cell shared by at most eight flops.
+
+Floorplan
+---------
+
+The die is sized from the frozen netlist: utilization is the cell area of the scan netlist plus the macro area,
+over the core. The figures below are the plan's estimate and are replaced by the trial synthesis figures in
+the README and runs/.
+
+============================================  =======================================
+item                                          estimate
+============================================  =======================================
+standard cells of the frozen netlist          2.05 mm2 (17,000 scan flops, 88,000 other cells)
+SRAM macros                                   2.299 mm2 (14 of 784.48 x 191.34 um, 4 of 416.64 x 118.78 um)
+core at 61 % (base)                           7.13 mm2, 2925 x 2437 um
+core at 66 % (revision B)                     6.59 mm2, 2704 x 2437 um
+============================================  =======================================
+
+Macros stand at R0 or MX only, so their Metal4 straps run upright and Metal5 stripes cross them. Their pins are all
+on the long bottom edge, so they are paired face to face across an 80 um channel that holds the capture banks.
+
+* West column: the six sample macros as three face-to-face pairs, one pair per slot, centred on the die height.
+  The intake sits on the column's east side.
+* East column: the eight soft macros in four pairs and the four track macros as a 2 x 2 block. The regenerator and
+  the LLR output sit between this column and the east pins, and in the channels.
+* Centre: lanes, estimator and feeder, with the clock root and reset synchronisers near the south edge.
+* The areas above and below the west column hold the AHB slave and report (north-west) and the slot manager. No
+  region may exceed about 65 % after tree and repair growth, so in revision B the lanes spill into the west areas.
+
+West pins (Metal3) are at the height of the middle sample channel, east pins (Metal3) at the channel heights with
+the LLR group north of the extrinsic group, north and south pins (Metal4) at least 100 um inside revision B's east
+edge, so that they keep their coordinates there.
+
+Revision B keeps the die height, the north, south and west pins and the west column, moves the east edge in until
+the frozen netlist stands at 66 %, keeps the east pins in their order on the new edge, re-places the east column
+and the centre, and rebuilds the clock tree. Only the base is held to the 1.2:1 outline.
+
+Power grid
+----------
+
+Metal1 follow-pin rails, Metal5 horizontal stripes over the macros and channels, and TopMetal1 vertical stripes
+over the whole core as the block's supply pins. TopMetal2 is left to the chip. ``VDDARRAY!`` joins VDD. Most of a
+512x64's ``VDD!`` straps span only the 38.8 um next to its pin edge, and ``VDDARRAY!`` spans from 45.5 um to the
+far edge, so each band gets its own Metal5 stripes. The static drop limit is 2.5 % (30 mV at 1.2 V) for the block
+alone. The chip shares its own limit between its levels, since the drops add.
