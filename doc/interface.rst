@@ -167,25 +167,89 @@ The AHB-Lite slave has no wait states and always answers OKAY. Accesses are take
 ``ahb_hsize`` says. Writes to read-only or unmapped addresses are ignored, and unmapped addresses read 0. A read in
 the cycle after a write to the same register returns the new value.
 
-=======  ============  ====  ========================================================  ==========
-address  name          type  fields                                                    reset
-=======  ============  ====  ========================================================  ==========
-0x000    ID            RO    31:16 0x4B4D, 15:8 version 1, 3:0 ``LANES``              0x4B4D0102
-0x004    CTRL          RW    0 APPLY (writing 1 requests an apply, reads 0), 1 IRQ_EN  0
-0x008    STATUS        RO    0 apply pending, 1 detector in reset, 2 a report exists   0
-0x00C    IRQ           W1C   0 a new report has arrived                                0
-0x010    PILOT         RW    9:0 PILOT_PERIOD (1 to 1023), 25:16 PILOT_LEN             0x00040020
-0x014    TIMEOUT       RW    23:0 DECODER_TIMEOUT in clk cycles                        0x00010000
-0x018    MIN_ENERGY    RW    15:0 the least segment energy for a gain                  0x00000800
-0x020    BURSTS        RO    15:0 bursts done, 31:16 of them timed out                 0
-0x024    DROPPED       RO    15:0 extrinsic beats dropped, 31:16 sample words dropped  0
-0x028    REPORTS_LOST  RO    15:0 records that did not reach the AHB copy              0
-0x02C    CYCLES        RO    15:0 last iteration's clocks, 31:16 last LLR latency      0
-0x040    REPORT0       RO    word 0 of the last record that reached AHB                0
-...      ...           RO    ...
-0x05C    REPORT7       RO    word 7                                                    0
-0x060    REPORT_COUNT  RO    15:0 records that reached AHB since ``hresetn``           0
-=======  ============  ====  ========================================================  ==========
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - type
+     - fields
+     - reset
+   * - 0x000
+     - ID
+     - RO
+     - 31:16 0x4B4D, 15:8 version 1, 3:0 ``LANES``
+     - 0x4B4D0102
+   * - 0x004
+     - CTRL
+     - RW
+     - 0 APPLY (writing 1 requests an apply, reads 0), 1 IRQ_EN
+     - 0
+   * - 0x008
+     - STATUS
+     - RO
+     - 0 apply pending, 1 detector in reset, 2 a report exists
+     - 0
+   * - 0x00C
+     - IRQ
+     - W1C
+     - 0 a new report has arrived
+     - 0
+   * - 0x010
+     - PILOT
+     - RW
+     - 9:0 PILOT_PERIOD (1 to 1023), 25:16 PILOT_LEN
+     - 0x00040020
+   * - 0x014
+     - TIMEOUT
+     - RW
+     - 23:0 DECODER_TIMEOUT in clk cycles
+     - 0x00010000
+   * - 0x018
+     - MIN_ENERGY
+     - RW
+     - 15:0 the least segment energy for a gain
+     - 0x00000800
+   * - 0x020
+     - BURSTS
+     - RO
+     - 15:0 bursts done, 31:16 of them timed out
+     - 0
+   * - 0x024
+     - DROPPED
+     - RO
+     - 15:0 extrinsic beats dropped, 31:16 sample words dropped
+     - 0
+   * - 0x028
+     - REPORTS_LOST
+     - RO
+     - 15:0 records that did not reach the AHB copy
+     - 0
+   * - 0x02C
+     - CYCLES
+     - RO
+     - 15:0 last iteration's clocks, 31:16 last LLR latency
+     - 0
+   * - 0x040
+     - REPORT0
+     - RO
+     - word 0 of the last record that reached AHB
+     - 0
+   * - 0x044 to 0x058
+     - REPORT1 to REPORT6
+     - RO
+     - words 1 to 6
+     - 0
+   * - 0x05C
+     - REPORT7
+     - RO
+     - word 7
+     - 0
+   * - 0x060
+     - REPORT_COUNT
+     - RO
+     - 15:0 records that reached AHB since ``hresetn``
+     - 0
 
 ``ahb_irq`` is IRQ bit 0 and IRQ_EN. A report arriving in the same cycle as a write of 1 to IRQ keeps the bit
 set. Counters saturate, and those in BURSTS, DROPPED, REPORTS_LOST and CYCLES are clk-side values carried over

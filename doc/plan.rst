@@ -156,7 +156,7 @@ QPSK (b0 sets the sign of I, b1 the sign of Q):
 
    M0 = (y.I * 181) >> 6          M1 = (y.Q * 181) >> 6
 
-8PSK (b0 sign of I, b1 sign of Q, b2 set where |I| < |Q|; C = 473, S = 196):
+8PSK (b0 sign of I, b1 sign of Q, b2 set where ``|I| < |Q|``; C = 473, S = 196):
 
 .. code-block:: text
 

@@ -1,0 +1,157 @@
+Design review
+=============
+
+The plan was read against the requirements by reviewers who had no part in it. They worked concrete cases
+through it and reported the faults they could show. The table keeps each failing case, its severity, what was
+changed (or why nothing was), and the test or run that covers it. R25 to R28 come from a second reading of the
+plan and the requirements, in which nothing was run. Bench runs are those of the top-level testbench
+(``make bench``), named by their ``+test`` value.
+
+.. list-table::
+   :header-rows: 1
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - R1
+     - serious
+     - ``llr_tready`` falls with the pipeline full; a free count two clocks old lets 17 or 18 beats head for 16 entries, and one is lost
+     - a group is in flight until its FIFO entry is read out, and issue waits while the free count seen does not exceed the groups in flight
+     - run backpressure (random and worst-moment drops, every beat compared); the bench's no-lost-beat checker
+   * - R2
+     - serious
+     - first iteration with 8 pilots in 64: 176 of 202 segments have no gain, and filling them costs 176 clocks a track, so an iteration takes about 1,848
+     - segments without energy get a reserved code, and the coefficient path substitutes the fitted gain on the fitted phase ramp when it reads one
+     - run pilots (sparse pilots, LLRs against the model); iteration_cycles in the workload run
+   * - R3
+     - serious
+     - QPSK, equal gains, noise 0.25: the other user is not cancelled in iteration 1, but LLRs are weighted by 1/0.25, five times too large
+     - LLRs are weighted by 1/(N0 + leftover interference) from the other user's variance and gain power
+     - run powers (10 dB apart) and every run's LLR comparison in every iteration
+   * - R4
+     - serious
+     - three lanes: coefficient read, old-gain read and write make nine accesses in eight clocks
+     - one track read a segment (the feeder's), the estimator's write buffered in a free clock
+     - single-access assertion in every SRAM wrapper; ``make lanes`` (LANES = 1, 2, 3)
+   * - R5
+     - serious
+     - pilot block at symbols 0 to 7: after iteration 1 nobody writes pilot positions, and stale entries are correlated
+     - the feeder substitutes pilots, with variance 0, in every iteration
+     - run pilots (pilot block at the start and at the end, iterations 2 and later)
+   * - R6
+     - serious
+     - one configuration write, then ``hresetn`` alone: the toggle returns to 0 and clk loads defaults; ``rst_n`` alone after one report raises a false report and interrupt
+     - each reset is synchronised into the other domain and holds both ends of every handshake
+     - run resets (each reset alone after odd and even numbers of applies and reports)
+   * - R7
+     - serious
+     - the decoder repeats an iteration-1 beat during iteration 2: ``ext_tready`` stays low, stale data is written, and both streams can deadlock
+     - beats are matched by tag and iteration; others are dropped and counted; ``ext_tready`` never waits on a tag
+     - run extrinsics (repeated, unknown-tag, early and withheld beats, drop counter, time-out)
+   * - R8
+     - serious
+     - ``hresetn`` released at edge 0 and a write at edge 1: a synchronised slave misses it but answers OKAY
+     - the AHB slave is reset by ``hresetn`` directly; the stream ready outputs rise at a stated edge
+     - run resets (an access in the first cycle after each reset, on AHB and both streams)
+   * - R9
+     - serious
+     - scan stitched per revision: the two revisions' netlists differ, and utilization without scan flops reads 57.5 % and 62.2 %
+     - scan is inserted once, stitched in the base's first placement; that netlist is frozen and utilization counts its cells
+     - equivalence of both revisions' netlists with the frozen one; the floorplan check on both levels
+   * - R10
+     - serious
+     - revision B's centre holds 88,000 cells at 80 % after growth while 0.8 mm2 beside the west column stays empty
+     - AHB slave, report, intake and slot manager move beside the west column; no region over about 65 %
+     - region density report of both placed outlines; revision B's global route
+   * - R11
+     - serious
+     - the chain that ends in hclk flops was timed against clk at 4.0 ns, a window of -0.25 ns
+     - each ``scan_out`` is constrained against the clock of its chain's last flop
+     - func-mode timing of every ``scan_out`` at both corners
+   * - R12
+     - minor
+     - extrinsics complete before the last write leaves the regenerator, so the feeder can meet it
+     - complete only after the last write
+     - the single-access assertion (R4)
+   * - R13
+     - minor
+     - stale track gains cancelled in the first estimation pass
+     - coefficients forced to zero in that pass
+     - every run's first-iteration LLRs
+   * - R14
+     - minor
+     - an odd ``PILOT_LEN`` splits four symbols over three words and doubles the writes
+     - one merge register per macro
+     - run pilots (odd ``PILOT_LEN``)
+   * - R15
+     - minor
+     - another burst could start between a burst's two passes
+     - CANCEL always follows ESTIMATE
+     - runs slots and workload (iteration_cycles)
+   * - R16
+     - minor
+     - 16QAM distances after scaling need the gain power
+     - thresholds scaled by the segment's gain power
+     - run modulations
+   * - R17
+     - minor
+     - N <= ``PILOT_PERIOD`` gives fewer than two pilot segments, and the CORDIC gets (0, 0)
+     - offset 0 with fewer than two usable segments
+     - run lengths (N = 1 and 9)
+   * - R18
+     - minor
+     - a time-out and a completion collide on the report port
+     - two-record report queue
+     - runs extrinsics and slots
+   * - R19
+     - minor
+     - a header between two related writes takes a mixed configuration
+     - shadow registers and an apply bit
+     - run registers (apply during traffic)
+   * - R20
+     - minor
+     - ``rst_n`` in a cancellation pass ends a packet without ``llr_tlast``
+     - the decoder shares ``rst_n``; stated in the interface
+     - run resets
+   * - R21
+     - minor
+     - centre widths left out the east strip; revision B is about 1.11:1
+     - corrected; only the base is held to 1.2:1
+     - the floorplan check
+   * - R22
+     - minor
+     - most 512x64 ``VDD!`` straps span only 38.8 um, so a uniform Metal5 pattern can miss a band
+     - Metal5 stripes placed per macro and band
+     - the grid check of sign-off (every supply pin reaches the grid)
+   * - R23
+     - minor
+     - non-reset flops need tie cells, which the estimate left out
+     - counted; ``LANES`` set on the placed count
+     - runs/ (cell counts at synthesis and placed)
+   * - R24
+     - minor
+     - the drop split did not set the TopMetal1 pitch; the read times quoted were before the 5 % derate
+     - pitch set by current density and Metal5 tracks; derated read times stated
+     - the first routed run's drop figure
+   * - R25
+     - serious
+     - PILOT_LEN 1, PILOT_PERIOD 16, N = 1616: a macro needs 404 writes in 379 beats, and a regenerator that takes every beat loses symbols
+     - ``ext_tready`` falls for a clock when the write queue could not take a whole beat; stated in the interface
+     - run regen_pressure (back-to-back beats, LLRs of the next iteration compared)
+   * - R26
+     - serious
+     - ``hresetn`` alone: the reset and the toggle race through equal synchronisers, so clk can load the defaults
+     - the receiver waits two clocks more than the reset's synchroniser, held data are not reset
+     - run resets (``hresetn`` alone after an odd and an even number of applies)
+   * - R27
+     - minor
+     - after ``rst_n`` alone the detector's configuration could differ from the registers, and an apply during ``rst_n`` was lost
+     - ``rst_n`` alone keeps the applied configuration; an apply during ``rst_n`` is sent after release
+     - run resets (pilot pattern after ``rst_n``, apply during ``rst_n``)
+   * - R28
+     - serious
+     - ``rst_n`` in the middle of a header: the intake reads the rest as a new header
+     - ``smp_tuser`` marks only the first header word; words outside a burst are dropped and counted
+     - run resets (source cut in a header, then the next burst compared)
