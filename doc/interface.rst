@@ -158,7 +158,8 @@ word  bits      field
 7     31:16     dropped extrinsic beats since ``rst_n``, saturating
 ====  ========  ==================================================================
 
-The fitted values are those of the burst's last estimation pass.
+The fitted values are those of the burst's last estimation pass. A burst that timed out counts the cancellation
+passes it finished as iterations completed, and a truncated burst reports N = 1616.
 
 Registers
 ---------

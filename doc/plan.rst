@@ -205,7 +205,7 @@ The estimation pass sums, for each user and segment k over the symbols of the se
 
 .. code-block:: text
 
-   if E_k >= MIN_ENERGY:
+   if E_k >= max(MIN_ENERGY, 1):
        R, e   = recip(E_k)
        G[k].I = sat16((Z_k.I * R + 2**(3 + e)) >> (4 + e))
        G[k].Q = sat16((Z_k.Q * R + 2**(3 + e)) >> (4 + e))
