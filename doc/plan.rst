@@ -102,24 +102,30 @@ The memory is therefore never read for pilots, and never in the first iteration.
 Coefficients
 ------------
 
-Each user x has a coefficient c_x[n] for every symbol. It is built from the track word G[k] of the symbol's
-segment (k = n >> 3, p = n & 7) and the fitted values of the estimation pass that wrote the track: the burst gain
-Gbar, the frequency offset dphi and the reference phase phiref (see the estimator).
+Each user x has a coefficient c_x[n] for every symbol. It is built from the track words G of the symbol's segment
+(k = n >> 3, p = n & 7) and its neighbours, and from the fitted values of the estimation pass that wrote the track:
+the burst gain Gbar, the frequency offset dphi and the reference phase phiref (see the estimator).
 
 .. code-block:: text
 
    if G[k].I == -32768:                         # reserved, no gain for this segment
        B = Gbar;     theta = (dphi * n - phiref) mod 2**24
    else:
-       B = G[k];     theta = ((dphi * (2*p - 7)) >> 1) mod 2**24
+       for i in -2..2:                          # a reserved or missing neighbour counts as G[k]
+           H[i] = G[k+i]  if 0 <= k+i < S and G[k+i].I != -32768  else  G[k]
+       B.I = (H[-2].I + 2*H[-1].I + 2*H[0].I + 2*H[1].I + H[2].I + 4) >> 3
+       B.Q = (H[-2].Q + 2*H[-1].Q + 2*H[0].Q + 2*H[1].Q + H[2].Q + 4) >> 3
+       theta = ((dphi * (2*p - 7)) >> 1) mod 2**24
    idx = ((theta + 2**13) >> 14) mod 1024
    c.I = sat16((B.I * COS[idx] - B.Q * SIN[idx] + 2**13) >> 14)
    c.Q = sat16((B.I * SIN[idx] + B.Q * COS[idx] + 2**13) >> 14)
 
-So an ordinary segment's gain is taken as the gain at the segment centre and turned by the offset for the
-symbol's place in the segment, and a segment without a gain gets the fitted gain on the fitted phase ramp. In the
-estimation pass of the first iteration both coefficients are forced to (0, 0), because the tracks hold no gains
-of this burst yet.
+An ordinary segment's gain is smoothed over five segments with weights 1, 2, 2, 2 and 1, taken as the gain at the
+segment centre, and turned by the offset for the symbol's place in the segment. A segment's own 8-symbol estimate
+picks up part of the other user's signal and follows its own wrong decisions, so it counts for only a quarter. B
+always lies in -32767 to 32767 and never takes the reserved code. A segment without a gain gets the fitted gain on
+the fitted phase ramp. In the estimation pass of the first iteration both coefficients are forced to (0, 0),
+because the tracks hold no gains of this burst yet.
 
 Lane arithmetic
 ---------------
@@ -213,36 +219,35 @@ The estimation pass sums, for each user and segment k over the symbols of the se
        G[k] = (-32768, 0)                        # reserved
 
 and it is written to the user's track at address k. A segment whose gain is not reserved is usable. Over the
-usable segments of the pass the estimator keeps the count cnt, the sums SG.I and SG.Q of their gains, the sum SK of
-their indices, the first and last usable index, and the sum over successive usable pairs (a, b) of
-``G[b] * conj(G[a])``:
+usable segments of each half h of the burst (h = 0 where 2k < S, h = 1 otherwise) the estimator keeps the count
+cnt_h, the gain sums SG_h.I and SG_h.Q, and the index sum SK_h. After the last segment it fits the burst:
 
 .. code-block:: text
 
-   W.I += G[b].I * G[a].I + G[b].Q * G[a].Q
-   W.Q += G[b].Q * G[a].I - G[b].I * G[a].Q
-
-After the last segment it fits the burst:
-
-.. code-block:: text
-
+   cnt = cnt_0 + cnt_1;  SG = SG_0 + SG_1;  SK = SK_0 + SK_1
    if cnt == 0:  Gbar = (0, 0);  dphi = 0;  phiref = 0
    else:
        rc     = floor(2**16 / cnt)
        Gbar.I = sat16((SG.I * rc + 2**15) >> 16)
        Gbar.Q = sat16((SG.Q * rc + 2**15) >> 16)
-       if cnt >= 2:
-           rs   = floor(2**20 / (last - first))
-           dphi = wrap24((cordic(W) * (cnt - 1) * rs + 2**14) >> 15)
-       else:
-           dphi = 0
+       dphi   = 0
+       if cnt_0 >= 1 and cnt_1 >= 1:
+           rc0 = floor(2**16 / cnt_0);  rc1 = floor(2**16 / cnt_1)
+           d   = (SK_1 * rc1 - SK_0 * rc0 + 2**11) >> 12    # distance of the halves' centres, 1/16 segment
+           W.I = SG_1.I * SG_0.I + SG_1.Q * SG_0.Q
+           W.Q = SG_1.Q * SG_0.I - SG_1.I * SG_0.Q
+           if d >= 1:
+               rs   = floor(2**24 / d)
+               dphi = wrap24((cordic(W) * rs + 2**14) >> 15)
        nbar2  = ((16 * SK + 7 * cnt) * rc + 2**15) >> 16     # twice the centroid position
        phiref = ((dphi * nbar2) >> 1) mod 2**24
 
-``wrap24`` takes the value modulo 2^24 into -2^23 to 2^23 - 1. The phase difference between two successive usable
-segments, divided by their mean distance in symbols, is the offset per symbol. With fewer than two usable
-segments (N <= 8, or one pilot segment) the offset is 0. The fitted values are kept per set and user until the
-set's next estimation pass ends.
+``wrap24`` takes the value modulo 2^24 into -2^23 to 2^23 - 1. The phase turn between the two halves' gain sums,
+divided by the distance of their centres in symbols, is the offset per symbol. One long lag keeps the segments'
+phase noise from being multiplied along the burst, as a fit from neighbouring segments would. The angle is
+unambiguous while the turn between the halves stays below half a turn, about 6e-4 turns a symbol for a full
+burst. With no usable segment in one half (N <= 8, or pilots in one half only) the offset is 0. The fitted values
+are kept per set and user until the set's next estimation pass ends.
 
 ``cordic(W)`` is the angle of W in units of 2^16 a turn, by 16 vectoring steps:
 
@@ -292,7 +297,7 @@ soft and track set    2 (A and B)                     from the first estimation 
 
 1. When no pass is running, the slot manager starts the estimation pass of the oldest burst that is either READY
    with a set free, or in WAIT_DECODER with its extrinsics complete. Age is the order of header acceptance.
-2. The cancellation pass of the same burst always follows. Its first group is issued exactly T_TURN = 52 clocks
+2. The cancellation pass of the same burst always follows. Its first group is issued exactly T_TURN = 60 clocks
    after the last estimation group, and no other pass starts in between.
 3. When the last cancellation group is issued, the burst enters WAIT_DECODER, or DONE after its last iteration.
    The next estimation pass may be issued in the following clock.
@@ -331,7 +336,7 @@ the FIFO empty, against the decoder schedule's limit of 13.
 
 Two more fixed figures let a testbench see the schedule from the ports. With the detector idle and a set free,
 the first estimation read of a burst is at edge t + 4, where t is the edge at which the burst's ``smp_tlast``
-beat is accepted. T_TURN is fixed at 52 for every length.
+beat is accepted. T_TURN is fixed at 60 for every length.
 
 Cycle budget
 ~~~~~~~~~~~~
@@ -341,12 +346,12 @@ presented:
 
 .. code-block:: text
 
-   iteration = G + (T_TURN - 1) + G + 10 = 2G + 61
+   iteration = G + (T_TURN - 1) + G + 10 = 2G + 69
 
-At two lanes and N = 1616, G = 808 and an iteration takes 1677 clocks, against the limit of 1700. One lane takes
-3293, half the rate. The turnaround covers the drain of the lanes (8 clocks to the estimator), the last segment gain
-(3), the fit (at most 30 for the 16-step CORDIC, the two reciprocals and the products) and the coefficient
-look-ahead (2), with margin.
+At two lanes and N = 1616, G = 808 and an iteration takes 1685 clocks, against the limit of 1700. One lane takes
+3301, half the rate. The turnaround covers the drain of the lanes (8 clocks to the estimator), the last segment gain
+(3), the fit (about 40 for the reciprocals, the distance, the offset division and the products, with the 16-step
+CORDIC beside them) and the coefficient look-ahead (three track words and the smoothing), with a little margin.
 
 Memories
 --------
@@ -365,7 +370,8 @@ w mod 2 at address w >> 1. A soft word holds two entries in the same way, each e
 
 For group g the feeder reads word ``w0 = (LANES*g) >> 1`` and, where the group reaches into it, word w0 + 1, one
 from each macro of the pair. At three lanes every group needs both, and no look-ahead register is needed. A track
-is read once a segment, ahead of the segment's first group. The estimator writes the new gain through a
+is read once a segment, two segments ahead of the segment's first group, and the feeder keeps a window of the
+words that the smoothing needs. The estimator writes the new gain through a
 two-entry buffer in a clock without a track read, so each track macro sees at most two accesses a segment.
 
 Each macro has one user at a time, which the schedule guarantees and an assertion in every wrapper checks:

@@ -148,7 +148,8 @@ def rotate_gain(gain, theta):
 
 
 def coefficient(track, gbar, dphi, phiref, n):
-    """Coefficient of a user at position n from its segment's track word (I, Q) and the fit of the pass."""
+    """Coefficient of a user at position n from its segment's smoothed gain (I, Q), RESERVED in I where the
+    segment has none, and the fit of the pass."""
     gain = gbar if track[0] == RESERVED else track
     return rotate_gain(gain, coefficient_theta(track, dphi, phiref, n))
 
@@ -285,27 +286,40 @@ class Fit:
 
 def fit(gains):
     """Burst fit from the segment gains of one user's pass (a list of (I, Q), RESERVED in I where unusable)."""
-    usable = [k for k, g in enumerate(gains) if g[0] != RESERVED]
-    count = len(usable)
+    segments = len(gains)
+    counts = [0, 0]
+    sums = [[0, 0], [0, 0]]
+    index_sums = [0, 0]
+    for k, g in enumerate(gains):
+        if g[0] == RESERVED:
+            continue
+        h = 0 if 2 * k < segments else 1
+        counts[h] += 1
+        sums[h][0] += g[0]
+        sums[h][1] += g[1]
+        index_sums[h] += k
+    count = counts[0] + counts[1]
     if count == 0:
         return Fit()
 
-    sum_i = sum(gains[k][0] for k in usable)
-    sum_q = sum(gains[k][1] for k in usable)
-    sum_k = sum(usable)
-    w_i = 0
-    w_q = 0
-    for a, b in zip(usable, usable[1:]):
-        w_i += gains[b][0] * gains[a][0] + gains[b][1] * gains[a][1]
-        w_q += gains[b][1] * gains[a][0] - gains[b][0] * gains[a][1]
-
+    sum_i = sums[0][0] + sums[1][0]
+    sum_q = sums[0][1] + sums[1][1]
+    sum_k = index_sums[0] + index_sums[1]
     rc = (1 << 16) // count
     gbar = (sat16((sum_i * rc + (1 << 15)) >> 16), sat16((sum_q * rc + (1 << 15)) >> 16))
-    if count >= 2:
-        rs = (1 << 20) // (usable[-1] - usable[0])
-        dphi = wrap24((cordic((w_i, w_q)) * (count - 1) * rs + (1 << 14)) >> 15)
-    else:
-        dphi = 0
+
+    # offset from the turn between the two halves
+    dphi = 0
+    if counts[0] >= 1 and counts[1] >= 1:
+        rc0 = (1 << 16) // counts[0]
+        rc1 = (1 << 16) // counts[1]
+        distance = (index_sums[1] * rc1 - index_sums[0] * rc0 + (1 << 11)) >> 12
+        w_i = sums[1][0] * sums[0][0] + sums[1][1] * sums[0][1]
+        w_q = sums[1][1] * sums[0][0] - sums[1][0] * sums[0][1]
+        if distance >= 1:
+            rs = (1 << 24) // distance
+            dphi = wrap24((cordic((w_i, w_q)) * rs + (1 << 14)) >> 15)
+
     nbar2 = ((16 * sum_k + 7 * count) * rc + (1 << 15)) >> 16
     phiref = ((dphi * nbar2) >> 1) % (1 << 24)
     return Fit(gbar, dphi, phiref, count)
@@ -459,11 +473,28 @@ def estimation_pass(samples, coefs, entries, length, min_energy):
     return tracks, [fit(tracks[u]) for u in (0, 1)]
 
 
+def smoothed_gain(gains, k):
+    """Coefficient base of segment k: the 1, 2, 2, 2, 1 smoothing of the usable track words around it, or
+    RESERVED where segment k has no gain."""
+    own = gains[k]
+    if own[0] == RESERVED:
+        return own
+    taps = (1, 2, 2, 2, 1)
+    total = [4, 4]
+    for i, weight in zip(range(-2, 3), taps):
+        j = k + i
+        word = gains[j] if 0 <= j < len(gains) and gains[j][0] != RESERVED else own
+        total[0] += weight * word[0]
+        total[1] += weight * word[1]
+    return total[0] >> 3, total[1] >> 3
+
+
 def pass_coefficients(tracks, fits, length):
     coefs = []
     for u in (0, 1):
         f = fits[u]
-        coefs.append([coefficient(tracks[u][n >> 3], f.gbar, f.dphi, f.phiref, n) for n in range(length)])
+        bases = [smoothed_gain(tracks[u], k) for k in range(len(tracks[u]))]
+        coefs.append([coefficient(bases[n >> 3], f.gbar, f.dphi, f.phiref, n) for n in range(length)])
     return coefs
 
 
