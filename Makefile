@@ -1,0 +1,117 @@
+# simulation
+
+# Layout flow
+include tools/tools.mk
+
+export PDK_ROOT  ?= /opt/pdk
+export FLOW_HOME ?= /opt/orfs/flow
+export LANES     ?= 2
+export RTL_FILES ?= rtl/files.f
+BUILD            ?= build
+
+BASE := kangri_mud
+REVB := kangri_mud_revb
+LEVELS := $(BASE) $(REVB)
+
+# Level settings
+UTILIZATION_$(BASE) := 61
+UTILIZATION_$(REVB) := 66
+ASPECT_$(BASE) := 1.2
+
+FLOW_COMMON := flow/settings.tcl constraints/*.sdc tools/tools.mk
+
+# Stages of each level, in order, with the script and the stages whose databases they read.
+# Revision B takes the frozen scan netlist of the base and does not stitch again.
+STAGES_$(BASE) := floorplan pdn scan_swap global_place scan_stitch place
+STAGES_$(REVB) := floorplan pdn global_place place
+SCRIPT_floorplan    := flow/floorplan.tcl flow/outline.tcl
+SCRIPT_pdn          := flow/pdn.tcl
+SCRIPT_scan_swap    := flow/scan_swap.tcl
+SCRIPT_global_place := flow/global_place.tcl
+SCRIPT_scan_stitch  := flow/scan_stitch.tcl flow/scan.tcl
+SCRIPT_place        := flow/place.tcl
+SCRIPT_$(REVB)_floorplan := flow/floorplan_revb.tcl flow/outline.tcl
+
+.PHONY: FORCE all synth floorplan pdn scan_swap global_place scan_stitch place early-def check-layout
+all: place
+
+# Synthesis
+SYNTH_DIR := $(BUILD)/$(BASE)
+$(SYNTH_DIR)/synth.stamp: FORCE
+	@flow/stamp.sh $@ LANES=$(LANES) -- $(RTL_FILES) $$(flow/sources.sh $(RTL_FILES)) tools/synth.tcl tools/tools.mk constraints/*.sdc
+
+$(SYNTH_DIR)/synth.v: $(SYNTH_DIR)/synth.stamp
+	DESIGN_TOP=$(BASE) FLOW_SDC=constraints/flow.sdc SYNTH_OUT=$(SYNTH_DIR) \
+	SLOW_LIB=$(STDCELL_SLOW_LIB) MACRO_SLOW_LIBS="$(MACRO_SLOW_LIBS)" TECH_LEF=$(TECH_LEF) SC_LEF=$(SC_LEF) \
+	MACRO_LEFS="$(MACRO_LEFS)" $(run_synth) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
+	@grep -E '^(cells|registers|area|worst slack) ' $(SYNTH_DIR)/synth.log
+
+synth: $(SYNTH_DIR)/synth.v
+
+KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+STDCELL_SLOW_LIB := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+MACROS := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
+MACRO_SLOW_LIBS := $(foreach macro,$(MACROS),$(KIT)/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib)
+MACRO_LEFS := $(foreach macro,$(MACROS),$(KIT)/sg13g2_sram/lef/$(macro).lef)
+TECH_LEF := $(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef
+SC_LEF := $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+
+# Layout stages. A stage's stamp holds the checksum of its scripts and of the stamp before it;
+# its database is remade when the stamp changes.
+FROZEN := $(BUILD)/$(BASE)/frozen.v
+INPUT_$(BASE)_floorplan := $(SYNTH_DIR)/synth.v
+INPUT_$(REVB)_floorplan := $(FROZEN)
+UP_$(BASE)_floorplan := $(SYNTH_DIR)/synth.stamp
+UP_$(REVB)_floorplan := $(BUILD)/$(BASE)/scan_stitch.stamp $(BUILD)/$(BASE)/floorplan.stamp
+$(BUILD)/$(REVB)/floorplan.odb: | $(BUILD)/$(BASE)/scan_stitch.odb
+
+define stage_rules
+# $(1) level, $(2) stage, $(3) stage before it
+$(BUILD)/$(1)/$(2).stamp: $(if $(3),$(BUILD)/$(1)/$(3).stamp,$(UP_$(1)_$(2))) FORCE
+	@flow/stamp.sh $$@ LEVEL=$(1) -- $(or $(SCRIPT_$(1)_$(2)),$(SCRIPT_$(2))) $(FLOW_COMMON) $$(filter %.stamp,$$^)
+
+$(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).stamp | $(if $(3),$(BUILD)/$(1)/$(3).odb,$(INPUT_$(1)_$(2)))
+	FLOW_LEVEL=$(1) FLOW_BUILD=$(BUILD)/$(1) FLOW_INPUT=$(BUILD)/$(1)/$(3).odb FLOW_NETLIST=$(INPUT_$(1)_$(2)) \
+	FLOW_UTILIZATION=$(UTILIZATION_$(1)) FLOW_REVB_UTILIZATION=$(UTILIZATION_$(REVB)) FLOW_ASPECT=$(ASPECT_$(1)) \
+	FLOW_BASE_BUILD=$(BUILD)/$(BASE) \
+	$$(call run_layout,$(firstword $(or $(SCRIPT_$(1)_$(2)),$(SCRIPT_$(2)))),$(BUILD)/$(1)/$(2).log) > /dev/null \
+	  || { tail -30 $(BUILD)/$(1)/$(2).log; exit 1; }
+	@grep -E '^(die|frozen|report|utilization|wns|tns|overflow|chains)' $(BUILD)/$(1)/$(2).log || true
+
+$(1).$(2): $(BUILD)/$(1)/$(2).odb
+.PHONY: $(1).$(2)
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call stage_rules,$(level),$(firstword $(STAGES_$(level))),)))
+$(foreach level,$(LEVELS),$(foreach i,$(wordlist 2,99,$(shell seq 1 $(words $(STAGES_$(level))))),\
+  $(eval $(call stage_rules,$(level),$(word $(i),$(STAGES_$(level))),$(word $(shell expr $(i) - 1),$(STAGES_$(level)))))))
+
+$(FROZEN): $(BUILD)/$(BASE)/scan_stitch.odb
+
+# Stage targets for both levels; revision B has no synthesis or scan stages of its own
+synth: $(SYNTH_DIR)/synth.v
+floorplan: $(foreach level,$(LEVELS),$(level).floorplan)
+pdn: $(foreach level,$(LEVELS),$(level).pdn)
+scan_swap: $(BASE).scan_swap
+global_place: $(foreach level,$(LEVELS),$(level).global_place)
+scan_stitch: $(BASE).scan_stitch
+place: $(foreach level,$(LEVELS),$(level).place)
+
+# Placed DEF for the early sign-off run
+$(BUILD)/%/placed.def: $(BUILD)/%/place.odb
+	FLOW_BUILD=$(BUILD)/$* $(call run_layout,flow/write_def.tcl,$(BUILD)/$*/write_def.log) > /dev/null
+early-def: $(foreach level,$(LEVELS),$(BUILD)/$(level)/placed.def)
+
+# Own check of the placed design and the flow's settings against the floorplan and scan targets
+define check_rules
+check-layout.$(1): $(BUILD)/$(1)/place.odb
+	FLOW_LEVEL=$(1) FLOW_BUILD=$(BUILD)/$(1) FLOW_BASE_BUILD=$(BUILD)/$(BASE) FLOW_REVB_BUILD=$(BUILD)/$(REVB) \
+	FLOW_FROZEN=$(FROZEN) FLOW_UTILIZATION=$(UTILIZATION_$(1)) \
+	$$(call run_layout,flow/check_layout.tcl,$(BUILD)/$(1)/check_layout.log) | grep -E '^(ok|FAIL|    )'
+check-layout.$(1): $(BUILD)/$(REVB)/floorplan.odb
+.PHONY: check-layout.$(1)
+endef
+$(foreach level,$(LEVELS),$(eval $(call check_rules,$(level))))
+check-layout: $(foreach level,$(LEVELS),check-layout.$(level))
+
+FORCE:

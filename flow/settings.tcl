@@ -1,0 +1,103 @@
+# Kit
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set tech_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
+set cell_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+set macro_masters {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist}
+set macro_lefs [lmap master $macro_masters { string cat $kit/sg13g2_sram/lef/$master.lef }]
+set slow_libs [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  {*}[lmap master $macro_masters { string cat $kit/sg13g2_sram/lib/${master}_slow_1p08V_125C.lib }]]
+set flow_sdc constraints/flow.sdc
+set top kangri_mud
+
+# Cells kept out of placement and repair
+set dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_antennanp}
+
+# Floorplan
+set site CoreSite
+set row_height 3.78
+set site_width 0.48
+set core_margin 12.0
+set macro_channel 80.0
+set macro_keepout 4.0
+set track_block_gap 20.0
+set east_strip 60.0
+set mouth_depth 30.0
+set pin_tracks 2
+
+# Power grid
+set rail_width 0.44
+set top_strap_width 4.0
+set top_strap_pitch 75.6
+set macro_strap_width 2.4
+set macro_strap_pitch 40.0
+
+# Routing
+set signal_layers Metal2-Metal5
+set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+
+# Scan
+set scan_chains 12
+set hclk_chain 11
+set scan_twins {sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1 sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+                sg13g2_dfrbp_1 sg13g2_sdfrbp_1 sg13g2_dfrbp_2 sg13g2_sdfrbp_2}
+set lockup_master sg13g2_dllrq_1
+set scan_buffer sg13g2_buf_4
+set scan_fanout 8
+
+# Placement and repair
+set place_density 0.60
+set setup_margin 0.05
+set hold_margin 0.05
+
+# Reading a stage: the libraries, a database and the flow's constraints
+proc read_libraries {} {
+  foreach lib $::slow_libs { read_liberty $lib }
+}
+
+proc read_lefs {} {
+  read_lef $::tech_lef
+  read_lef $::cell_lef
+  foreach lef $::macro_lefs { read_lef $lef }
+}
+
+proc open_stage {db} {
+  read_libraries
+  read_db $db
+  read_timing_setup
+  set_routing
+}
+
+proc read_timing_setup {} {
+  read_sdc $::flow_sdc
+  source $::platform/setRC.tcl
+  set_dont_use $::dont_use
+}
+
+proc set_routing {} {
+  set_routing_layers -signal $::signal_layers
+  foreach {layer adjustment} $::layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+}
+
+proc save_stage {name} {
+  set out $::env(FLOW_BUILD)/$name.odb
+  write_db $out.tmp
+  file rename -force $out.tmp $out
+}
+
+# Macros by master and instance name: a dict of index to instance
+proc find_macros {master pattern} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ne $master} continue
+    if {[regexp "^${pattern}_(\\d+)\[./\]u_macro\$" [$inst getName] -> index]} {
+      dict set found $index $inst
+    }
+  }
+  return $found
+}
+
+proc db_microns {value} { expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])} }
+proc db_units {value} { expr {round($value * [[ord::get_db_block] getDbUnitsPerMicron])} }
