@@ -1,0 +1,24 @@
+# Tools of the flow and how each step calls them. The rest of the Makefile names only these variables.
+
+SYNTH_TOOL   := gatesyn
+LAYOUT_TOOL  := laypnr
+SIMULATOR    := poppy
+EQUIV_TOOL   := eqcheck
+
+THREADS      ?= 8
+
+# Synthesis, by the script beside this file
+SYNTH_EFFORT   ?= medium
+SYNTH_DONT_USE := sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_sdf* sg13g2_dl* sg13g2_ebufn* sg13g2_einvn* sg13g2_antennanp sg13g2_fill* sg13g2_decap*
+export SYNTH_THREADS := $(THREADS)
+export SYNTH_EFFORT SYNTH_DONT_USE
+run_synth = $(SYNTH_TOOL) tools/synth.tcl
+
+# A layout stage: $(call run_layout,SCRIPT,LOG)
+run_layout = $(LAYOUT_TOOL) -exit -no_splash -no_init -threads $(THREADS) -log $(2) $(1)
+
+TOOL_VERSIONS = $(SYNTH_TOOL) --version; $(LAYOUT_TOOL) -version; $(SIMULATOR) --version; $(EQUIV_TOOL) --version
+
+.PHONY: tool-versions
+tool-versions:
+	@$(TOOL_VERSIONS)
