@@ -107,7 +107,8 @@ define check_rules
 check-layout.$(1): $(BUILD)/$(1)/place.odb
 	FLOW_LEVEL=$(1) FLOW_BUILD=$(BUILD)/$(1) FLOW_BASE_BUILD=$(BUILD)/$(BASE) FLOW_REVB_BUILD=$(BUILD)/$(REVB) \
 	FLOW_FROZEN=$(FROZEN) FLOW_UTILIZATION=$(UTILIZATION_$(1)) \
-	$$(call run_layout,flow/check_layout.tcl,$(BUILD)/$(1)/check_layout.log) | grep -E '^(ok|FAIL|    )'
+	$$(call run_layout,flow/check_layout.tcl,$(BUILD)/$(1)/check_layout.log) > /dev/null; status=$$$$?; \
+	grep -E '^(ok|FAIL|    )' $(BUILD)/$(1)/check_layout.log; exit $$$$status
 check-layout.$(1): $(BUILD)/$(REVB)/floorplan.odb
 .PHONY: check-layout.$(1)
 endef

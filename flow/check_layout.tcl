@@ -108,7 +108,7 @@ proc next_link {net depth} {
     set master [[[$iterm getInst] getMaster] getName]
     if {$pin eq "SCD" || ($pin eq "D" && $master eq $::lockup_master)} { return $iterm }
   }
-  if {$depth > 8} { return NULL }
+  if {$depth > 40} { return NULL }
   foreach iterm [$net getITerms] {
     set master [[[$iterm getInst] getMaster] getName]
     if {[$iterm isInputSignal] && [regexp {^sg13g2_(buf|dlygate|inv)} $master]} {
@@ -126,7 +126,7 @@ proc next_link {net depth} {
 # The scan_out port on a net, also behind buffers
 proc port_behind {net depth} {
   foreach term [$net getBTerms] { if {[string match scan_out* [$term getName]]} { return [$term getName] } }
-  if {$depth > 8} { return "" }
+  if {$depth > 40} { return "" }
   foreach iterm [$net getITerms] {
     if {[$iterm isInputSignal] && [regexp {^sg13g2_(buf|dlygate|inv)} [[[$iterm getInst] getMaster] getName]]} {
       foreach output [[$iterm getInst] getITerms] {
