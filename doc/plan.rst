@@ -148,7 +148,8 @@ pass:
    y.Q = sat18((e.Q * b.I - e.I * b.Q) >> 11)
 
 In the estimation pass y is the correlation z_u that goes to the estimator, together with the energy
-``q_u = (m_u.I**2 + m_u.Q**2) >> 10``. Positions at or beyond N give nothing.
+``q_u = min((m_u.I**2 + m_u.Q**2) >> 10, 8191)``, 13 bits unsigned (only a mean of (-2048, -2048) reaches
+the limit). Positions at or beyond N give nothing.
 
 Demapping
 ~~~~~~~~~
@@ -318,9 +319,10 @@ Edge 0 is the clock edge at which the sample macro takes the read address of a g
 ====  ==========================================================================================
 edge  stage
 ====  ==========================================================================================
--1    coefficient inputs of the group registered (track word, fit values, phase, position)
+-2    coefficient inputs of the group registered (smoothed gain, fit values, phase, position)
+-1    coefficient phase and table index
 0     sample and soft macros take the address; sine table read
-1     read data captured in the register bank at the macro pins; coefficient multiply
+1     read data captured in the register bank at the macro pins; coefficient products
 2     transport register at the lanes (the bus crosses the die, no logic); coefficient ready
 3, 4  regeneration multiply, other user's soft symbol times its coefficient
 5     residual

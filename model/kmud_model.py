@@ -181,7 +181,7 @@ def conjugate_product(e, b):
 
 
 def symbol_energy(m):
-    return (m[0] * m[0] + m[1] * m[1]) >> 10
+    return min((m[0] * m[0] + m[1] * m[1]) >> 10, 8191)
 
 
 def demap(y, modulation, a_user):
