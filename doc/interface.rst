@@ -283,8 +283,8 @@ Resets
 
 An LLR packet that ``rst_n`` cuts short ends without ``llr_tlast``. The decoder shares ``rst_n``, so it drops its
 own part. The sample source does not share it, and resynchronises as described above. After ``rst_n`` rises, the
-reset synchroniser releases at the second rising edge of ``clk``, and ``smp_tready`` and ``ext_tready`` both rise at
-the third. A beat can be accepted at that edge.
+reset synchroniser releases at the second rising edge of ``clk``, and ``smp_tready`` and ``ext_tready`` are both set
+at the third, so the first beat can be accepted at the fourth.
 
 ``hresetn`` alone returns every register to its reset value and clears ``ahb_irq``. The detector keeps the
 configuration it holds and goes on with its bursts. Records that complete while ``hresetn`` is asserted are sent on
