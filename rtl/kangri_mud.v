@@ -1,6 +1,6 @@
 // Kangri-MUD top: units, memories, reset synchronisers and the crossings between clk and hclk
 module kangri_mud #(
-    parameter LANES = 2
+    parameter LANES = 1
 ) (
     input  wire         clk,
     input  wire         rst_n,

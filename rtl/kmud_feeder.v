@@ -243,15 +243,21 @@ module kmud_feeder #(
 
     // Coefficient phase. Each accumulator keeps the next group's phase as a low half, a high half and the
     // carry between them that the high half has not taken yet, so every add in it is 12 bits wide. Only the
-    // first group of a pass adds the fit values whole, because they may settle just before it.
+    // first group's phase is formed whole from the fit values, because they may settle just before it.
     reg [LANES*24-1:0] theta_low;
     reg [LANES*24-1:0] theta_high;
-    reg [LANES*2-1:0]  theta_carry;
+    reg [LANES*4-1:0]  theta_carry;
     reg [47:0]         theta_step;
     reg [LANES*48-1:0] theta_first;
-    reg [LANES*48-1:0] theta_second;
+    reg [LANES*28-1:0] second_low;
+    reg [LANES*24-1:0] second_high;
     reg [LANES*48-1:0] theta_resolved;
     reg [47:0]         step_now;
+    reg [2:0]          second_factor;
+    reg [23:0]         term_1;
+    reg [23:0]         term_2;
+    reg [23:0]         term_4;
+    reg [23:0]         phiref_inverse;
 
     always @(*) begin
         for (x = 0; x < 2; x = x + 1) begin
@@ -260,9 +266,18 @@ module kmud_feeder #(
         for (j = 0; j < LANES; j = j + 1) begin
             for (x = 0; x < 2; x = x + 1) begin
                 theta_first[48*j + 24*x +: 24] = times_small(set_dphi[24*x +: 24], j) - set_phiref[24*x +: 24];
-                theta_second[48*j + 24*x +: 24] = times_small(set_dphi[24*x +: 24], j + LANES)
-                                                - set_phiref[24*x +: 24];
-                theta_resolved[48*j + 24*x +: 24] = {theta_high[24*j + 12*x +: 12] + {11'd0, theta_carry[2*j + x]},
+
+                // Second group's phase in halves, the low half's carry left for later
+                second_factor = j + LANES;
+                term_1 = second_factor[0] ? set_dphi[24*x +: 24] : 24'd0;
+                term_2 = second_factor[1] ? {set_dphi[24*x +: 23], 1'b0} : 24'd0;
+                term_4 = second_factor[2] ? {set_dphi[24*x +: 22], 2'b00} : 24'd0;
+                phiref_inverse = ~set_phiref[24*x +: 24];
+                second_low[28*j + 14*x +: 14] = {2'b00, term_1[11:0]} + {2'b00, term_2[11:0]} + {2'b00, term_4[11:0]}
+                                              + {2'b00, phiref_inverse[11:0]} + 14'd1;
+                second_high[24*j + 12*x +: 12] = term_1[23:12] + term_2[23:12] + term_4[23:12] + phiref_inverse[23:12];
+
+                theta_resolved[48*j + 24*x +: 24] = {theta_high[24*j + 12*x +: 12] + {10'd0, theta_carry[4*j + 2*x +: 2]},
                                                      theta_low[24*j + 12*x +: 12]};
             end
         end
@@ -276,14 +291,14 @@ module kmud_feeder #(
             for (j = 0; j < LANES; j = j + 1) begin
                 for (x = 0; x < 2; x = x + 1) begin
                     if (issue_first) begin
-                        theta_low[24*j + 12*x +: 12] <= theta_second[48*j + 24*x +: 12];
-                        theta_high[24*j + 12*x +: 12] <= theta_second[48*j + 24*x + 12 +: 12];
-                        theta_carry[2*j + x] <= 1'b0;
+                        theta_low[24*j + 12*x +: 12] <= second_low[28*j + 14*x +: 12];
+                        theta_high[24*j + 12*x +: 12] <= second_high[24*j + 12*x +: 12];
+                        theta_carry[4*j + 2*x +: 2] <= second_low[28*j + 14*x + 12 +: 2];
                     end else begin
-                        {theta_carry[2*j + x], theta_low[24*j + 12*x +: 12]} <= {1'b0, theta_low[24*j + 12*x +: 12]}
-                                                                              + {1'b0, theta_step[24*x +: 12]};
+                        {theta_carry[4*j + 2*x +: 2], theta_low[24*j + 12*x +: 12]} <= {2'b00, theta_low[24*j + 12*x +: 12]}
+                                                                                    + {2'b00, theta_step[24*x +: 12]};
                         theta_high[24*j + 12*x +: 12] <= theta_high[24*j + 12*x +: 12] + theta_step[24*x + 12 +: 12]
-                                                       + {11'd0, theta_carry[2*j + x]};
+                                                       + {10'd0, theta_carry[4*j + 2*x +: 2]};
                     end
                 end
             end
