@@ -180,7 +180,7 @@ the cycle after a write to the same register returns the new value.
      - ID
      - RO
      - 31:16 0x4B4D, 15:8 version 1, 3:0 ``LANES``
-     - 0x4B4D0102
+     - 0x4B4D0101 (one lane)
    * - 0x004
      - CTRL
      - RW

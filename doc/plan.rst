@@ -18,7 +18,7 @@ Sizes
 -----
 
 =========================  ===========================================================
-``LANES``                  1 to 3, set to 2 (symbols processed per clock in each pass)
+``LANES``                  1 to 3, set to 1 (symbols processed per clock in each pass)
 burst length N             1 to 1616 symbols
 modulations                QPSK, 8PSK, 16QAM, chosen per user in the header
 iterations                 1 to 8, from the header
@@ -28,6 +28,10 @@ segment                    8 symbols, S = ceil(N / 8) segments, at most 202
 A group is the ``LANES`` symbols that the lanes take in one clock. Group g holds symbols ``LANES*g + j`` for
 lanes j = 0 to ``LANES``-1, and a pass has G = ceil(N / ``LANES``) groups. Lane j handles symbol ``LANES*g + j``
 for both users.
+
+The lane count was set at the trial synthesis. The whole top gave 180,153 cells at two lanes and 122,104 at one
+(runs/, trial synthesis), and one lane comes nearest the planned 105,000 cells. The lanes carry most of the
+multiplies (each is about 51,000 cells), so ``LANES`` is what moves the size.
 
 Number formats
 --------------
@@ -351,7 +355,7 @@ presented:
    iteration = G + (T_TURN - 1) + G + 10 = 2G + 69
 
 At two lanes and N = 1616, G = 808 and an iteration takes 1685 clocks, against the limit of 1700. One lane takes
-3301, half the rate. The turnaround covers the drain of the lanes (8 clocks to the estimator), the last segment gain
+3301, half the rate, which the requirements accept for one lane. The turnaround covers the drain of the lanes (8 clocks to the estimator), the last segment gain
 (3), the fit (about 40 for the reciprocals, the distance, the offset division and the products, with the 16-step
 CORDIC beside them) and the coefficient look-ahead (three track words and the smoothing), with a little margin.
 
