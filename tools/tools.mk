@@ -14,6 +14,9 @@ export SYNTH_THREADS := $(THREADS)
 export SYNTH_EFFORT SYNTH_DONT_USE
 run_synth = $(SYNTH_TOOL) tools/synth.tcl
 
+# Four-state simulation: $(call run_sim4,FILE_LIST,MORE_FILES,TOP,PLUSARGS,LOG)
+run_sim4 = $(SIMULATOR) sim -f $(1) $(2) --top $(3) --seed 1 -DFUNCTIONAL $(4) > $(5) 2>&1
+
 # A layout stage: $(call run_layout,SCRIPT,LOG)
 run_layout = $(LAYOUT_TOOL) -exit -no_splash -no_init -threads $(THREADS) -log $(2) $(1)
 
