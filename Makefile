@@ -1,4 +1,5 @@
 # simulation
+include tests/bench.mk
 
 # Layout flow
 include tools/tools.mk

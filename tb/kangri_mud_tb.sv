@@ -1322,8 +1322,9 @@ module kangri_mud_tb;
             if (edges_since_release == 4 && (!smp_tready || !ext_tready))
                 fail($sformatf("smp_tready %0d and ext_tready %0d after the third clk edge after rst_n", smp_tready,
                                ext_tready));
-            if (edges_since_release == 4 && ($isunknown(llr_tvalid) || $isunknown(rpt_valid)))
-                fail("a stream valid is unknown after reset");
+            if (edges_since_release >= 4
+                && $isunknown({smp_tready, ext_tready, llr_tvalid, llr_tlast, llr_tuser, rpt_valid, rpt_last}))
+                fail("a stream control output is unknown after reset");
         end
     endtask
 
@@ -1380,6 +1381,8 @@ module kangri_mud_tb;
         end
         if (ahb_checks && (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0))
             fail($sformatf("ahb_hreadyout %b ahb_hresp %b", ahb_hreadyout, ahb_hresp));
+        if (ahb_checks && hresetn && $isunknown(ahb_irq))
+            fail("ahb_irq is unknown after hresetn");
         if (ahb_irq)
             irq_high_cycles++;
     end

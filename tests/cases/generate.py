@@ -8,6 +8,7 @@ import sys
 import numpy as np
 
 HERE = os.path.dirname(os.path.abspath(__file__))
+OUT = HERE
 sys.path.insert(0, os.path.join(HERE, "..", "..", "model"))
 
 import kmud_channel as channel  # noqa: E402
@@ -157,7 +158,7 @@ def write_lines(path, lines):
 
 
 def write_case(case):
-    folder = os.path.join(HERE, case["name"])
+    folder = os.path.join(OUT, case["name"])
     rng = np.random.default_rng(case["seed"])
     period, length = case["pilot"]
     pilot = model.pilot_register(period, length)
@@ -206,7 +207,11 @@ def write_case(case):
 
 
 def main():
+    global OUT
     names = sys.argv[1:]
+    if names[:1] == ["--out"]:
+        OUT = names[1]
+        names = names[2:]
     for case in CASES:
         if not names or case["name"] in names:
             write_case(case)
