@@ -705,10 +705,15 @@ module kmud_estimator #(
         .quotient (span_reciprocal)
     );
 
+    wire        offset_usable = (span_count_0 != 7'd0) && (span_count_1 != 7'd0) &&
+                                !distance[31] && (distance_whole != 20'd0);
+
     always @(posedge gated_clk) begin
-        if (span_start) begin
-            offset_valid[span_user] <= (span_count_0 != 7'd0) && (span_count_1 != 7'd0) &&
-                                       !distance[31] && (distance_whole != 20'd0);
+        if (span_start && !span_user) begin
+            offset_valid[0] <= offset_usable;
+        end
+        if (span_start && span_user) begin
+            offset_valid[1] <= offset_usable;
         end
     end
 
@@ -832,7 +837,12 @@ module kmud_estimator #(
         end
     end
 
-    // Fit results, held per set and user
+    // Fit results, held per set and user. Each field is written through a constant select. Synthesis turns a
+    // write through a variable part-select into shifts, and the netlist written from them either sign-extends
+    // a signed value over the fields above or drops the write when it is simulated.
+    wire [1:0] result_slot = {pass_set, result_user};
+    integer    held;
+
     always @(posedge gated_clk or negedge reset_n) begin
         if (!reset_n) begin
             fit_gbar <= 128'd0;
@@ -841,17 +851,23 @@ module kmud_estimator #(
             fit_count <= 32'd0;
             fit_done_set <= 1'b0;
         end else begin
-            if (fitting && fit_step == 6'd0) begin
-                fit_count[16*pass_set +: 16] <= {count_user1, count_user0};
-            end
-            case (result_kind)
-                KIND_DPHI: fit_dphi[24*{pass_set, result_user} +: 24] <= dphi_result;
-                KIND_GBAR_I: fit_gbar[32*{pass_set, result_user} +: 16] <= mean_gain_saturated;
-                KIND_GBAR_Q: fit_gbar[32*{pass_set, result_user} + 16 +: 16] <= mean_gain_saturated;
-                KIND_PHIREF: fit_phiref[24*{pass_set, result_user} +: 24] <= mul_product[24:1];
-                default: begin
+            for (held = 0; held < 2; held = held + 1) begin
+                if (fitting && fit_step == 6'd0 && pass_set == held) begin
+                    fit_count[16*held +: 16] <= {count_user1, count_user0};
                 end
-            endcase
+            end
+            for (held = 0; held < 4; held = held + 1) begin
+                if (result_slot == held) begin
+                    case (result_kind)
+                        KIND_DPHI: fit_dphi[24*held +: 24] <= dphi_result;
+                        KIND_GBAR_I: fit_gbar[32*held +: 16] <= mean_gain_saturated;
+                        KIND_GBAR_Q: fit_gbar[32*held + 16 +: 16] <= mean_gain_saturated;
+                        KIND_PHIREF: fit_phiref[24*held +: 24] <= mul_product[24:1];
+                        default: begin
+                        end
+                    endcase
+                end
+            end
             if (fit_end) begin
                 fit_done_set <= pass_set;
             end
