@@ -23,10 +23,11 @@ foreach line [split [read [open $list]] "\n"] {
   if {![file exists $line]} { set line [file join [file dirname $list] $line] }
   lappend sources $line
 }
-read_rtl -top $top -parameter LANES=$::env(LANES) {*}$sources
+read_rtl -top $top {*}$sources
 
 read_sdc -read_dir /opt/signoff $::env(FLOW_SDC)
-synthesize -effort $::env(SYNTH_EFFORT)
+# The inner stages guide the equivalence check
+synthesize -effort $::env(SYNTH_EFFORT) -stages $::env(SYNTH_OUT)/stages
 
 report_results
 report_cell_usage > $::env(SYNTH_OUT)/synth_cells.rpt

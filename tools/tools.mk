@@ -20,6 +20,13 @@ run_sim4 = $(SIMULATOR) sim -f $(1) $(2) --top $(3) --seed 1 -DFUNCTIONAL $(4) >
 # A layout stage: $(call run_layout,SCRIPT,LOG)
 run_layout = $(LAYOUT_TOOL) -exit -no_splash -no_init -threads $(THREADS) -log $(2) $(1)
 
+# Equivalence of a netlist with the RTL: $(run_equiv) FOLDER NETLIST STAGES, with SLOW_LIB, MACRO_SLOW_LIBS
+# and RTL_FILES in the environment
+run_equiv = tools/equiv.sh
+
+# Pictures from a DEF, by OpenROAD's viewer without a display
+run_picture = QT_QPA_PLATFORM=offscreen openroad -no_splash -no_init -exit
+
 TOOL_VERSIONS = $(SYNTH_TOOL) --version; $(LAYOUT_TOOL) -version; $(SIMULATOR) --version; $(EQUIV_TOOL) --version
 
 .PHONY: tool-versions
