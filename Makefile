@@ -6,7 +6,6 @@ include tools/tools.mk
 
 export PDK_ROOT  ?= /opt/pdk
 export FLOW_HOME ?= /opt/orfs/flow
-export LANES     ?= 2
 export RTL_FILES ?= rtl/files.f
 BUILD            ?= build
 
@@ -23,23 +22,25 @@ FLOW_COMMON := flow/settings.tcl constraints/*.sdc tools/tools.mk
 
 # Stages of each level, in order, with the script and the stages whose databases they read.
 # Revision B takes the frozen scan netlist of the base and does not stitch again.
-STAGES_$(BASE) := floorplan pdn scan_swap global_place scan_stitch place
-STAGES_$(REVB) := floorplan pdn global_place place
+STAGES_$(BASE) := floorplan pdn scan_swap global_place ties scan_stitch place global_route
+STAGES_$(REVB) := floorplan pdn global_place place global_route
 SCRIPT_floorplan    := flow/floorplan.tcl flow/outline.tcl
-SCRIPT_pdn          := flow/pdn.tcl
+SCRIPT_pdn          := flow/pdn.tcl flow/outline.tcl
 SCRIPT_scan_swap    := flow/scan_swap.tcl
 SCRIPT_global_place := flow/global_place.tcl
+SCRIPT_ties         := flow/ties.tcl
 SCRIPT_scan_stitch  := flow/scan_stitch.tcl flow/scan.tcl
 SCRIPT_place        := flow/place.tcl
+SCRIPT_global_route := flow/global_route.tcl
 SCRIPT_$(REVB)_floorplan := flow/floorplan_revb.tcl flow/outline.tcl
 
-.PHONY: FORCE all synth floorplan pdn scan_swap global_place scan_stitch place early-def check-layout
-all: place
+.PHONY: FORCE all synth floorplan pdn scan_swap global_place ties scan_stitch place global_route early-def check-layout
+all: global_route
 
 # Synthesis
 SYNTH_DIR := $(BUILD)/$(BASE)
 $(SYNTH_DIR)/synth.stamp: FORCE
-	@flow/stamp.sh $@ LANES=$(LANES) -- $(RTL_FILES) $$(flow/sources.sh $(RTL_FILES)) tools/synth.tcl tools/tools.mk constraints/*.sdc
+	@flow/stamp.sh $@ -- $(RTL_FILES) $$(flow/sources.sh $(RTL_FILES)) tools/synth.tcl tools/tools.mk constraints/*.sdc
 
 $(SYNTH_DIR)/synth.v: $(SYNTH_DIR)/synth.stamp
 	DESIGN_TOP=$(BASE) FLOW_SDC=constraints/flow.sdc SYNTH_OUT=$(SYNTH_DIR) \
@@ -77,7 +78,7 @@ $(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).stamp | $(if $(3),$(BUILD)/$(1)/$(3).
 	FLOW_BASE_BUILD=$(BUILD)/$(BASE) \
 	$$(call run_layout,$(firstword $(or $(SCRIPT_$(1)_$(2)),$(SCRIPT_$(2)))),$(BUILD)/$(1)/$(2).log) > /dev/null \
 	  || { tail -30 $(BUILD)/$(1)/$(2).log; exit 1; }
-	@grep -E '^(die|frozen|report|utilization|wns|tns|overflow|chains)' $(BUILD)/$(1)/$(2).log || true
+	@grep -E '^(die|frozen|report|utilization|wns|tns|overflow|chains|ties|scan flops)' $(BUILD)/$(1)/$(2).log || true
 
 $(1).$(2): $(BUILD)/$(1)/$(2).odb
 .PHONY: $(1).$(2)
@@ -94,14 +95,49 @@ synth: $(SYNTH_DIR)/synth.v
 floorplan: $(foreach level,$(LEVELS),$(level).floorplan)
 pdn: $(foreach level,$(LEVELS),$(level).pdn)
 scan_swap: $(BASE).scan_swap
+ties: $(BASE).ties
 global_place: $(foreach level,$(LEVELS),$(level).global_place)
 scan_stitch: $(BASE).scan_stitch
 place: $(foreach level,$(LEVELS),$(level).place)
+global_route: $(foreach level,$(LEVELS),$(level).global_route)
 
-# Placed DEF for the early sign-off run
+# Placed DEF for the early sign-off run and the pictures
 $(BUILD)/%/placed.def: $(BUILD)/%/place.odb
 	FLOW_BUILD=$(BUILD)/$* $(call run_layout,flow/write_def.tcl,$(BUILD)/$*/write_def.log) > /dev/null
 early-def: $(foreach level,$(LEVELS),$(BUILD)/$(level)/placed.def)
+
+# Early sign-off of both levels: constraints and taps on the placed design
+.PHONY: early
+early: early-def
+	@status=0; for level in $(LEVELS); do \
+	  signoff run signoff/$$level.toml --early $(BUILD)/$$level/placed.def || status=1; \
+	done; exit $$status
+
+# Pictures of the placed levels
+PICTURES := $(foreach level,$(LEVELS),runs/$(level)_placed.png)
+runs/%_placed.png: $(BUILD)/%/placed.def flow/picture.tcl
+	@mkdir -p runs
+	FLOW_DEF=$< FLOW_PICTURE=$@ $(run_picture) flow/picture.tcl > $(BUILD)/$*/picture.log 2>&1 || { tail -5 $(BUILD)/$*/picture.log; exit 1; }
+	@test -s $@
+.PHONY: pictures
+pictures: $(PICTURES)
+
+# The flow's last netlist, written from its last database, proved equal to the RTL
+LAST_STAGE := global_route
+$(BUILD)/%/final.v: $(BUILD)/%/$(LAST_STAGE).odb flow/write_netlist.tcl
+	FLOW_BUILD=$(BUILD)/$* FLOW_INPUT=$< $(call run_layout,flow/write_netlist.tcl,$(BUILD)/$*/write_netlist.log) > /dev/null
+
+define equiv_rules
+equiv.$(1): $(BUILD)/$(1)/final.v $(SYNTH_DIR)/synth.v
+	SLOW_LIB=$(STDCELL_SLOW_LIB) MACRO_SLOW_LIBS="$(MACRO_SLOW_LIBS)" RTL_FILES=$(RTL_FILES) \
+	$(run_equiv) $(BUILD)/$(1)/equiv $(BUILD)/$(1)/final.v $(SYNTH_DIR)/stages > $(BUILD)/$(1)/equiv.log 2>&1 \
+	  || { tail -20 $(BUILD)/$(1)/equiv.log; exit 1; }
+	@tail -3 $(BUILD)/$(1)/equiv.log
+.PHONY: equiv.$(1)
+endef
+$(foreach level,$(LEVELS),$(eval $(call equiv_rules,$(level))))
+.PHONY: equiv
+equiv: $(foreach level,$(LEVELS),equiv.$(level))
 
 # Own check of the placed design and the flow's settings against the floorplan and scan targets
 define check_rules
@@ -115,5 +151,21 @@ check-layout.$(1): $(BUILD)/$(REVB)/floorplan.odb
 endef
 $(foreach level,$(LEVELS),$(eval $(call check_rules,$(level))))
 check-layout: $(foreach level,$(LEVELS),check-layout.$(level))
+
+# What CI holds the flow's last stage to, with exceptions in signoff/pending
+define flow_check_rules
+flow-check.$(1): $(BUILD)/$(1)/$(LAST_STAGE).odb
+	FLOW_LEVEL=$(1) FLOW_INPUT=$$< FLOW_LOG=$(BUILD)/$(1)/$(LAST_STAGE).log \
+	$$(call run_layout,flow/ci_check.tcl,$(BUILD)/$(1)/ci_check.log) > /dev/null; status=$$$$?; \
+	grep -E '^(ok|open|FAIL) ' $(BUILD)/$(1)/ci_check.log; exit $$$$status
+.PHONY: flow-check.$(1)
+endef
+$(foreach level,$(LEVELS),$(eval $(call flow_check_rules,$(level))))
+.PHONY: flow-check flow-ci
+flow-check: $(foreach level,$(LEVELS),flow-check.$(level))
+
+# CI of the flow: both levels as far as the flow goes, then every check; make -k runs them all
+flow-ci: global_route
+	$(MAKE) -k check-layout flow-check early equiv pictures
 
 FORCE:

@@ -11,8 +11,10 @@ if {$::kmud_mode eq "func"} {
 }
 
 # hresetn enters the clk domain only through its reset synchroniser, and through the test_mode bypass
-# in shift. Its bound counts the AHB budget of 9.0 ns at the port plus one clk period.
-set_max_delay 17.0 -ignore_clock_latency -from [get_ports hresetn] -to [get_clocks clk]
+# in shift. Its bound counts the AHB budget of 9.0 ns at the port plus one clk period. In the flow's own
+# mode test_mode is free, so the bypass paths of shift (10 ns at the port, 40 ns clocks) are bounded too.
+set hresetn_bound [expr {$::kmud_mode eq "flow" ? 30.0 : 17.0}]
+set_max_delay $hresetn_bound -ignore_clock_latency -from [get_ports hresetn] -to [get_clocks clk]
 if {$::kmud_mode eq "func"} {
   set_false_path -hold -from [get_ports hresetn] -to [get_clocks clk]
 }

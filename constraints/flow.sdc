@@ -9,6 +9,7 @@ source constraints/test.sdc
 source constraints/resets.sdc
 source constraints/crossings.sdc
 
-# test_mode is held at 0 in func, and its paths (the reset bypass) only work in shift, at 40 ns with
-# 10 ns budgets at the ports. The bound leaves it that time here, where it would else meet func budgets.
-set_max_delay 20.0 -from [get_ports test_mode]
+# test_mode and scan_en are held at 0 in func, and their paths (the reset bypass, the scan muxes and the
+# scan_en tree) only work in shift, at 40 ns with 10 ns budgets at the ports. The bound leaves them that
+# time here, where they would else meet func budgets.
+set_max_delay 20.0 -from [get_ports {test_mode scan_en}]

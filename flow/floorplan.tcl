@@ -9,14 +9,17 @@ source flow/outline.tcl
 # Synthesis buffers go: placement and repair buffer by place
 remove_buffers
 
-# Frozen netlist's area, foretold from the synthesized one: each flop becomes its scan twin, each tied
-# pin gets its own tie cell, and scan adds the lockup latch and the scan_en buffer tree
+# Frozen netlist's area, foretold from the synthesized one: each flop becomes its scan twin, the tied
+# pins share tie cells tie_fanout at a time, each tied port has its own, and scan adds the lockup latch
+# with its tie and the scan_en buffer tree. The scan_out ports lose their ties to the chains. Grouping
+# within the channel fences adds a few tie cells (some 100 um2) that this leaves out.
 set block [ord::get_db_block]
 set db [ord::get_db]
 set cell_area 0.0
 set macro_area 0.0
 set flops 0
 set tied_pins 0
+set ties 0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {[[$inst getMaster] isBlock]} {
@@ -26,20 +29,24 @@ foreach inst [$block getInsts] {
     incr flops
   } elseif {[string match sg13g2_tie* $master]} {
     foreach iterm [$inst getITerms] {
-      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { incr tied_pins [expr {[llength [[$iterm getNet] getITerms]] - 1}] }
+      if {![$iterm isOutputSignal] || [set net [$iterm getNet]] eq "NULL"} continue
+      set pins [expr {[llength [$net getITerms]] - 1}]
+      set ports [llength [lmap term [$net getBTerms] { expr {[string match scan_out* [$term getName]] ? [continue] : $term} }]]
+      incr tied_pins $pins
+      incr ties [expr {($pins + $tie_fanout - 1) / $tie_fanout + $ports}]
     }
   } else {
     set cell_area [expr {$cell_area + [area_of $master]}]
   }
 }
-set cell_area [expr {$cell_area + $tied_pins * [area_of sg13g2_tielo] + [area_of $lockup_master]}]
+set cell_area [expr {$cell_area + ($ties + 1) * [area_of sg13g2_tielo] + [area_of $lockup_master]}]
 set tree_buffers 0
 for {set level [expr {int(ceil($flops / double($scan_fanout)))}]} {$level > 1} {set level [expr {int(ceil($level / double($scan_fanout)))}]} {
   incr tree_buffers $level
 }
 set cell_area [expr {$cell_area + ($tree_buffers + 1) * [area_of $scan_buffer]}]
-puts [format "frozen netlist, foretold: %.0f um2 of cells (%d flops, %d tied pins, %d scan_en buffers), %.0f um2 of macros" \
-  $cell_area $flops $tied_pins $tree_buffers $macro_area]
+puts [format "frozen netlist, foretold: %.0f um2 of cells (%d flops, %d tie cells for %d tied pins, %d scan_en buffers), %.0f um2 of macros" \
+  $cell_area $flops $ties $tied_pins $tree_buffers $macro_area]
 
 # Die: the core holds cells and macros at the level's utilization, and the die is die_aspect:1 wide.
 # With margin m, (aspect * h - 2m) (h - 2m) = core area gives the die height h.
@@ -60,34 +67,43 @@ set core_y1 [expr {$m + $core_height}]
 puts [format "die %.2f x %.2f um (%.3f:1), core %.2f x %.2f um" $die_width $die_height [expr {$die_width / $die_height}] $core_width $core_height]
 initialize_floorplan -die_area [list 0 0 $die_width $die_height] -core_area [list $core_x0 $core_y0 $core_x1 $core_y1] -site $site
 
+read_core
 make_cell_tracks
 set_routing
 
 # Macro columns
-place_west_column $core_x0
+place_west_column
 set east_column_x0 [place_east_column [expr {$core_x1 - $east_strip}]]
 set west_channels [channels u_sample_mem]
 set east_channels [concat [channels u_soft_mem] [channels u_track_mem]]
 puts "west channels: $west_channels"
 puts "east column from x = $east_column_x0"
 
-# Keep-outs: no rows within macro_keepout of a macro; soft blockages at the channel mouths
+# Keep-outs: no rows within macro_keepout of a macro; soft blockages at the channel mouths; fences in the channels
 cut_rows -halo_width_x $macro_keepout -halo_width_y $macro_keepout
 block_mouths [concat $west_channels $east_channels]
+fence_channels [concat $west_channels $east_channels]
+
+# The intake's registers stand at the column's east side, beside the middle channel, where the sample
+# wires arrive over the macros and the write buses leave for the three channels
+guide_intake [lindex $west_channels 1]
 
 # Pins. North and south pins keep their places in revision B, so they stay 100 um inside its east edge.
 set revb_core_width [expr {ceil(($cell_area + $macro_area) / ($::env(FLOW_REVB_UTILIZATION) / 100.0) / $core_height / $site_width) * $site_width}]
 set north_south_limit [expr {$revb_core_width + 2 * $m - 100.0}]
 set west_box [lindex $west_channels 1]
 set west_x1 [lindex $west_box 2]
-place_pin_row [concat [bus smp_tdata 32] smp_tuser smp_tvalid smp_tlast smp_tready] west Metal3 [lindex $west_box 1] [lindex $west_box 3]
+set smp_pins [concat [bus smp_tdata 32] smp_tuser smp_tvalid smp_tlast smp_tready]
+place_pins_on_faces $smp_pins west Metal3 [lmap name [lrange $west_box 4 5] { $block findInst $name }]
 
+# East pins in two compact groups beside the east strip, which holds the LLR output and the regenerator's
+# input: the LLR group where the northern two soft pairs meet, the ext group where the southern two meet
 set soft_channels [lsort -real -decreasing -index 1 [channels u_soft_mem]]
 set llr_pins [concat [bus llr_tdata 128] [bus llr_tuser 15] llr_tvalid llr_tlast llr_tready]
 set ext_pins [concat [bus ext_tdata 128] [bus ext_tuser 14] ext_tvalid ext_tlast ext_tready]
-foreach {pins channel} [list [lrange $llr_pins 0 72] 0 [lrange $llr_pins 73 end] 1 [lrange $ext_pins 0 72] 2 [lrange $ext_pins 73 end] 3] {
-  set box [lindex $soft_channels $channel]
-  place_pin_row $pins east Metal3 [lindex $box 1] [lindex $box 3]
+foreach {pins first} [list $llr_pins 0 $ext_pins 2] {
+  set middle [expr {([lindex $soft_channels $first 1] + [lindex $soft_channels [expr {$first + 1}] 3]) / 2}]
+  place_pin_row $pins east Metal3 [expr {$middle - $east_pin_span / 2}] [expr {$middle + $east_pin_span / 2}]
 }
 
 set ahb_pins [concat ahb_hsel [bus ahb_haddr 12] [bus ahb_htrans 2] ahb_hwrite [bus ahb_hsize 3] [bus ahb_hwdata 32] ahb_hready \
@@ -120,10 +136,5 @@ foreach term [$block getBTerms] {
     [db_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
 }
 close $pins
-
-# Each tied pin gets its own tie cell, next to it
-foreach tie {sg13g2_tielo/L_LO sg13g2_tiehi/L_HI} {
-  repair_tie_fanout -separation 2 [get_lib_pins */$tie]
-}
 
 save_stage floorplan

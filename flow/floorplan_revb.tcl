@@ -33,14 +33,25 @@ set core_y1 [expr {$m + $core_height}]
 puts [format "die %.2f x %.2f um (%.3f:1), core %.2f x %.2f um, east edge %.2f um in" $die_width $die_height \
   [expr {$die_width / $die_height}] $core_width $core_height [expr {$base_width - $die_width}]]
 initialize_floorplan -die_area [list 0 0 $die_width $die_height] -core_area [list $core_x0 $core_y0 $core_x1 $core_y1] -site $site
+read_core
 make_cell_tracks
 set_routing
 
 # Macro columns: the west column as in the base, the east column against the new edge
-place_west_column $core_x0
+place_west_column
 place_east_column [expr {$core_x1 - $east_strip}]
 cut_rows -halo_width_x $macro_keepout -halo_width_y $macro_keepout
-block_mouths [concat [channels u_sample_mem] [channels u_soft_mem] [channels u_track_mem]]
+set channel_boxes [concat [channels u_sample_mem] [channels u_soft_mem] [channels u_track_mem]]
+block_mouths $channel_boxes
+fence_channels $channel_boxes
+guide_intake [lindex [channels u_sample_mem] 1]
+
+# A tie cell of the frozen netlist joins the fence of its loads
+foreach inst [$block getInsts] {
+  if {![string match sg13g2_tie* [[$inst getMaster] getName]]} continue
+  set loads [loads_of [driven_net $inst]]
+  if {[llength $loads] && [set fence [fence_of [lindex $loads 0]]] ne "NULL"} { $fence addInst $inst }
+}
 
 set outline [open $::env(FLOW_BUILD)/outline.txt w]
 puts $outline [list $die_width $die_height $m]

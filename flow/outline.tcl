@@ -15,11 +15,24 @@ proc area_of {name} {
   expr {[db_microns [$master getWidth]] * [db_microns [$master getHeight]]}
 }
 
+# The core as the rows give it: initialize_floorplan snaps the core's edges to the row grid
+proc read_core {} {
+  set core [[ord::get_db_block] getCoreArea]
+  lassign [lmap value [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]] { db_microns $value }] \
+    ::core_x0 ::core_y0 ::core_x1 ::core_y1
+}
+
+# Channel of a pair of this master: a whole number of rows, so that its rows start on a macro's pin edge
+proc channel_of {master_name} {
+  set width [expr {$master_name eq "RM_IHPSG13_1P_256x32_c2_bm_bist" ? $::track_channel : $::macro_channel}]
+  expr {round($width / $::row_height) * $::row_height}
+}
+
 # Face-to-face pair: the lower macro mirrored so that both pin edges face the channel
 proc place_pair {lower upper x y} {
   set height [db_microns [[$lower getMaster] getHeight]]
   place_macro -macro_name [$lower getName] -location [list $x $y] -orientation MX -exact
-  set upper_y [expr {$y + $height + $::channel}]
+  set upper_y [expr {$y + $height + [channel_of [[$lower getMaster] getName]]}]
   place_macro -macro_name [$upper getName] -location [list $x $upper_y] -orientation R0 -exact
   return [expr {$upper_y + [db_microns [[$upper getMaster] getHeight]]}]
 }
@@ -27,20 +40,20 @@ proc place_pair {lower upper x y} {
 # Height taken by a pair, rounded up to whole rows
 proc pair_pitch {master_name} {
   set master [[ord::get_db] findMaster $master_name]
-  set height [expr {2 * [db_microns [$master getHeight]] + $::channel}]
+  set height [expr {2 * [db_microns [$master getHeight]] + [channel_of $master_name]}]
   expr {ceil($height / $::row_height) * $::row_height}
 }
 
 proc on_row {y} { expr {$::core_y0 + round(($y - $::core_y0) / $::row_height) * $::row_height} }
 
-# The channel is a whole number of rows, so that its rows start on a macro's pin edge
-set channel [expr {round($macro_channel / $row_height) * $row_height}]
-
-# West column: sample slots from south to north, centred on the core height
-proc place_west_column {x} {
+# West column: sample slots from south to north, centred on the core height, beyond a routing corridor
+# along the core's west edge
+proc place_west_column {} {
   set sample [find_macros RM_IHPSG13_1P_512x64_c2_bm_bist u_sample_mem]
   set pitch [pair_pitch RM_IHPSG13_1P_512x64_c2_bm_bist]
+  set x [expr {$::core_x0 + round($::west_corridor / $::site_width) * $::site_width}]
   set y [on_row [expr {($::core_y0 + $::core_y1) / 2 - 1.5 * $pitch}]]
+  soft_block $::core_x0 $y $x [expr {$y + 3 * $pitch}]
   foreach slot {0 1 2} {
     place_pair [dict get $sample [expr {2 * $slot}]] [dict get $sample [expr {2 * $slot + 1}]] $x $y
     set y [expr {$y + $pitch}]
@@ -76,7 +89,7 @@ proc place_east_column {x_east} {
   return [expr {$x_east - max($soft_width, 2 * $track_width + $::track_block_gap)}]
 }
 
-# Channels of a column: {x0 y0 x1 y1} between the two macros of each face-to-face pair
+# Channels of a column: {x0 y0 x1 y1 lower upper} between the two macros of each face-to-face pair
 proc channels {pattern} {
   set boxes {}
   foreach master $::macro_masters {
@@ -87,8 +100,9 @@ proc channels {pattern} {
       foreach upper $insts {
         set other [$upper getBBox]
         if {[$upper getOrient] eq "R0" && [$other xMin] == [$box xMin] && [$other yMin] > [$box yMax]
-            && [db_microns [expr {[$other yMin] - [$box yMax]}]] < 2 * $::channel} {
-          lappend boxes [lmap value [list [$box xMin] [$box yMax] [$box xMax] [$other yMin]] { db_microns $value }]
+            && [db_microns [expr {[$other yMin] - [$box yMax]}]] < 2 * [channel_of $master]} {
+          lappend boxes [concat [lmap value [list [$box xMin] [$box yMax] [$box xMax] [$other yMin]] { db_microns $value }] \
+            [list [$lower getName] [$upper getName]]]
         }
       }
     }
@@ -121,17 +135,75 @@ proc bus {name width} {
   return $names
 }
 
+# Soft blockage: global placement leaves the box free, repair may still put buffers there
+proc soft_block {x0 y0 x1 y1} {
+  set blockage [odb::dbBlockage_create [ord::get_db_block] [db_units $x0] [db_units $y0] [db_units $x1] [db_units $y1]]
+  $blockage setSoft
+}
+
 # Soft blockages at both mouths of each channel keep the placer from packing the bus entries
 proc block_mouths {boxes} {
-  set block [ord::get_db_block]
   foreach box $boxes {
     lassign $box x0 y0 x1 y1
     foreach {from to} [list [expr {$x0 - $::mouth_depth}] $x0 $x1 [expr {$x1 + $::mouth_depth}]] {
       set from [expr {max($from, $::core_x0)}]
       set to [expr {min($to, $::core_x1)}]
-      if {$to <= $from} continue
-      set blockage [odb::dbBlockage_create $block [db_units $from] [db_units $y0] [db_units $to] [db_units $y1]]
-      $blockage setSoft
+      if {$to > $from} { soft_block $from $y0 $to $y1 }
     }
   }
+}
+
+# Fences: a channel holds only the capture banks and address logic of its two macros, so that the buses
+# between the macros and the centre have its tracks to themselves
+proc fence_channels {boxes} {
+  set block [ord::get_db_block]
+  set groups {}
+  foreach box $boxes {
+    lassign $box x0 y0 x1 y1 lower upper
+    set name fence_[lindex [split $lower .] 0]
+    set region [odb::dbRegion_create $block $name]
+    $region setRegionType EXCLUSIVE
+    odb::dbBox_create $region [db_units $x0] [db_units $y0] [db_units $x1] [db_units $y1]
+    set group [odb::dbGroup_create $region $name]
+    foreach macro [list $lower $upper] { dict set groups [lindex [split $macro .] 0] $group }
+  }
+  foreach inst [$block getInsts] {
+    set wrapper [lindex [split [$inst getName] .] 0]
+    if {![[$inst getMaster] isBlock] && [dict exists $groups $wrapper]} { [dict get $groups $wrapper] addInst $inst }
+  }
+}
+
+# Pins spread over the faces of macros, one share of the list for each macro, so that their wires cross
+# the column on Metal5 over the macros and leave the channels to the memory buses
+proc place_pins_on_faces {names side layer macros} {
+  set count [llength $macros]
+  set first 0
+  foreach macro $macros {
+    set last [expr {$first + ([llength $names] - $first) / $count - 1}]
+    set box [$macro getBBox]
+    place_pin_row [lrange $names $first $last] $side $layer [db_microns [$box yMin]] [db_microns [$box yMax]]
+    set first [expr {$last + 1}]
+    incr count -1
+  }
+}
+
+# Region over {x0 y0 x1 y1} that holds the registers named by a pattern; their logic follows them
+proc guide_registers {name box pattern} {
+  set block [ord::get_db_block]
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region {*}[lmap value $box { db_units $value }]
+  set group [odb::dbGroup_create $region $name]
+  foreach inst [$block getInsts] {
+    if {[string match $pattern [$inst getName]]} { $group addInst $inst }
+  }
+}
+
+# Region of the intake's registers, east of the middle sample channel and a gap away from the column,
+# where the channels' buses turn north and south
+proc guide_intake {west_channel} {
+  lassign $::intake_box gap width height
+  lassign $west_channel x0 y0 x1 y1
+  set y [expr {($y0 + $y1) / 2}]
+  guide_registers intake [list [expr {$x1 + $gap}] [expr {$y - $height / 2}] [expr {$x1 + $gap + $width}] [expr {$y + $height / 2}]] u_intake.*
 }

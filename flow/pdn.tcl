@@ -15,6 +15,27 @@ add_pdn_stripe -grid core -layer Metal1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer TopMetal1 -width $top_strap_width -pitch $top_strap_pitch -offset [expr {$top_strap_pitch / 2}]
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 
+# Channels: one VDD and one VSS Metal5 stripe in the middle of each macro channel, drawn by the grid of
+# the channel's lower macro beyond its outline (-allow_out_of_core). Each lies on a rail of its own net and covers no rail of the other, and the
+# rails' stacks to TopMetal1 join it. A Metal1 connection would lay vias all along the rail, which
+# blocks Metal2 to Metal4 across it.
+source flow/outline.tcl
+set block [ord::get_db_block]
+set channel_stripes {}
+foreach box [concat [channels u_sample_mem] [channels u_soft_mem] [channels u_track_mem]] {
+  lassign $box x0 y0 x1 y1 lower
+  set middle [db_units [expr {($y0 + $y1) / 2}]]
+  foreach row [$block getRows] {
+    set row_box [$row getBBox]
+    if {[$row_box yMin] <= $middle && $middle < [$row_box yMax] && [$row_box xMin] < [db_units $x1] && [$row_box xMax] > [db_units $x0]} break
+  }
+  set low [db_microns [$row_box yMin]]
+  set high [db_microns [$row_box yMax]]
+  set base [db_microns [[[$block findInst $lower] getBBox] yMin]]
+  set rails [expr {[$row getOrient] eq "R0" ? [list VSS $low VDD $high] : [list VDD $low VSS $high]}]
+  dict set channel_stripes $lower [lmap {net y} $rails { list $net [expr {round(($y - $base - $channel_strap_width / 2) * 100) / 100.0}] }]
+}
+
 # Macros: Metal5 straps across each macro's Metal4 supply pins, placed by supply band. VDD! reaches only
 # the band next to the pin edge (LEF: 0 to 38.8 um), VDDARRAY! the rest from 45.5 um, so each band gets
 # its own VDD straps. VSS! spans the whole height.
@@ -41,6 +62,13 @@ foreach inst [[ord::get_db_block] getInsts] {
   add_pdn_stripe -grid $name -layer Metal5 -width $macro_strap_width -nets VDD -offset $vdd_strap -pitch $height -number_of_straps 1
   add_pdn_stripe -grid $name -layer Metal5 -width $macro_strap_width -offset $array_from -pitch $macro_strap_pitch \
     -starts_with GROUND -number_of_straps $array_straps
+  if {[dict exists $channel_stripes $name]} {
+    foreach stripe [dict get $channel_stripes $name] {
+      lassign $stripe net offset
+      add_pdn_stripe -grid $name -layer Metal5 -width $channel_strap_width -nets $net -offset $offset -pitch $height -number_of_straps 1 \
+        -allow_out_of_core
+    }
+  }
   add_pdn_connect -grid $name -layers {Metal4 Metal5}
   add_pdn_connect -grid $name -layers {Metal5 TopMetal1}
 }

@@ -1,8 +1,14 @@
 source flow/settings.tcl
 open_stage $::env(FLOW_INPUT)
 
-# Timing-driven placement from the first one, with the chains in place
-global_placement -timing_driven -skip_initial_place -density $place_density
+# Tie cells keep their groups, which repair would split into one tie for each pin
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match sg13g2_tie* [[$inst getMaster] getName]]} { $inst setDoNotTouch 1 }
+}
+
+# Timing-driven placement from the first one, with the chains in place. Registers are not spread along
+# late paths: that moved the capture banks up to 330 um from their macro pins, onto the 7 ns read path.
+global_placement -timing_driven -skip_register_spreading -skip_initial_place -density $place_density
 estimate_parasitics -placement
 repair_design
 detailed_placement
@@ -20,7 +26,7 @@ puts [format "wns %.3f ns, tns %.1f ns (setup, slow corner)" [sta::worst_slack -
 puts [format "wns %.3f ns (hold, ideal clocks)" [sta::worst_slack -min]]
 report_checks -path_delay max -group_path_count 5 -format end > $::env(FLOW_BUILD)/place_setup.rpt
 report_checks -path_delay max -fields {slew cap fanout} > $::env(FLOW_BUILD)/place_worst.rpt
-save_stage place
 
-# Congestion estimate, not kept in the database
-global_route -allow_congestion -congestion_report_file $::env(FLOW_BUILD)/place_congestion.rpt
+# Every supply pin on the grid
+foreach net {VDD VSS} { check_power_grid -net $net }
+save_stage place

@@ -5,13 +5,14 @@ set db [ord::get_db]
 
 source flow/scan.tcl
 
-# Serpentine order: bands of band_width across x, walked up and down in turn
+# Serpentine order: bands of band_width across y, walked east and west in turn. A link that crosses a
+# macro column then runs on Metal5 over the macros; a north-south one could only take the die margin.
 proc serpentine {insts band_width} {
   set keyed {}
   foreach inst $insts {
     lassign [location $inst] x y
-    set band [expr {int($x / [db_units $band_width])}]
-    lappend keyed [list $band [expr {$band % 2 ? -$y : $y}] $inst]
+    set band [expr {int($y / [db_units $band_width])}]
+    lappend keyed [list $band [expr {$band % 2 ? -$x : $x}] $inst]
   }
   lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] { lindex $entry 2 }
 }
@@ -36,22 +37,22 @@ set hclk_flops [serpentine [dict get $flops hclk] 200.0]
 set total [expr {[llength $clk_flops] + [llength $hclk_flops]}]
 puts "scan flops: [llength $clk_flops] on clk, [llength $hclk_flops] on hclk"
 
-# Chain lengths balanced within one flop. The clk flops are cut into strips across x; the hclk chain
-# takes the westmost strip, nearest the AHB slave, and then the hclk flops behind the lockup latch.
+# Chain lengths balanced within one flop. The clk flops are cut into strips across y; the hclk chain
+# takes the northmost strip, nearest the AHB slave, and then the hclk flops behind the lockup latch.
 set order [list $hclk_chain]
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
   if {$chain != $hclk_chain} { lappend order $chain }
 }
-set by_x [lmap entry [lsort -integer -index 0 [lmap inst $clk_flops { list [lindex [location $inst] 0] $inst }]] { lindex $entry 1 }]
+set by_y [lmap entry [lsort -integer -decreasing -index 0 [lmap inst $clk_flops { list [lindex [location $inst] 1] $inst }]] { lindex $entry 1 }]
 set start 0
 set chains {}
 foreach chain $order {
   set length [expr {$total / $scan_chains + ($chain < $total % $scan_chains)}]
   if {$chain == $hclk_chain} { set length [expr {$length - [llength $hclk_flops]}] }
-  set strip [lrange $by_x $start [expr {$start + $length - 1}]]
+  set strip [lrange $by_y $start [expr {$start + $length - 1}]]
   incr start $length
-  set width [db_microns [expr {[lindex [location [lindex $strip end]] 0] - [lindex [location [lindex $strip 0]] 0]}]]
-  set strip [serpentine $strip [expr {max(20.0, $width / 4)}]]
+  set height [db_microns [expr {[lindex [location [lindex $strip 0]] 1] - [lindex [location [lindex $strip end]] 1]}]]
+  set strip [serpentine $strip [expr {max(20.0, $height / 4)}]]
   if {$chain == $hclk_chain} {
     dict set chains $chain [list $strip [safe_end $hclk_flops]]
   } else {

@@ -1,10 +1,14 @@
 # Kit
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-set tech_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
-set cell_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+# LEF as sign-off reads it: the flow platform's, whose via rules the DEF names (the kit's technology LEF
+# calls them otherwise), and the kit's for a macro that the platform lacks
+set tech_lef $platform/lef/sg13g2_tech.lef
+set cell_lef $platform/lef/sg13g2_stdcell.lef
 set macro_masters {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist}
-set macro_lefs [lmap master $macro_masters { string cat $kit/sg13g2_sram/lef/$master.lef }]
+set macro_lefs [lmap master $macro_masters {
+  expr {[file exists $platform/lef/$master.lef] ? "$platform/lef/$master.lef" : "$kit/sg13g2_sram/lef/$master.lef"}
+}]
 set slow_libs [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
   {*}[lmap master $macro_masters { string cat $kit/sg13g2_sram/lib/${master}_slow_1p08V_125C.lib }]]
 set flow_sdc constraints/flow.sdc
@@ -18,12 +22,23 @@ set site CoreSite
 set row_height 3.78
 set site_width 0.48
 set core_margin 12.0
-set macro_channel 80.0
+# Channels by the buses that leave them: about 300 wires from a 512x64 pair and 150 from a 256x32 pair,
+# at some 3.5 horizontal tracks a micron on Metal1, Metal3 and Metal5 after the adjustments
+set macro_channel 100.0
+set track_channel 60.0
 set macro_keepout 4.0
-set track_block_gap 20.0
-set east_strip 60.0
+# Twice the keep-out, so that no rows stand between the track pairs, where no strap reaches them
+set track_block_gap 8.0
+# Routing room at the columns' outer sides. Logic that reads bit i of all three sample pairs lands at
+# that bit's x above or below the column, and its wires pass the column on its west side; the east strip
+# holds the LLR output and the decoder ports, and the same kind of wires on the east side.
+set west_corridor 80.0
+set east_strip 250.0
 set mouth_depth 30.0
 set pin_tracks 2
+set east_pin_span 240.0
+# Region of the intake: gap from the west column, width and height
+set intake_box {100.0 400.0 600.0}
 
 # Power grid
 set rail_width 0.44
@@ -31,9 +46,10 @@ set top_strap_width 4.0
 set top_strap_pitch 75.6
 set macro_strap_width 2.4
 set macro_strap_pitch 40.0
+set channel_strap_width 2.4
 
 # Routing
-set signal_layers Metal2-Metal5
+set signal_layers Metal1-Metal5
 set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 
 # Scan
@@ -44,6 +60,7 @@ set scan_twins {sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1 sg13g2_dfrbpq_2 sg13g2_sdfrbpq_
 set lockup_master sg13g2_dllrq_1
 set scan_buffer sg13g2_buf_4
 set scan_fanout 8
+set tie_fanout 8
 
 # Placement and repair
 set place_density 0.60
@@ -97,6 +114,42 @@ proc find_macros {master pattern} {
     }
   }
   return $found
+}
+
+# Nets and pins
+proc driven_net {inst} {
+  foreach iterm [$inst getITerms] { if {[$iterm isOutputSignal]} { return [$iterm getNet] } }
+  return NULL
+}
+
+proc loads_of {net} { lmap iterm [$net getITerms] { expr {[$iterm isOutputSignal] ? [continue] : $iterm} } }
+
+proc pin_centroid {iterms} {
+  set xs {}
+  set ys {}
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] found x y
+    lappend xs $x
+    lappend ys $y
+  }
+  list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+}
+
+# The fence of a pin: its cell's, or for a macro pin the fence that it faces; NULL outside fences.
+# A macro's pins lie just inside its edge, which is the fence's, so the fence is widened by the keep-out.
+proc fence_of {iterm} {
+  set inst [$iterm getInst]
+  if {![[$inst getMaster] isBlock]} { return [$inst getGroup] }
+  lassign [$iterm getAvgXY] found x y
+  set margin [db_units $::macro_keepout]
+  foreach region [[ord::get_db_block] getRegions] {
+    foreach box [$region getBoundaries] {
+      if {[$box xMin] - $margin <= $x && $x <= [$box xMax] + $margin && [$box yMin] - $margin <= $y && $y <= [$box yMax] + $margin} {
+        return [lindex [$region getGroups] 0]
+      }
+    }
+  }
+  return NULL
 }
 
 proc db_microns {value} { expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])} }

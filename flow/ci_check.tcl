@@ -1,0 +1,90 @@
+# Holds a level's last stage to what CI asks of the flow: every endpoint constrained, every constraint
+# matching something, legal macros, connected supplies, no overflow and no negative slack. A failure
+# that signoff/pending lists under flow:LEVEL:ITEM is printed and let pass.
+source flow/settings.tcl
+read_libraries
+read_db $::env(FLOW_INPUT)
+set block [ord::get_db_block]
+set level $::env(FLOW_LEVEL)
+set log $::env(FLOW_LOG)
+
+set pending {}
+if {[file exists signoff/pending]} {
+  foreach line [split [read [open signoff/pending]] "\n"] {
+    if {[regexp {^(\S+)\s+(.*)$} $line -> key reason]} { dict set pending $key $reason }
+  }
+}
+
+set failures 0
+proc verdict {item ok detail} {
+  set key flow:$::level:$item
+  if {$ok} {
+    puts [format "ok   %-36s %s" $key $detail]
+  } elseif {[dict exists $::pending $key]} {
+    puts [format "open %-36s %s (pending: %s)" $key $detail [dict get $::pending $key]]
+  } else {
+    puts [format "FAIL %-36s %s" $key $detail]
+    incr ::failures
+  }
+}
+
+# The flow's constraints leave no endpoint unconstrained, and every mode's match what they name
+proc read_constraints {sdc} {
+  set text ""
+  sta::with_output_to_variable text { read_sdc $sdc }
+  lmap line [split $text "\n"] {
+    expr {[regexp {not found|does nothing|matches nothing} $line] ? "[file tail $sdc]: [string trim $line]" : [continue]}
+  }
+}
+set unmatched [read_constraints $flow_sdc]
+source $platform/setRC.tcl
+set text ""
+sta::with_output_to_variable text { check_setup -unconstrained_endpoints }
+set unconstrained [expr {[regexp {There (?:are|is) (\d+) unconstrained endpoint} $text -> count] ? $count : 0}]
+verdict unconstrained [expr {$unconstrained == 0}] "$unconstrained unconstrained endpoints"
+foreach sdc {constraints/func.sdc constraints/shift.sdc} { lappend unmatched {*}[read_constraints $sdc] }
+verdict sdc [expr {![llength $unmatched]}] "[llength $unmatched] unmatched [lrange $unmatched 0 1]"
+
+# Macros inside the core, on the manufacturing grid, fixed, at R0 or MX and clear of one another
+set grid [[ord::get_db_tech] getManufacturingGrid]
+set core [$block getCoreArea]
+set macros [lmap inst [$block getInsts] { expr {[[$inst getMaster] isBlock] ? $inst : [continue]} }]
+set illegal {}
+foreach macro $macros {
+  set box [$macro getBBox]
+  set ok [expr {[$box xMin] >= [$core xMin] && [$box yMin] >= [$core yMin] && [$box xMax] <= [$core xMax] && [$box yMax] <= [$core yMax]
+                && [$box xMin] % $grid == 0 && [$box yMin] % $grid == 0 && [$macro getOrient] in {R0 MX}
+                && [$macro getPlacementStatus] in {FIRM LOCKED COVER}}]
+  foreach other $macros {
+    set obox [$other getBBox]
+    if {$other ne $macro && [$box xMin] < [$obox xMax] && [$obox xMin] < [$box xMax] && [$box yMin] < [$obox yMax] && [$obox yMin] < [$box yMax]} {
+      set ok 0
+    }
+  }
+  if {!$ok} { lappend illegal [$macro getName] }
+}
+verdict macros [expr {[llength $macros] && ![llength $illegal]}] "[llength $macros] macros, illegal: [expr {[llength $illegal] ? [lrange $illegal 0 3] : {none}}]"
+
+# Supplies: every supply pin on its net, and each net's shapes joined
+set open_pins 0
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} { incr open_pins }
+  }
+}
+set grids {}
+foreach net {VDD VSS} {
+  if {[catch {check_power_grid -net $net} message]} { lappend grids "$net: $message" }
+}
+verdict supply [expr {!$open_pins && ![llength $grids]}] "$open_pins supply pins unconnected, grid faults: [expr {[llength $grids] ? $grids : {none}}]"
+
+# Overflow and slack as the stage's log gives them
+set text [read [open $log]]
+set overflow [expr {[regexp -line {^overflow (\d+) tracks} $text -> tracks] ? $tracks : -1}]
+verdict overflow [expr {$overflow == 0}] "overflow of $overflow tracks at global routing"
+set setup [expr {[regexp -line {^wns (\S+) ns, tns (\S+) ns \(setup} $text -> wns tns] ? $wns : "none"}]
+verdict setup [expr {$setup ne "none" && $setup >= 0}] "setup wns $setup ns, tns [expr {[info exists tns] ? $tns : {none}}] ns"
+set hold [expr {[regexp -line {^wns (\S+) ns \(hold} $text -> wns] ? $wns : "none"}]
+verdict hold [expr {$hold ne "none" && $hold >= 0}] "hold wns $hold ns"
+
+if {$failures} { error "$failures flow checks failed at $level" }
