@@ -169,3 +169,13 @@ flow-ci: global_route
 	$(MAKE) -k check-layout flow-check early equiv pictures
 
 FORCE:
+
+# Continuous integration, the README's test command: the model, the cases, the bench in both simulators, the
+# sign-off command's function checks, and the flow as far as it goes with its own checks
+.PHONY: ci signoff-ci
+signoff-ci:
+	signoff run signoff/$(BASE).toml --only lock,design,bench,mutants -j 6 --out $(BUILD)/signoff/ci
+	signoff run signoff/$(REVB).toml --only lock --out $(BUILD)/signoff/ci-revb
+
+ci:
+	$(MAKE) -k model cases-check bench xcheck signoff-ci flow-ci

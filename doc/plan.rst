@@ -427,42 +427,52 @@ Floorplan
 ---------
 
 The die is sized from the frozen netlist: utilization is the cell area of the scan netlist plus the macro area,
-over the core. The figures below are the plan's estimate and are replaced by the trial synthesis figures in
-the README and runs/.
+over the core. The floorplan stage works out the frozen netlist's area from the synthesized one before scan is
+inserted (each flop becomes its scan twin, tied pins are grouped eight to a tie cell, and the lockup latch and
+the ``scan_en`` buffer tree are added), and this came within 0.01 % of the measured frozen netlist.
 
-============================================  =======================================
-item                                          estimate
-============================================  =======================================
-standard cells of the frozen netlist          2.05 mm2 (17,000 scan flops, 88,000 other cells)
+============================================  ===================================================
+item                                          one lane (``make floorplan``, 125,599 cells)
+============================================  ===================================================
+standard cells of the frozen netlist          1.906 mm2 (13,610 scan flops)
 SRAM macros                                   2.299 mm2 (14 of 784.48 x 191.34 um, 4 of 416.64 x 118.78 um)
-core at 61 % (base)                           7.13 mm2, 2925 x 2437 um
-core at 66 % (revision B)                     6.59 mm2, 2704 x 2437 um
-============================================  =======================================
+base core at 61 %                             6.90 mm2, die 2901.12 x 2420.52 um (1.199:1)
+revision B core at 66 %                       6.37 mm2, die 2683.20 x 2420.52 um (1.108:1)
+============================================  ===================================================
 
 Macros stand at R0 or MX only, so their Metal4 straps run upright and Metal5 stripes cross them. Their pins are all
-on the long bottom edge, so they are paired face to face across an 80 um channel that holds the capture banks.
+on the long bottom edge, so they are paired face to face across a channel that holds their capture banks. A
+512x64 pair has about 300 nets leaving its channel (read data, write data and mask, address, scan), so its channel
+is 100 um wide. A 256x32 pair has about 150 and a 60 um channel. Each channel is fenced to its own capture bank,
+because the placer otherwise fills the channels with unrelated logic whose wires then leave at both mouths.
 
 * West column: the six sample macros as three face-to-face pairs, one pair per slot, centred on the die height.
-  The intake sits on the column's east side.
-* East column: the eight soft macros in four pairs and the four track macros as a 2 x 2 block. The regenerator and
-  the LLR output sit between this column and the east pins, and in the channels.
-* Centre: lanes, estimator and feeder, with the clock root and reset synchronisers near the south edge.
-* The areas above and below the west column hold the AHB slave and report (north-west) and the slot manager. No
-  region may exceed about 65 % after tree and repair growth, so in revision B the lanes spill into the west areas.
+  An 80 um soft-blocked corridor runs along its west side. Logic that reads one bit of all three sample pairs
+  lands above or below the column at that bit's x, and its wires pass the column there. The intake's registers
+  are held in a region beside the middle sample channel, where the west pins arrive.
+* East column: the eight soft macros in four pairs and the four track macros as a 2 x 2 block between them. A
+  250 um strip between the column and the east edge holds the LLR output, the regenerator's input stage and the
+  decoder ports.
+* Centre: lanes, estimator and feeder, with the clock root and reset synchronisers near the south edge. The areas
+  above and below the west column take the AHB slave, the report and the slot manager. No region stands above
+  about 65 % after tree and repair growth (``make check-layout`` reports each).
 
-West pins (Metal3) are at the height of the middle sample channel, east pins (Metal3) at the channel heights with
-the LLR group north of the extrinsic group, north and south pins (Metal4) at least 100 um inside revision B's east
-edge, so that they keep their coordinates there.
+West pins (Metal3) lie over the two macros beside the middle sample channel. East pins (Metal3) are in two
+compact groups, the LLR group north of the extrinsic group. North and south pins (Metal4) lie within the base's
+west part, at least 100 um inside revision B's east edge, so that they keep their coordinates there.
 
 Revision B keeps the die height, the north, south and west pins and the west column, moves the east edge in until
-the frozen netlist stands at 66 %, keeps the east pins in their order on the new edge, re-places the east column
-and the centre, and rebuilds the clock tree. Only the base is held to the 1.2:1 outline.
+the frozen netlist stands at 66 % (217.92 um), keeps the east pins in their order on the new edge, re-places the
+east column and the centre, and rebuilds the clock tree. Only the base is held to the 1.2:1 outline.
 
 Power grid
 ----------
 
 Metal1 follow-pin rails, Metal5 horizontal stripes over the macros and channels, and TopMetal1 vertical stripes
-over the whole core as the block's supply pins. TopMetal2 is left to the chip. ``VDDARRAY!`` joins VDD. Most of a
-512x64's ``VDD!`` straps span only the 38.8 um next to its pin edge, and ``VDDARRAY!`` spans from 45.5 um to the
-far edge, so each band gets its own Metal5 stripes. The static drop limit is 2.5 % (30 mV at 1.2 V) for the block
-alone. The chip shares its own limit between its levels, since the drops add.
+(4 um at a 75.6 um pitch) over the whole core as the block's supply pins. TopMetal2 is left to the chip.
+``VDDARRAY!`` joins VDD. Most of a 512x64's ``VDD!`` straps span only the 38.8 um next to its pin edge, and
+``VDDARRAY!`` spans from 45.5 um to the far edge, so each band gets its own Metal5 stripes (2.4 um, 40 um pitch
+over the array band), placed per macro by its orientation. Each channel carries one VDD and one VSS stripe on
+Metal5, joined to TopMetal1 only, because a Metal1 connection would lay a via array all along the rail under it and
+block vertical routing. The static drop limit is 2.5 % (30 mV at 1.2 V) for the block alone. The chip shares its own
+limit between its levels, since the drops add.
