@@ -1,0 +1,135 @@
+Runs
+====
+
+Every run that decided something, newest last. Setup and hold slack are at the slow corner with 5 % derates
+and the specification's uncertainties. Until the clock tree exists, clocks are ideal, so hold figures before it
+say little. Overflow is the global router's count of tracks short (gcell edges over capacity in parentheses).
+Area is the standard-cell area without macros. Each row names the record that explains it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - level
+     - stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - hold (ns)
+     - overflow
+     - DRC
+     - cells, area
+     - record
+   * - first placement, two lanes
+     - 8868466
+     - base
+     - placement
+     - -0.012
+     - 
+     - +0.052
+     - about 3 % of the die (estimate)
+     - 
+     - 203,786, 2.96 mm2
+     - congestion
+   * - first placement, two lanes
+     - 8868466
+     - revision B
+     - placement
+     - +0.093
+     - 0
+     - +0.052
+     - about 4 % (estimate)
+     - 
+     - 203,786, 2.96 mm2
+     - congestion
+   * - exp0, tie groups, global route
+     - working tree
+     - base
+     - global route
+     - -0.498
+     - 
+     - 
+     - 43,998 (11,179)
+     - 
+     - 181,504
+     - congestion
+   * - exp6, corridor and bounds
+     - working tree
+     - base
+     - global route
+     - +0.476
+     - 0
+     - 
+     - 965 (505)
+     - 
+     - 181,504
+     - congestion
+   * - exp9, east strip 250 um
+     - working tree
+     - base
+     - global route
+     - +0.282
+     - 0
+     - -0.203
+     - 1,574 (1,134)
+     - 
+     - 188,946
+     - congestion
+   * - trial synthesis
+     - 06339ae
+     - both
+     - synthesis
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 180,153 at two lanes, 122,104 at one
+     - trial_synthesis
+   * - one lane, placement
+     - 48ba970
+     - base
+     - placement
+     - -0.257
+     - -1.2
+     - +0.067
+     - 
+     - 
+     - 125,599, 1.906 mm2 frozen
+     - placement_one_lane
+   * - one lane, global route
+     - 48ba970
+     - base
+     - global route
+     - +0.029
+     - 0
+     - -0.255
+     - 399 (235)
+     - 
+     - 125,599
+     - placement_one_lane
+   * - one lane, placement
+     - 48ba970
+     - revision B
+     - placement
+     - +0.195
+     - 0
+     - +0.077
+     - 
+     - 
+     - 125,599, 1.906 mm2 frozen
+     - placement_one_lane
+   * - one lane, global route
+     - 48ba970
+     - revision B
+     - global route
+     - +0.159
+     - 0
+     - -0.307
+     - 621 (409)
+     - 
+     - 125,599
+     - placement_one_lane
+
+The model runs that changed the estimator (estimator_fit), and the first sign-off function runs (function_checks),
+have records of their own.
