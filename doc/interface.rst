@@ -210,7 +210,7 @@ the cycle after a write to the same register returns the new value.
      - MIN_ENERGY
      - RW
      - 15:0 the least segment energy for a gain
-     - 0x00000800
+     - 0x000007FE
    * - 0x020
      - BURSTS
      - RO
@@ -266,7 +266,8 @@ PILOT, TIMEOUT and MIN_ENERGY are shadow registers. Writing 1 to CTRL.APPLY copi
 together, and STATUS.apply pending stays 1 until the copy has arrived. Each burst takes the applied values when its
 first header word is accepted, so a write never changes a burst in flight and a header never sees half a change.
 An apply requested while one is in flight is sent when the first is done, with the shadow values of that moment.
-``PILOT_LEN`` greater than ``PILOT_PERIOD`` is taken as ``PILOT_PERIOD`` (every symbol a pilot), and a
+The reset value of MIN_ENERGY (2046) is the energy of two pilots (1023 each), so a segment with two pilots has a
+gain in the first iteration. ``PILOT_LEN`` greater than ``PILOT_PERIOD`` is taken as ``PILOT_PERIOD`` (every symbol a pilot), and a
 ``PILOT_PERIOD`` of 0 as 1.
 
 Resets

@@ -305,7 +305,9 @@ soft and track set    2 (A and B)                     from the first estimation 
 2. The cancellation pass of the same burst always follows. Its first group is issued exactly T_TURN = 60 clocks
    after the last estimation group, and no other pass starts in between.
 3. When the last cancellation group is issued, the burst enters WAIT_DECODER, or DONE after its last iteration.
-   The next estimation pass may be issued in the following clock.
+   The next pass may be chosen in the following clock. A first iteration's estimation pass issues its first group
+   at once (its coefficients are zero), and a later one 7 clocks after it is chosen, while the feeder reads its
+   first track words.
 4. The extrinsics of a burst are complete when the last write of both users' final beats has left the
    regenerator.
 5. A burst that waits more than ``DECODER_TIMEOUT`` clocks in WAIT_DECODER is closed as DONE with the timeout
@@ -376,8 +378,8 @@ w mod 2 at address w >> 1. A soft word holds two entries in the same way, each e
 
 For group g the feeder reads word ``w0 = (LANES*g) >> 1`` and, where the group reaches into it, word w0 + 1, one
 from each macro of the pair. At three lanes every group needs both, and no look-ahead register is needed. A track
-is read once a segment, two segments ahead of the segment's first group, and the feeder keeps a window of the
-words that the smoothing needs. The estimator writes the new gain through a
+is read once a segment into a ring of eight words per user, up to six segments ahead of the gain being smoothed,
+so that the window holds G[k+2] when segment k's smoothed gain is formed. The estimator writes the new gain through a
 two-entry buffer in a clock without a track read, so each track macro sees at most two accesses a segment.
 
 Each macro has one user at a time, which the schedule guarantees and an assertion in every wrapper checks:

@@ -158,7 +158,7 @@ module kmud_ahb_regs #(
             pilot_period <= 10'd32;
             pilot_len <= 10'd4;
             timeout <= 24'h010000;
-            min_energy <= 16'h0800;
+            min_energy <= 16'h07FE;
             irq_enable <= 1'b0;
         end else begin
             if (write_pilot) begin

@@ -100,7 +100,7 @@ module kmud_intake (
             applied_period <= 10'd32;
             applied_len <= 10'd4;
             applied_timeout <= 24'h010000;
-            applied_min_energy <= 16'h0800;
+            applied_min_energy <= 16'h07FE;
         end else if (config_arrival) begin
             applied_period <= config_data[9:0];
             applied_len <= config_data[19:10];

@@ -32,7 +32,7 @@ module kangri_mud_tb;
 
     localparam logic [31:0] RESET_PILOT      = 32'h0004_0020;
     localparam logic [31:0] RESET_TIMEOUT    = 32'h0001_0000;
-    localparam logic [31:0] RESET_MIN_ENERGY = 32'h0000_0800;
+    localparam logic [31:0] RESET_MIN_ENERGY = 32'h0000_07FE;
 
     // Figures of the schedule
     localparam int T_TURN        = 60;
@@ -231,6 +231,8 @@ module kangri_mud_tb;
     bit packet_done [MAX_PACKETS];
     int record_burst [MAX_RECORDS];
     bit record_done [MAX_RECORDS];
+    longint record_edge [MAX_RECORDS];
+    longint record_clocks [MAX_RECORDS];
     int burst_record [MAX_BURSTS];
 
     function automatic int groups_of(input int length);
@@ -518,6 +520,7 @@ module kangri_mud_tb;
     int  live_bursts = 0;
     bit  burst_live [MAX_BURSTS];
     longint header_edge [MAX_BURSTS];
+    longint header_timeout [MAX_BURSTS];
     longint tlast_edge [MAX_BURSTS];
     bit  idle_start [MAX_BURSTS];
     longint last_packet_edge [MAX_BURSTS];
@@ -557,6 +560,8 @@ module kangri_mud_tb;
     bit  sink_stalled = 0;
     bit  sink_stall_before = 0;
     int  sink_job = -1;
+    bit  hold_last_beat = 0;
+    bit  ready_blocked = 0;
     int  packets_seen = 0;
     longint llr_beats_taken = 0;
 
@@ -565,6 +570,11 @@ module kangri_mud_tb;
     int  measured_iteration = -1;
     int  measured_latency = -1;
     int  idle_checks = 0;
+
+    // A burst whose first LLR beat waits in the FIFO behind the last beat of the burst before it
+    int  queued_burst = -1;
+    int  queued_latency = -1;
+    int  queued_iteration = -1;
 
     // Decoder stand-in state
     int  ext_order = ORDER_USERS;
@@ -673,6 +683,7 @@ module kangri_mud_tb;
                 slots_held++;
                 if (intake_burst >= 0)
                     header_edge[intake_burst] = cycle;
+                    header_timeout[intake_burst] = applied_timeout;
                 if (tlast) begin
                     dropped_words += 1;
                     intake_in_burst = 0;
@@ -863,8 +874,14 @@ module kangri_mud_tb;
         last_packet_edge[b] = last_edge;
         last_packet_stalled[b] = sink_stalled;
 
+        // Its first read is still at t + 4, so the queued burst's figures come from the ports alone
+        if (packet_iteration[p] == 0 && b == queued_burst) begin
+            queued_iteration = int'(last_edge - (tlast_edge[b] + FIRST_READ));
+            queued_latency = int'(sink_first_edge - (tlast_edge[b] + FIRST_READ + g - 1 + T_TURN));
+        end
+
         // Schedule of a burst that found the detector idle
-        if (packet_iteration[p] == 0 && idle_start[b] && !sink_stalled) begin
+        if (packet_iteration[p] == 0 && idle_start[b] && !sink_stalled && b != queued_burst) begin
             int iteration_cycles;
             int latency;
             iteration_cycles = int'(last_edge - (tlast_edge[b] + FIRST_READ));
@@ -973,6 +990,14 @@ module kangri_mud_tb;
     function automatic bit next_ready();
         int pattern;
         int position;
+        if (ready_blocked)
+            return 0;
+        if (hold_last_beat && sink_active && packet_final[sink_packet]
+            && sink_beat == packet_beats[sink_packet] - 1) begin
+            hold_last_beat = 0;
+            ready_blocked = 1;
+            return 0;
+        end
         if (ready_mode == READY_ALWAYS)
             return 1;
         if (ready_mode == READY_RANDOM)
@@ -1245,13 +1270,15 @@ module kangri_mud_tb;
         if (rpt_words[0][12]) begin
             longint waited;
             waited = rpt_start_edge - (last_packet_edge[b] - LATENCY);
-            if (waited > applied_timeout + 48 || (!last_packet_stalled[b] && waited < applied_timeout))
+            if (waited > header_timeout[b] + 48 || (!last_packet_stalled[b] && waited < header_timeout[b]))
                 fail($sformatf("tag %0d timed out %0d clocks after its last group, DECODER_TIMEOUT is %0d", tag,
-                               waited, applied_timeout));
+                               waited, header_timeout[b]));
             timeouts_since_reset++;
         end
 
         record_done[r] = 1;
+        record_edge[r] = rpt_start_edge;
+        record_clocks[r] = rpt_words[6];
         records_since_clear++;
         records_since_reset++;
         records_total_seen++;
@@ -1629,15 +1656,50 @@ module kangri_mud_tb;
                            value[15:0], value[31:16], burst_tag[b], g, iteration_clocks(g), LATENCY));
     endtask
 
+    // The last beat of the burst before is held with llr_tready low until this burst's first beat has entered
+    // the FIFO behind it. CYCLES must then give the latency and iteration seen at the ports.
+    task automatic check_queued_first_beat(input int b);
+        logic [31:0] value;
+        int g;
+        int p;
+        g = groups_of(burst_length[b]);
+        p = find_packet(burst_tag[b], 0);
+        phase = "the first packet queued behind the last beat of the burst before";
+        while (cycle < tlast_edge[b] + FIRST_READ + g - 1 + T_TURN + LATENCY + 8)
+            @(posedge clk);
+        if (!ready_blocked)
+            fail("the last LLR beat before the queued burst was never held");
+        ready_blocked = 0;
+        while (!packet_done[p])
+            @(posedge clk);
+        if (queued_latency <= LATENCY)
+            fail($sformatf("the first beat of tag %0d came %0d clocks after its first read, so it was not queued",
+                           burst_tag[b], queued_latency));
+        wait_hclk(24);
+        ahb_read(REG_CYCLES, value);
+        if (value[15:0] != queued_iteration || value[31:16] != queued_latency)
+            fail($sformatf("CYCLES reads %0d clocks and latency %0d for tag %0d queued behind an older beat, the ports give %0d and %0d",
+                           value[15:0], value[31:16], burst_tag[b], queued_iteration, queued_latency));
+        ext_hold_all = 0;
+        for (int j = 0; j < JOBS; j++)
+            job_held[j] = 0;
+    endtask
+
     // One burst at a time, so that each arrives with the detector idle
     task automatic run_serial();
         configure();
         plan_clear();
         for (int b = 0; b < burst_total; b++) begin
+            if (b + 1 == queued_burst)
+                hold_last_beat = 1;
+            if (b == queued_burst)
+                ext_hold_all = 1;
             plan_add(burst_first[b], burst_end[b]);
             phase = $sformatf("burst %0d of %0d sent alone", b + 1, burst_total);
             while (!source_idle())
                 @(posedge clk);
+            if (b == queued_burst)
+                check_queued_first_beat(b);
             if (burst_valid[b]) begin
                 while (!record_done[burst_record[b]])
                     @(posedge clk);
@@ -1961,9 +2023,9 @@ module kangri_mud_tb;
         expect_register(REG_CYCLES, 32'h0, "CYCLES at reset");
         check_unmapped();
         check_register_access();
-        if (burst_total < 4 || case_pilot != RESET_PILOT || case_min_energy != RESET_MIN_ENERGY
+        if (burst_total < 6 || case_pilot != RESET_PILOT || case_min_energy != RESET_MIN_ENERGY
             || case_timeout != RESET_TIMEOUT)
-            fail("the register run needs four bursts or more in the reset configuration");
+            fail("the register run needs six bursts or more in the reset configuration");
 
         // Two applies before the first arrives: the later shadow values must win
         seq_length = 0;
@@ -1983,9 +2045,14 @@ module kangri_mud_tb;
             fail($sformatf("CTRL reads %h after an apply", seq_rdata[8]));
         wait_apply("merged apply");
 
-        // Words outside a burst, and a header that ends at once, all dropped
+        // Words outside a burst, and headers that end at their second, third and fourth word, all dropped
         inject(36'h0_DEAD_0001);
         inject(36'h0_DEAD_0002);
+        inject({2'b00, 1'b1, 1'b0, 32'h0000_0075});
+        inject({2'b00, 1'b0, 1'b1, 32'h0});
+        inject({2'b00, 1'b1, 1'b0, 32'h0000_0076});
+        inject({2'b00, 1'b0, 1'b0, 32'h0});
+        inject({2'b00, 1'b0, 1'b1, 32'h0});
         inject({2'b00, 1'b1, 1'b0, 32'h0000_0077});
         inject({2'b00, 1'b0, 1'b0, 32'h0});
         inject({2'b00, 1'b0, 1'b0, 32'h0});
@@ -2070,6 +2137,7 @@ module kangri_mud_tb;
         all_pilots = 1;
         pilot_phase(32'h0005_0000, 0, 2);
         pilot_phase(32'h0028_0020, 2, 4);
+        timeout_pair(32'h0028_0020, 4);
         final_checks(records_since_reset, 0);
     endtask
 
@@ -2090,6 +2158,66 @@ module kangri_mud_tb;
         plan_clear();
         plan_add(burst_first[first], burst_end[last - 1]);
         wait_round($sformatf("bursts with PILOT %h", pilot));
+    endtask
+
+    // Two bursts that time out in one clock, every symbol a pilot. The older one waits from its last group
+    // through the newer one's pass, 2G + T_TURN - 1 clocks, so its time-out is longer by that much. The
+    // newer header must take the shorter time-out, so the source holds it until that has been applied.
+    task automatic timeout_pair(input logic [31:0] pilot, input int older);
+        int newer;
+        int older_record;
+        int newer_record;
+        longint older_done;
+        longint newer_done;
+        logic [31:0] value;
+
+        newer = older + 1;
+        wait_quiet();
+        clear_round();
+        for (int p = 0; p < packet_total; p++)
+            if (packet_iteration[p] > 0 || (packet_burst[p] != older && packet_burst[p] != newer))
+                packet_done[p] = 1;
+        for (int r = 0; r < record_total; r++)
+            if (record_burst[r] != older && record_burst[r] != newer)
+                record_done[r] = 1;
+        if (burst_iterations[older] < 2 || burst_iterations[newer] < 2)
+            fail("the time-out pair needs two bursts of several iterations");
+
+        applied_timeout = 32'h100 + 2 * groups_of(burst_length[newer]) + T_TURN - 1;
+        ahb_write(REG_PILOT, pilot);
+        ahb_write(REG_TIMEOUT, applied_timeout);
+        ahb_write(REG_CTRL, 32'h3);
+        wait_apply("time-out of the older burst");
+        header_edge[older] = -1;
+        plan_clear();
+        plan_add(burst_first[older], burst_end[newer]);
+        source_hold_at = burst_first[newer];
+        phase = "the older header of the time-out pair";
+        while (header_edge[older] < 0)
+            @(posedge clk);
+        applied_timeout = 32'h100;
+        ahb_write(REG_TIMEOUT, applied_timeout);
+        ahb_write(REG_CTRL, 32'h3);
+        wait_apply("time-out of the newer burst");
+        source_hold_at = -1;
+        wait_round("the time-out pair");
+
+        // Both reach the port back to back, the older first, and both reach AHB
+        older_record = burst_record[older];
+        newer_record = burst_record[newer];
+        older_done = header_edge[older] + record_clocks[older_record];
+        newer_done = header_edge[newer] + record_clocks[newer_record];
+        if (older_done != newer_done)
+            fail($sformatf("the time-out pair ended %0d clocks apart by report word 6", newer_done - older_done));
+        if (record_edge[newer_record] != record_edge[older_record] + 8)
+            fail($sformatf("the record of tag %0d left %0d clocks after that of tag %0d, expected 8 (older first)",
+                           burst_tag[newer], record_edge[newer_record] - record_edge[older_record],
+                           burst_tag[older]));
+        wait_quiet();
+        ahb_read(REG_REPORT_COUNT, value);
+        if (value != records_since_reset)
+            fail($sformatf("REPORT_COUNT reads %0d after the time-out pair, expected %0d", value,
+                           records_since_reset));
     endtask
 
     // Resets alone in mid-traffic
@@ -2363,12 +2491,17 @@ module kangri_mud_tb;
         case (test_name)
             "workload": run_workload();
             "modulations": begin
-                // smp_tuser is ignored inside a burst, so setting it there changes nothing
+                // smp_tuser is ignored inside a burst, so setting it there changes nothing. The odd pilot length
+                // leaves a user's beat ending inside a soft word, which the other user's beat must not disturb.
                 source_gap_percent = 20;
                 source_tuser_percent = 10;
+                ext_order = ORDER_MIXED;
                 run_stream();
             end
-            "lengths": run_serial();
+            "lengths": begin
+                queued_burst = 6;
+                run_serial();
+            end
             "backpressure": run_backpressure();
             "pilots": run_serial();
             "powers": run_stream();

@@ -110,7 +110,7 @@ CASES = [
          ]),
 
     # Default configuration throughout, so a reset of both domains changes no expected value.
-    dict(name="resets", seed=808, pilot=(32, 4), min_energy=0x800, timeout=0x10000, parameters=[2, 3], bursts=[
+    dict(name="resets", seed=808, pilot=(32, 4), min_energy=0x7FE, timeout=0x10000, parameters=[2, 3], bursts=[
         spec(0x91, 120, (QPSK, QPSK), 2),
         spec(0x92, 150, (PSK8, QAM16), 2),
         spec(0x93, 170, (QAM16, QPSK), 2),
@@ -120,7 +120,7 @@ CASES = [
     ]),
 
     # More bursts than sample slots, sent back to back.
-    dict(name="slots", seed=909, pilot=(16, 2), min_energy=0x800, timeout=0x10000, bursts=[
+    dict(name="slots", seed=909, pilot=(16, 2), min_energy=0x7FE, timeout=0x10000, bursts=[
         spec(0xC1, 240, (QPSK, QPSK), 2),
         spec(0xC2, 200, (PSK8, QPSK), 2),
         spec(0xC3, 260, (QPSK, QAM16), 2),
