@@ -4,7 +4,9 @@ Design review
 The plan was read against the requirements by reviewers who had no part in it. They worked concrete cases
 through it and reported the faults they could show. The table keeps each failing case, its severity, what was
 changed (or why nothing was), and the test or run that covers it. R25 to R28 come from a second reading of the
-plan and the requirements, in which nothing was run. Bench runs are those of the top-level testbench
+plan and the requirements, in which nothing was run. R29 to R35 come from a review of the plan after the estimator,
+turnaround, lane count and floorplan changed, by a reviewer who had no part in it and read only the requirements
+and the plan. Bench runs are those of the top-level testbench
 (``make bench``), named by their ``+test`` value.
 
 .. list-table::
@@ -155,3 +157,38 @@ plan and the requirements, in which nothing was run. Bench runs are those of the
      - ``rst_n`` in the middle of a header: the intake reads the rest as a new header
      - ``smp_tuser`` marks only the first header word; words outside a burst are dropped and counted
      - run resets (source cut in a header, then the next burst compared)
+   * - R29
+     - serious
+     - N = 1616, offset 4.6e-4 turns a symbol: Gbar is the plain average of gains that turn along the burst, so its magnitude is 0.30 of the true gain; in the first iteration most segments take Gbar, 16QAM inner bits take the wrong sign without noise, and 70 % of the other user stays
+     - none yet: the fit should rotate partial gain sums back to the centroid before adding them. At 1e-4 turns a symbol the loss is 4 %, and the model's error rates in model/README.rst hold up to there
+     - open; the specification's range of offsets is stated with it in the README
+   * - R30
+     - serious as written
+     - one lane, five-tap smoothing: reading a track two segments ahead leaves G[k+2] missing when segment k's gain is formed
+     - the feeder reads into a ring of eight words up to six segments ahead; the plan now says so
+     - the feeder's unit bench compares every smoothed coefficient with the model (14,488 values), and every bench run's LLRs
+   * - R31
+     - minor
+     - a later iteration's estimation chosen one clock after another pass ends needs coefficients registered before it was eligible
+     - it issues its first group 7 clocks after it is chosen; the plan now states the lead
+     - runs workload, slots and extrinsics (bursts back to back, LLRs compared)
+   * - R32
+     - serious unless shown
+     - revision B takes its 218 um out of the centre, which then holds about 73,000 cells at 65 % while the areas beside the west column stay empty
+     - the placer spills into the areas beside the west column; the density report holds every region under 65 % before growth
+     - runs/placement_one_lane (revision B at 64.3 % and 64.7 % beside the west column, the centre at 58.7 %); to be judged again after the tree
+   * - R33
+     - minor
+     - sample read wires cannot cross the west column vertically, since Metal1 to Metal4 are blocked and Metal5 runs horizontally
+     - an 80 um soft-blocked corridor along the column's west side, and the intake region on its east side
+     - runs/congestion (overflow at the west side gone from run 6)
+   * - R34
+     - minor
+     - the reset MIN_ENERGY of 2048 rejects a segment with two pilots (2 x 1023 = 2046), so two-symbol pilot blocks give zero LLRs in every iteration
+     - reset value 2046
+     - runs registers and slots (pilots 2 in 16 at the reset value)
+   * - R35
+     - minor
+     - the Metal5 channel stripes join only TopMetal1 and feed no load, while they take horizontal tracks that the channel's buses need
+     - none yet
+     - open; the grid check and the first routed run will show whether they can go
