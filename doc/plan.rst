@@ -251,7 +251,10 @@ cnt_h, the gain sums SG_h.I and SG_h.Q, and the index sum SK_h. After the last s
 divided by the distance of their centres in symbols, is the offset per symbol. One long lag keeps the segments'
 phase noise from being multiplied along the burst, as a fit from neighbouring segments would. The angle is
 unambiguous while the turn between the halves stays below half a turn, about 6e-4 turns a symbol for a full
-burst. With no usable segment in one half (N <= 8, or pilots in one half only) the offset is 0. The fitted values
+burst. With no usable segment in one half (N <= 8, or pilots in one half only) the offset is 0. Gbar is the plain
+average of gains that turn along the burst, so it loses amplitude as the offset grows: 4 % at 1e-4 turns a symbol
+over a full burst, and half at about 3.7e-4. The block is therefore specified for offsets up to 1e-4 turns a symbol
+(review item R29 is open). The fitted values
 are kept per set and user until the set's next estimation pass ends.
 
 ``cordic(W)`` is the angle of W in units of 2^16 a turn, by 16 vectoring steps:
