@@ -131,5 +131,5 @@ Area is the standard-cell area without macros. Each row names the record that ex
      - 125,599
      - placement_one_lane
 
-The model runs that changed the estimator (estimator_fit), and the first sign-off function runs (function_checks),
-have records of their own.
+The model runs that changed the estimator (estimator_fit), and the sign-off command's function checks
+(function_checks: bench 15 of 15, mutants 29 of 30 and 15 of 20 in control), have records of their own.
