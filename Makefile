@@ -171,10 +171,10 @@ flow-ci: global_route
 FORCE:
 
 # Continuous integration, the README's test command: the model, the cases, the bench in both simulators, the
-# sign-off command's function checks, and the flow as far as it goes with its own checks
+# sign-off command's function checks with coverage, and the flow as far as it goes with its own checks
 .PHONY: ci signoff-ci
 signoff-ci:
-	signoff run signoff/$(BASE).toml --only lock,design,bench,mutants -j 6 --out $(BUILD)/signoff/ci
+	signoff run signoff/$(BASE).toml --only lock,design,bench,coverage,mutants -j 6 --out $(BUILD)/signoff/ci
 	signoff run signoff/$(REVB).toml --only lock --out $(BUILD)/signoff/ci-revb
 
 ci:

@@ -28,3 +28,7 @@ define below four cycles. The CORDIC's phase (101) returns to zero by itself bef
 sent every clock (104) only makes the counters fresher. The negative-cosine half of the sine table (11) is read
 only at offsets above about 0.5/N turns a symbol, more than the cases use. Survivor 108, a track write granted in a
 clock with a feeder read, was not analysed.
+
+Coverage (``--only coverage`` at commit 4a33f2f, 29 s) passed its three items: the eleven runs reach at least 90 % of
+the RTL's lines and of its branches. Three points in constant functions, or in code that parameters switch off, are
+not counted. It runs in CI from here on.
