@@ -132,7 +132,7 @@ puts "chains: [join [lmap {chain parts} $chains { llength [concat {*}$parts] }] 
 # level by level, under one root buffer at the port
 proc buffer_for {name group} {
   set buffer [odb::dbInst_create $::block [$::db findMaster $::scan_buffer] $name]
-  set net [odb::dbNet_create $::block $name]
+  set net [odb::dbNet_create $::block ${name}_out]
   [$buffer findITerm X] connect $net
   set xs [lmap iterm $group { lindex [location [$iterm getInst]] 0 }]
   set ys [lmap iterm $group { lindex [location [$iterm getInst]] 1 }]

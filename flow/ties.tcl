@@ -17,7 +17,7 @@ proc tie_groups {pins} {
 
 proc new_tie {master name x y} {
   set tie [odb::dbInst_create $::block $master $name]
-  set net [odb::dbNet_create $::block $name]
+  set net [odb::dbNet_create $::block ${name}_out]
   foreach iterm [$tie getITerms] { if {[$iterm isOutputSignal]} { $iterm connect $net } }
   $tie setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
   $tie setPlacementStatus PLACED
