@@ -27,6 +27,9 @@ run_equiv = tools/equiv.sh
 # Pictures from a DEF, by OpenROAD's viewer without a display
 run_picture = QT_QPA_PLATFORM=offscreen openroad -no_splash -no_init -exit
 
+# GDS from a routed DEF, by KLayout's Python without a display
+run_gds = klayout -zz -r
+
 TOOL_VERSIONS = $(SYNTH_TOOL) --version; $(LAYOUT_TOOL) -version; $(SIMULATOR) --version; $(EQUIV_TOOL) --version
 
 .PHONY: tool-versions
