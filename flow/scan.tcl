@@ -18,9 +18,14 @@ proc clock_port {iterm} {
 }
 
 # Whether a register captures from the other clock within a few gates, as a synchroniser's first
-# stage or a register of held crossing data does
+# stage or a register of held crossing data does. A reset synchroniser's first stage loads a constant and
+# takes the raw reset on its reset pin, so a tied D counts too.
 proc crossing_end {inst} {
   set own [clock_port [$inst findITerm CLK]]
+  set data [[$inst findITerm D] getNet]
+  if {$data ne "NULL" && [set source [driver_of $data]] ne "NULL" && [string match sg13g2_tie* [[[$source getInst] getMaster] getName]]} {
+    return 1
+  }
   set front [list [$inst findITerm D]]
   for {set depth 0} {$depth < 4} {incr depth} {
     set next {}
