@@ -17,6 +17,12 @@ run_synth = $(SYNTH_TOOL) tools/synth.tcl
 # Four-state simulation: $(call run_sim4,FILE_LIST,MORE_FILES,TOP,PLUSARGS,LOG)
 run_sim4 = $(SIMULATOR) sim -f $(1) $(2) --top $(3) --seed 1 -DFUNCTIONAL $(4) > $(5) 2>&1
 
+# Options of the layout tool's own that the layout scripts pass on, with values from their settings: a
+# bound on the clock tree's skew, pin latencies built as skew, and metal at its least width in via stacks
+export LAYOUT_SKEW_OPTION := -max_skew
+export LAYOUT_LATENCY_OPTION := -latency_as_skew
+export LAYOUT_STACK_WIDTH_OPTION := -min_width_layers
+
 # A layout stage: $(call run_layout,SCRIPT,LOG)
 run_layout = $(LAYOUT_TOOL) -exit -no_splash -no_init -threads $(THREADS) -log $(2) $(1)
 
