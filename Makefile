@@ -22,8 +22,8 @@ FLOW_COMMON := flow/settings.tcl constraints/*.sdc tools/tools.mk
 
 # Stages of each level, in order, with the script and the stages whose databases they read.
 # Revision B takes the frozen scan netlist of the base and does not stitch again.
-STAGES_$(BASE) := floorplan pdn scan_swap global_place ties scan_stitch place global_route
-STAGES_$(REVB) := floorplan pdn global_place place global_route
+STAGES_$(BASE) := floorplan pdn scan_swap global_place ties scan_stitch place cts global_route route
+STAGES_$(REVB) := floorplan pdn global_place place cts global_route route
 SCRIPT_floorplan    := flow/floorplan.tcl flow/outline.tcl
 SCRIPT_pdn          := flow/pdn.tcl flow/outline.tcl
 SCRIPT_scan_swap    := flow/scan_swap.tcl
@@ -31,11 +31,13 @@ SCRIPT_global_place := flow/global_place.tcl
 SCRIPT_ties         := flow/ties.tcl
 SCRIPT_scan_stitch  := flow/scan_stitch.tcl flow/scan.tcl
 SCRIPT_place        := flow/place.tcl
+SCRIPT_cts          := flow/cts.tcl
 SCRIPT_global_route := flow/global_route.tcl
+SCRIPT_route        := flow/route.tcl
 SCRIPT_$(REVB)_floorplan := flow/floorplan_revb.tcl flow/outline.tcl
 
-.PHONY: FORCE all synth floorplan pdn scan_swap global_place ties scan_stitch place global_route early-def check-layout
-all: global_route
+.PHONY: FORCE all synth floorplan pdn scan_swap global_place ties scan_stitch place cts global_route route early-def check-layout gds
+all: gds
 
 # Synthesis
 SYNTH_DIR := $(BUILD)/$(BASE)
@@ -78,7 +80,7 @@ $(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).stamp | $(if $(3),$(BUILD)/$(1)/$(3).
 	FLOW_BASE_BUILD=$(BUILD)/$(BASE) \
 	$$(call run_layout,$(firstword $(or $(SCRIPT_$(1)_$(2)),$(SCRIPT_$(2)))),$(BUILD)/$(1)/$(2).log) > /dev/null \
 	  || { tail -30 $(BUILD)/$(1)/$(2).log; exit 1; }
-	@grep -E '^(die|frozen|report|utilization|wns|tns|overflow|chains|ties|scan flops)' $(BUILD)/$(1)/$(2).log || true
+	@grep -E '^(die|frozen|report|utilization|wns|tns|overflow|chains|ties|scan flops|intake|crowds|sram|pdn|cells|router)' $(BUILD)/$(1)/$(2).log || true
 
 $(1).$(2): $(BUILD)/$(1)/$(2).odb
 .PHONY: $(1).$(2)
@@ -99,12 +101,23 @@ ties: $(BASE).ties
 global_place: $(foreach level,$(LEVELS),$(level).global_place)
 scan_stitch: $(BASE).scan_stitch
 place: $(foreach level,$(LEVELS),$(level).place)
+cts: $(foreach level,$(LEVELS),$(level).cts)
 global_route: $(foreach level,$(LEVELS),$(level).global_route)
+route: $(foreach level,$(LEVELS),$(level).route)
 
-# Placed DEF for the early sign-off run and the pictures
-$(BUILD)/%/placed.def: $(BUILD)/%/place.odb
-	FLOW_BUILD=$(BUILD)/$* $(call run_layout,flow/write_def.tcl,$(BUILD)/$*/write_def.log) > /dev/null
+# Placed DEF for the early sign-off run and the pictures, and the routed one that sign-off reads
+$(BUILD)/%/placed.def: $(BUILD)/%/place.odb flow/write_def.tcl
+	FLOW_INPUT=$< FLOW_DEF=$@ $(call run_layout,flow/write_def.tcl,$(BUILD)/$*/write_def.log) > /dev/null
 early-def: $(foreach level,$(LEVELS),$(BUILD)/$(level)/placed.def)
+$(BUILD)/%/final.def: $(BUILD)/%/route.odb flow/write_def.tcl
+	FLOW_INPUT=$< FLOW_DEF=$@ $(call run_layout,flow/write_def.tcl,$(BUILD)/$*/write_final_def.log) > /dev/null
+.SECONDARY: $(foreach level,$(LEVELS),$(BUILD)/$(level)/placed.def $(BUILD)/$(level)/final.def)
+
+# GDS of each routed level, with the kit's cell and SRAM layouts
+$(BUILD)/%/final.gds: $(BUILD)/%/final.def flow/gds.py
+	FLOW_DEF=$< FLOW_GDS=$@ $(run_gds) flow/gds.py > $(BUILD)/$*/gds.log 2>&1 || { grep -v Warning $(BUILD)/$*/gds.log | tail -5; exit 1; }
+	@grep '^gds ' $(BUILD)/$*/gds.log
+gds: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.gds)
 
 # Early sign-off of both levels: constraints and taps on the placed design
 .PHONY: early
@@ -113,24 +126,28 @@ early: early-def
 	  signoff run signoff/$$level.toml --early $(BUILD)/$$level/placed.def || status=1; \
 	done; exit $$status
 
-# Pictures of the placed levels
-PICTURES := $(foreach level,$(LEVELS),runs/$(level)_placed.png)
+# Pictures of the levels, placed and routed
+PICTURES := $(foreach level,$(LEVELS),runs/$(level)_placed.png runs/$(level)_routed.png)
 runs/%_placed.png: $(BUILD)/%/placed.def flow/picture.tcl
 	@mkdir -p runs
 	FLOW_DEF=$< FLOW_PICTURE=$@ $(run_picture) flow/picture.tcl > $(BUILD)/$*/picture.log 2>&1 || { tail -5 $(BUILD)/$*/picture.log; exit 1; }
+	@test -s $@
+runs/%_routed.png: $(BUILD)/%/final.def flow/picture.tcl
+	@mkdir -p runs
+	FLOW_DEF=$< FLOW_PICTURE=$@ $(run_picture) flow/picture.tcl > $(BUILD)/$*/picture_routed.log 2>&1 || { tail -5 $(BUILD)/$*/picture_routed.log; exit 1; }
 	@test -s $@
 .PHONY: pictures
 pictures: $(PICTURES)
 
 # The flow's last netlist, written from its last database, proved equal to the RTL
-LAST_STAGE := global_route
+LAST_STAGE := route
 $(BUILD)/%/final.v: $(BUILD)/%/$(LAST_STAGE).odb flow/write_netlist.tcl
 	FLOW_BUILD=$(BUILD)/$* FLOW_INPUT=$< $(call run_layout,flow/write_netlist.tcl,$(BUILD)/$*/write_netlist.log) > /dev/null
 
 define equiv_rules
 equiv.$(1): $(BUILD)/$(1)/final.v $(SYNTH_DIR)/synth.v
 	SLOW_LIB=$(STDCELL_SLOW_LIB) MACRO_SLOW_LIBS="$(MACRO_SLOW_LIBS)" RTL_FILES=$(RTL_FILES) \
-	$(run_equiv) $(BUILD)/$(1)/equiv $(BUILD)/$(1)/final.v $(SYNTH_DIR)/stages > $(BUILD)/$(1)/equiv.log 2>&1 \
+	$(run_equiv) $(BUILD)/$(1)/equiv $(BUILD)/$(1)/final.v $(SYNTH_DIR)/synth.v $(SYNTH_DIR)/stages > $(BUILD)/$(1)/equiv.log 2>&1 \
 	  || { tail -20 $(BUILD)/$(1)/equiv.log; exit 1; }
 	@tail -3 $(BUILD)/$(1)/equiv.log
 .PHONY: equiv.$(1)
@@ -164,9 +181,10 @@ $(foreach level,$(LEVELS),$(eval $(call flow_check_rules,$(level))))
 .PHONY: flow-check flow-ci
 flow-check: $(foreach level,$(LEVELS),flow-check.$(level))
 
-# CI of the flow: both levels as far as the flow goes, then every check; make -k runs them all
-flow-ci: global_route
-	$(MAKE) -k check-layout flow-check early equiv pictures
+# CI of the flow: both levels side by side as far as the flow goes, then every check; make -k runs them all
+flow-ci:
+	$(MAKE) -j2 route
+	$(MAKE) -k check-layout flow-check early equiv gds pictures
 
 FORCE:
 

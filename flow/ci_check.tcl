@@ -1,5 +1,5 @@
 # Holds a level's last stage to what CI asks of the flow: every endpoint constrained, every constraint
-# matching something, legal macros, connected supplies, no overflow and no negative slack. A failure
+# matching something, legal macros, connected supplies, no overflow, no negative slack and no router DRC. A failure
 # that signoff/pending lists under flow:LEVEL:ITEM is printed and let pass.
 source flow/settings.tcl
 read_libraries
@@ -84,7 +84,9 @@ set overflow [expr {[regexp -line {^overflow (\d+) tracks} $text -> tracks] ? $t
 verdict overflow [expr {$overflow == 0}] "overflow of $overflow tracks at global routing"
 set setup [expr {[regexp -line {^wns (\S+) ns, tns (\S+) ns \(setup} $text -> wns tns] ? $wns : "none"}]
 verdict setup [expr {$setup ne "none" && $setup >= 0}] "setup wns $setup ns, tns [expr {[info exists tns] ? $tns : {none}}] ns"
-set hold [expr {[regexp -line {^wns (\S+) ns \(hold} $text -> wns] ? $wns : "none"}]
+set hold [expr {[regexp -line {^wns (\S+) ns, tns \S+ ns \(hold} $text -> wns] ? $wns : "none"}]
 verdict hold [expr {$hold ne "none" && $hold >= 0}] "hold wns $hold ns"
+set drc [expr {[regexp -line {^router drc (\d+) violations} $text -> count] ? $count : "none"}]
+verdict drc [expr {$drc eq "0"}] "router drc $drc violations"
 
 if {$failures} { error "$failures flow checks failed at $level" }

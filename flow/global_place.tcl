@@ -1,5 +1,6 @@
 source flow/settings.tcl
 open_stage $::env(FLOW_INPUT)
+pad_crowds
 
 # Wire length and room for routes only: the netlist stays as it is until the chains are stitched
 global_placement -density $place_density

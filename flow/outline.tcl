@@ -187,23 +187,39 @@ proc place_pins_on_faces {names side layer macros} {
   }
 }
 
-# Region over {x0 y0 x1 y1} that holds the registers named by a pattern; their logic follows them
-proc guide_registers {name box pattern} {
-  set block [ord::get_db_block]
-  set region [odb::dbRegion_create $block $name]
+# Region over {x0 y0 x1 y1} that holds the given instances; their logic follows them. The placer keeps
+# every other cell out of it, so it is sized to its members.
+proc guide_instances {name box insts} {
+  set region [odb::dbRegion_create [ord::get_db_block] $name]
   $region setRegionType INCLUSIVE
   odb::dbBox_create $region {*}[lmap value $box { db_units $value }]
   set group [odb::dbGroup_create $region $name]
-  foreach inst [$block getInsts] {
-    if {[string match $pattern [$inst getName]]} { $group addInst $inst }
-  }
+  foreach inst $insts { $group addInst $inst }
 }
 
-# Region of the intake's registers, east of the middle sample channel and a gap away from the column,
-# where the channels' buses turn north and south
+# Cell area of instances, each flop counted as its scan twin
+proc scan_area {insts} {
+  set area 0.0
+  foreach inst $insts {
+    set master [[$inst getMaster] getName]
+    if {[dict exists $::scan_twins $master]} { set master [dict get $::scan_twins $master] }
+    set area [expr {$area + [area_of $master]}]
+  }
+  return $area
+}
+
+# Region of the intake's registers: a strip a gap east of the middle sample pair and as tall as the pair,
+# where the sample wires arrive over the macros' faces and the write buses leave for the three channels.
+# Its width holds the registers at the intake's density.
 proc guide_intake {west_channel} {
-  lassign $::intake_box gap width height
-  lassign $west_channel x0 y0 x1 y1
-  set y [expr {($y0 + $y1) / 2}]
-  guide_registers intake [list [expr {$x1 + $gap}] [expr {$y - $height / 2}] [expr {$x1 + $gap + $width}] [expr {$y + $height / 2}]] u_intake.*
+  lassign $::intake_strip gap density
+  lassign $west_channel x0 y0 x1 y1 lower upper
+  set block [ord::get_db_block]
+  set y_low [db_microns [[[$block findInst $lower] getBBox] yMin]]
+  set y_high [db_microns [[[$block findInst $upper] getBBox] yMax]]
+  set registers [lmap inst [$block getInsts] { expr {[string match u_intake.* [$inst getName]] ? $inst : [continue]} }]
+  set width [expr {ceil([scan_area $registers] / $density / ($y_high - $y_low) / $::site_width) * $::site_width}]
+  set box [list [expr {$x1 + $gap}] $y_low [expr {$x1 + $gap + $width}] $y_high]
+  guide_instances intake $box $registers
+  puts [format "intake region: %d registers in %.1f x %.1f um" [llength $registers] $width [expr {$y_high - $y_low}]]
 }

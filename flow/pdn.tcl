@@ -13,7 +13,9 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
 add_pdn_stripe -grid core -layer Metal1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer TopMetal1 -width $top_strap_width -pitch $top_strap_pitch -offset [expr {$top_strap_pitch / 2}]
-add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+# The rails' stacks to TopMetal1 keep Metal2 to Metal4 at their least width: at the straps' width they
+# closed ten of the 17 vertical tracks of a gcell under every strap
+add_pdn_connect -grid core -layers {Metal1 TopMetal1} $::env(LAYOUT_STACK_WIDTH_OPTION) {Metal2 Metal3 Metal4}
 
 # Channels: one VDD and one VSS Metal5 stripe in the middle of each macro channel, drawn by the grid of
 # the channel's lower macro beyond its outline (-allow_out_of_core). Each lies on a rail of its own net and covers no rail of the other, and the
@@ -74,5 +76,84 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 
 pdngen
+
+# Where a channel stripe lies on a rail, the stripe's vias to TopMetal1 and the rail's stack both put TopVia1
+# cuts at the crossing, closer than the cut spacing. The rail reaches TopMetal1 through the stripe, so the
+# stack's TopVia1 goes there.
+proc top_vias {net} {
+  set vias {}
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia]} continue
+      set via [expr {[$box getTechVia] ne "NULL" ? [$box getTechVia] : [$box getBlockVia]}]
+      if {[[$via getTopLayer] getName] eq "TopMetal1"} { lappend vias $box }
+    }
+  }
+  return $vias
+}
+set removed 0
+foreach net [list [$block findNet VDD] [$block findNet VSS]] {
+  set vias [top_vias $net]
+  set rail_height [tcl::mathfunc::min {*}[lmap box $vias { $box getDY }]]
+  set stripes [lmap box $vias { expr {[$box getDY] > $rail_height ? $box : [continue]} }]
+  foreach box $vias {
+    if {[$box getDY] > $rail_height} continue
+    foreach stripe $stripes {
+      if {[$box xMin] < [$stripe xMax] && [$stripe xMin] < [$box xMax] && [$box yMin] < [$stripe yMax] && [$stripe yMin] < [$box yMax]} {
+        odb::dbSBox_destroy $box
+        incr removed
+        break
+      }
+    }
+  }
+}
+puts "pdn: $removed rail vias to TopMetal1 under channel stripes removed"
+
+# The stack of a rail under a channel stripe reaches the stripe through one Via4 cut, and a wire as wide as
+# the stripe needs two (minimum cut). Each such via gives way to one of two cuts, the first cut in place.
+set macro_boxes [lmap inst [$block getInsts] { expr {[[$inst getMaster] isBlock] ? [$inst getBBox] : [continue]} }]
+set cut_pitch [db_units 0.41]
+set wide_vias {}
+set replaced 0
+foreach net [list [$block findNet VDD] [$block findNet VSS]] {
+  set stripes {}
+  set cuts {}
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia]} {
+        set via [$box getBlockVia]
+        if {$via ne "NULL" && [[$via getTopLayer] getName] eq "Metal5" && [[$via getViaParams] getNumCutCols] == 1} {
+          lappend cuts [list $swire $box $via]
+        }
+      } elseif {[[$box getTechLayer] getName] eq "Metal5" && [$box getDY] >= [db_units $channel_strap_width]} {
+        set over_macro 0
+        foreach macro $macro_boxes {
+          if {[$box xMin] >= [$macro xMin] && [$box xMax] <= [$macro xMax] && [$box yMin] >= [$macro yMin] && [$box yMax] <= [$macro yMax]} { set over_macro 1 }
+        }
+        if {!$over_macro} { lappend stripes $box }
+      }
+    }
+  }
+  foreach cut $cuts {
+    lassign $cut swire box via
+    foreach stripe $stripes {
+      if {[$box xMin] < [$stripe xMax] && [$stripe xMin] < [$box xMax] && [$box yMin] < [$stripe yMax] && [$stripe yMin] < [$box yMax]} {
+        if {![dict exists $wide_vias $via]} {
+          set params [$via getViaParams]
+          $params setNumCutCols 2
+          set wide [odb::dbVia_create $block "[$via getName]_2"]
+          $wide setViaParams $params
+          dict set wide_vias $via $wide
+        }
+        lassign [$box getViaXY] x y
+        odb::dbSBox_destroy $box
+        odb::dbSBox_create $swire [dict get $wide_vias $via] [expr {$x + $cut_pitch / 2}] $y STRIPE
+        incr replaced
+        break
+      }
+    }
+  }
+}
+puts "pdn: $replaced rail vias to channel stripes given two cuts"
 
 save_stage pdn

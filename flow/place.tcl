@@ -1,5 +1,6 @@
 source flow/settings.tcl
 open_stage $::env(FLOW_INPUT)
+pad_crowds
 
 # Tie cells keep their groups, which repair would split into one tie for each pin
 foreach inst [[ord::get_db_block] getInsts] {

@@ -11,6 +11,8 @@ set macro_lefs [lmap master $macro_masters {
 }]
 set slow_libs [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
   {*}[lmap master $macro_masters { string cat $kit/sg13g2_sram/lib/${master}_slow_1p08V_125C.lib }]]
+set fast_libs [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+  {*}[lmap master $macro_masters { string cat $kit/sg13g2_sram/lib/${master}_fast_1p32V_m55C.lib }]]
 set flow_sdc constraints/flow.sdc
 set top kangri_mud
 
@@ -22,9 +24,11 @@ set site CoreSite
 set row_height 3.78
 set site_width 0.48
 set core_margin 12.0
-# Channels by the buses that leave them: about 300 wires from a 512x64 pair and 150 from a 256x32 pair,
-# at some 3.5 horizontal tracks a micron on Metal1, Metal3 and Metal5 after the adjustments
-set macro_channel 100.0
+# Channels by the buses that leave them: about 300 wires from a 512x64 pair and 150 from a 256x32 pair. The
+# global router finds some 2.6 horizontal tracks a micron at a mouth on Metal1, Metal3 and Metal5 after the
+# adjustments, so the pairs need some 115 and 58 um. The east column then leaves some 40 um to the core's
+# edges, which the east strip's wires need; a wider track channel closed them.
+set macro_channel 120.0
 set track_channel 60.0
 set macro_keepout 4.0
 # Twice the keep-out, so that no rows stand between the track pairs, where no strap reaches them
@@ -37,8 +41,8 @@ set east_strip 250.0
 set mouth_depth 30.0
 set pin_tracks 2
 set east_pin_span 240.0
-# Region of the intake: gap from the west column, width and height
-set intake_box {100.0 400.0 600.0}
+# Region of the intake: gap from the west column, and the density of its registers
+set intake_strip {100.0 0.5}
 
 # Power grid
 set rail_width 0.44
@@ -51,6 +55,9 @@ set channel_strap_width 2.4
 # Routing
 set signal_layers Metal1-Metal5
 set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set antenna_diode sg13g2_antennanp
+set antenna_margin 10
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 # Scan
 set scan_chains 12
@@ -67,9 +74,32 @@ set place_density 0.60
 set setup_margin 0.05
 set hold_margin 0.05
 
-# Reading a stage: the libraries, a database and the flow's constraints
-proc read_libraries {} {
-  foreach lib $::slow_libs { read_liberty $lib }
+# Crowds that get room in placement, so that their wires find tracks: the feeder's window of track words,
+# which six 8:1 multiplexers a bit read, and the regenerator's input stage of 128-bit registers and
+# multiplexers in the east strip, beside the decoder streams. Their registers and the first levels of the
+# cells they drive get crowd_padding free sites on each side.
+set crowd_patterns {u_feeder.ring* u_regen.input_beat_* u_regen.matched_data* u_regen.entry_data* u_regen.issue_data*}
+set crowd_depth 2
+set crowd_padding 2
+
+# Clock tree: the kit's fanout limit of 8 binds its cells too. The SRAMs' clock pins are taken early, so that
+# the read (up to 7.1 ns with the derate) has time into the capture bank. Hold into the SRAMs needs a wider margin.
+set clock_fanout 8
+set clock_max_skew 0.15
+set sram_clock_lead 0.5
+set tree_hold_margin 0.1
+
+# Reading a stage: the libraries, a database and the flow's constraints. Up to the clock tree only the
+# slow corner is timed; from the tree on the fast one too, for hold.
+proc read_libraries {{corners slow}} {
+  if {$corners eq "slow"} {
+    foreach lib $::slow_libs { read_liberty $lib }
+    return
+  }
+  define_corners {*}$corners
+  foreach corner $corners {
+    foreach lib [set ::${corner}_libs] { read_liberty -corner $corner $lib }
+  }
 }
 
 proc read_lefs {} {
@@ -78,8 +108,8 @@ proc read_lefs {} {
   foreach lef $::macro_lefs { read_lef $lef }
 }
 
-proc open_stage {db} {
-  read_libraries
+proc open_stage {db {corners slow}} {
+  read_libraries $corners
   read_db $db
   read_timing_setup
   set_routing
@@ -96,6 +126,68 @@ proc set_routing {} {
   foreach {layer adjustment} $::layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
   }
+}
+
+# A crowd: the instances that match its patterns and depth levels of the cells that they drive
+proc crowd_cells {patterns depth} {
+  set front {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach pattern $patterns { if {[string match $pattern [$inst getName]]} { lappend front $inst } }
+  }
+  set cells [dict create]
+  for {set level 0} {$level <= $depth && [llength $front]} {incr level} {
+    set next {}
+    foreach inst $front {
+      if {[[$inst getMaster] isBlock] || [dict exists $cells $inst]} continue
+      dict set cells $inst 1
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { lappend next {*}[lmap load [loads_of [$iterm getNet]] { $load getInst }] }
+      }
+    }
+    set front $next
+  }
+  dict keys $cells
+}
+
+# Room beside each crowd
+proc pad_crowds {} {
+  set cells [crowd_cells $::crowd_patterns $::crowd_depth]
+  set_placement_padding -instances [lmap inst $cells { $inst getName }] -left $::crowd_padding -right $::crowd_padding
+  puts "crowds: [llength $cells] cells padded by $::crowd_padding sites a side"
+}
+
+# Overflow from a global router's congestion report: tracks short and the gcell edges over capacity
+proc overflow_of {report} {
+  set edges 0
+  set missing 0
+  if {[file exists $report]} {
+    foreach {match usage} [regexp -all -inline {congestion:(\d+)} [read [open $report]]] {
+      incr edges
+      incr missing $usage
+    }
+  }
+  return "$missing tracks on $edges gcell edges"
+}
+
+# Standard cells without fill, their area and the utilization of the core with the macros
+proc report_cells {} {
+  set block [ord::get_db_block]
+  set count 0
+  set area 0.0
+  set macros 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set size [expr {[db_microns [$master getWidth]] * [db_microns [$master getHeight]]}]
+    if {[$master isBlock]} {
+      set macros [expr {$macros + $size}]
+    } elseif {![string match sg13g2_fill* [$master getName]]} {
+      incr count
+      set area [expr {$area + $size}]
+    }
+  }
+  set core [$block getCoreArea]
+  set core_area [expr {[db_microns [$core dx]] * [db_microns [$core dy]]}]
+  puts [format "cells %d, %.0f um2, utilization %.1f %%" $count $area [expr {100 * ($area + $macros) / $core_area}]]
 }
 
 proc save_stage {name} {

@@ -1,3 +1,3 @@
 source flow/settings.tcl
-read_db $::env(FLOW_BUILD)/place.odb
-write_def $::env(FLOW_BUILD)/placed.def
+read_db $::env(FLOW_INPUT)
+write_def $::env(FLOW_DEF)

@@ -1,3 +1,6 @@
 source flow/settings.tcl
+read_libraries
 read_db $::env(FLOW_INPUT)
-write_verilog $::env(FLOW_BUILD)/final.v
+
+# Fill cells hold no logic
+write_verilog -remove_cells [get_lib_cells $fill_cells] $::env(FLOW_BUILD)/final.v
