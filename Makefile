@@ -127,7 +127,11 @@ early: early-def
 	done; exit $$status
 
 # Pictures of the levels, placed and routed
-PICTURES := $(foreach level,$(LEVELS),runs/$(level)_placed.png runs/$(level)_routed.png)
+PICTURES := $(foreach level,$(LEVELS),runs/$(level)_placed.png runs/$(level)_routed.png) runs/$(BASE)_die.png
+runs/%_die.png: $(BUILD)/%/final.def flow/picture_die.tcl
+	@mkdir -p runs
+	FLOW_DEF=$< FLOW_PICTURE=$@ $(run_picture) flow/picture_die.tcl > $(BUILD)/$*/picture_die.log 2>&1 || { tail -5 $(BUILD)/$*/picture_die.log; exit 1; }
+	@test -s $@
 runs/%_placed.png: $(BUILD)/%/placed.def flow/picture.tcl
 	@mkdir -p runs
 	FLOW_DEF=$< FLOW_PICTURE=$@ $(run_picture) flow/picture.tcl > $(BUILD)/$*/picture.log 2>&1 || { tail -5 $(BUILD)/$*/picture.log; exit 1; }
