@@ -201,3 +201,11 @@ signoff-ci:
 
 ci:
 	$(MAKE) -k model cases-check bench xcheck signoff-ci flow-ci
+
+# Whole sign-off of both levels from a clean checkout: every level to GDS, the sign-off command on each in turn,
+# and the project's own checks. It runs outside CI (about two hours).
+.PHONY: signoff
+signoff: gds
+	$(MAKE) -k check-layout flow-check equiv bench xcheck
+	signoff run signoff/$(BASE).toml --out $(BUILD)/signoff/$(BASE)
+	signoff run signoff/$(REVB).toml --out $(BUILD)/signoff/$(REVB)
