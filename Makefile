@@ -22,8 +22,8 @@ FLOW_COMMON := flow/settings.tcl constraints/*.sdc tools/tools.mk
 
 # Stages of each level, in order, with the script and the stages whose databases they read.
 # Revision B takes the frozen scan netlist of the base and does not stitch again.
-STAGES_$(BASE) := floorplan pdn scan_swap global_place ties scan_stitch place cts global_route route
-STAGES_$(REVB) := floorplan pdn global_place place cts global_route route
+STAGES_$(BASE) := floorplan pdn scan_swap global_place ties scan_stitch place cts global_route route eco
+STAGES_$(REVB) := floorplan pdn global_place place cts global_route route eco
 SCRIPT_floorplan    := flow/floorplan.tcl flow/outline.tcl
 SCRIPT_pdn          := flow/pdn.tcl flow/outline.tcl
 SCRIPT_scan_swap    := flow/scan_swap.tcl
@@ -34,9 +34,10 @@ SCRIPT_place        := flow/place.tcl
 SCRIPT_cts          := flow/cts.tcl
 SCRIPT_global_route := flow/global_route.tcl
 SCRIPT_route        := flow/route.tcl
+SCRIPT_eco          := flow/eco.tcl
 SCRIPT_$(REVB)_floorplan := flow/floorplan_revb.tcl flow/outline.tcl
 
-.PHONY: FORCE all synth floorplan pdn scan_swap global_place ties scan_stitch place cts global_route route early-def check-layout gds
+.PHONY: FORCE all synth floorplan pdn scan_swap global_place ties scan_stitch place cts global_route route eco early-def check-layout gds
 all: gds
 
 # Synthesis
@@ -80,7 +81,7 @@ $(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).stamp | $(if $(3),$(BUILD)/$(1)/$(3).
 	FLOW_BASE_BUILD=$(BUILD)/$(BASE) \
 	$$(call run_layout,$(firstword $(or $(SCRIPT_$(1)_$(2)),$(SCRIPT_$(2)))),$(BUILD)/$(1)/$(2).log) > /dev/null \
 	  || { tail -30 $(BUILD)/$(1)/$(2).log; exit 1; }
-	@grep -E '^(die|frozen|report|utilization|wns|tns|overflow|chains|ties|scan flops|intake|crowds|sram|pdn|cells|router)' $(BUILD)/$(1)/$(2).log || true
+	@grep -E '^(die|frozen|report|utilization|wns|tns|overflow|chains|ties|scan flops|intake|crowds|sram|pdn|cells|router|ports|fences|eco|limits)' $(BUILD)/$(1)/$(2).log || true
 
 $(1).$(2): $(BUILD)/$(1)/$(2).odb
 .PHONY: $(1).$(2)
@@ -104,12 +105,13 @@ place: $(foreach level,$(LEVELS),$(level).place)
 cts: $(foreach level,$(LEVELS),$(level).cts)
 global_route: $(foreach level,$(LEVELS),$(level).global_route)
 route: $(foreach level,$(LEVELS),$(level).route)
+eco: $(foreach level,$(LEVELS),$(level).eco)
 
-# Placed DEF for the early sign-off run and the pictures, and the routed one that sign-off reads
+# Placed DEF for the early sign-off run and the pictures, and the final one after the ECO that sign-off reads
 $(BUILD)/%/placed.def: $(BUILD)/%/place.odb flow/write_def.tcl
 	FLOW_INPUT=$< FLOW_DEF=$@ $(call run_layout,flow/write_def.tcl,$(BUILD)/$*/write_def.log) > /dev/null
 early-def: $(foreach level,$(LEVELS),$(BUILD)/$(level)/placed.def)
-$(BUILD)/%/final.def: $(BUILD)/%/route.odb flow/write_def.tcl
+$(BUILD)/%/final.def: $(BUILD)/%/eco.odb flow/write_def.tcl
 	FLOW_INPUT=$< FLOW_DEF=$@ $(call run_layout,flow/write_def.tcl,$(BUILD)/$*/write_final_def.log) > /dev/null
 .SECONDARY: $(foreach level,$(LEVELS),$(BUILD)/$(level)/placed.def $(BUILD)/$(level)/final.def)
 
@@ -144,7 +146,7 @@ runs/%_routed.png: $(BUILD)/%/final.def flow/picture.tcl
 pictures: $(PICTURES)
 
 # The flow's last netlist, written from its last database, proved equal to the RTL
-LAST_STAGE := route
+LAST_STAGE := eco
 $(BUILD)/%/final.v: $(BUILD)/%/$(LAST_STAGE).odb flow/write_netlist.tcl
 	FLOW_BUILD=$(BUILD)/$* FLOW_INPUT=$< $(call run_layout,flow/write_netlist.tcl,$(BUILD)/$*/write_netlist.log) > /dev/null
 
@@ -187,7 +189,7 @@ flow-check: $(foreach level,$(LEVELS),flow-check.$(level))
 
 # CI of the flow: both levels side by side as far as the flow goes, then every check; make -k runs them all
 flow-ci:
-	$(MAKE) -j2 route
+	$(MAKE) -j2 eco
 	$(MAKE) -k check-layout flow-check early equiv gds pictures
 
 FORCE:
@@ -206,6 +208,6 @@ ci:
 # and the project's own checks. It runs outside CI (about two hours).
 .PHONY: signoff
 signoff: gds
-	$(MAKE) -k check-layout flow-check equiv bench xcheck
-	signoff run signoff/$(BASE).toml --out $(BUILD)/signoff/$(BASE)
-	signoff run signoff/$(REVB).toml --out $(BUILD)/signoff/$(REVB)
+	@status=0; $(MAKE) -k check-layout flow-check equiv bench xcheck || status=1; \
+	for level in $(LEVELS); do signoff run signoff/$$level.toml --out $(BUILD)/signoff/$$level || status=1; done; \
+	exit $$status
