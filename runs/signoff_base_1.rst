@@ -11,22 +11,30 @@ synthesized netlist, slack in both modes at all three corners (setup +0.282 ns, 
 exceptions, antennas, the grid, the static drop, routing and LVS. The figures: 125,680 synthesized cells, cell area
 2.085 mm2, die 7.03 mm2 at 1.2001:1, 114.6 mW on the workload run.
 
-================  ==============================================================  ==============================
-check             what failed                                                     cause and fix
-================  ==============================================================  ==============================
-crossings         chain 4 ended on u_host_reset_sync.stage1 (scan_out[4])         stitching did not count a reset
-                                                                                  synchroniser's first stage;
-                                                                                  fixed in flow/scan.tcl
-electrical        15 SRAM address pins over their slew limit at the slow corner   the address nets cross the
-                  (worst 1.445 ns against 0.595); 117 ports with no buffer        channels unbuffered; no port
-                                                                                  buffers in the flow; open
-clocks            4 of 13,611 clock pins at 220 ps against 150 (typical)          a weak leaf of the tree; open
-drc               552 NW.b1 markers near (1922, 1360) um                          not yet traced; open
-rtl               hresetn declared as released synchronously with "sync": true     the description was wrong:
-                                                                                  hresetn resets asynchronously;
-                                                                                  design.json corrected
-record            no runs/signoff.csv                                             a run with --record is due
-================  ==============================================================  ==============================
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - what failed
+     - cause and fix
+   * - crossings
+     - chain 4 ended on u_host_reset_sync.stage1 (scan_out[4])
+     - stitching did not count a reset synchroniser's first stage; fixed in flow/scan.tcl
+   * - electrical
+     - 15 SRAM address pins over their slew limit at the slow corner (worst 1.445 ns against 0.595); 117 ports with no buffer
+     - the address nets cross the channels unbuffered; no port buffers in the flow; open
+   * - clocks
+     - 4 of 13,611 clock pins at 220 ps against 150 (typical)
+     - a weak leaf of the tree; open
+   * - drc
+     - 552 NW.b1 markers near (1922, 1360) um
+     - not yet traced; open
+   * - rtl
+     - hresetn declared as released synchronously with "sync": true
+     - the description was wrong: hresetn resets asynchronously; design.json corrected
+   * - record
+     - no runs/signoff.csv
+     - a run with --record is due
 
 The rtl check rests 1,834 of its 45,617 compare points on 20,000 random cycles (the estimator's products), as its
 note says. Revision B has not had a whole run. The open items stand in signoff/pending.
