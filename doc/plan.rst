@@ -437,12 +437,12 @@ inserted (each flop becomes its scan twin, tied pins are grouped eight to a tie 
 the ``scan_en`` buffer tree are added), and this came within 0.01 % of the measured frozen netlist.
 
 ============================================  ===================================================
-item                                          one lane (``make floorplan``, 125,599 cells)
+item                                          frozen netlist (RTL freeze, below)
 ============================================  ===================================================
-standard cells of the frozen netlist          1.906 mm2 (13,610 scan flops)
+standard cells of the frozen netlist          124,516 cells, 1.912 mm2 (13,610 scan flops)
 SRAM macros                                   2.299 mm2 (14 of 784.48 x 191.34 um, 4 of 416.64 x 118.78 um)
-base core at 61 %                             6.90 mm2, die 2901.12 x 2420.52 um (1.199:1)
-revision B core at 66 %                       6.37 mm2, die 2683.20 x 2420.52 um (1.108:1)
+base core at 61 %                             6.90 mm2, die 2904.96 x 2420.52 um (1.200:1)
+revision B core at 66 %                       6.38 mm2, die 2686.56 x 2420.52 um (1.110:1)
 ============================================  ===================================================
 
 Macros stand at R0 or MX only, so their Metal4 straps run upright and Metal5 stripes cross them. Their pins are all
@@ -467,7 +467,7 @@ compact groups, the LLR group north of the extrinsic group. North and south pins
 west part, at least 100 um inside revision B's east edge, so that they keep their coordinates there.
 
 Revision B keeps the die height, the north, south and west pins and the west column, moves the east edge in until
-the frozen netlist stands at 66 % (217.92 um), keeps the east pins in their order on the new edge, re-places the
+the frozen netlist stands at 66 % (218.40 um), keeps the east pins in their order on the new edge, re-places the
 east column and the centre, and rebuilds the clock tree. Only the base is held to the 1.2:1 outline.
 
 Power grid
@@ -481,3 +481,12 @@ over the array band), placed per macro by its orientation. Each channel carries 
 Metal5, joined to TopMetal1 only, because a Metal1 connection would lay a via array all along the rail under it and
 block vertical routing. The static drop limit is 2.5 % (30 mV at 1.2 V) for the block alone. The chip shares its own
 limit between its levels, since the drops add.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 4a33f2f. Its frozen scan netlist (``build/kangri_mud/frozen.v``) holds 124,516
+standard cells with 1.912 mm2 of cell area, and the 18 macros. At 61 % the base core is 2880.96 x 2396.52 um in a
+die of 2904.96 x 2420.52 um, and at 66 % revision B's core is 2662.56 x 2396.52 um in a die of 2686.56 x 2420.52
+um (figures of ``make floorplan`` on that netlist, measured within 0.01 % by ``make check-layout``). From here on
+an RTL change needs a reason from a report, a review item or a failing test, and the review item R29 is one.
