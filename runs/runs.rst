@@ -130,6 +130,39 @@ Area is the standard-cell area without macros. Each row names the record that ex
      - 
      - 125,599
      - placement_one_lane
+   * - routing run 14, clock tree and routing
+     - 3d55af3
+     - base
+     - routed, extracted
+     - +0.418
+     - 0
+     - -0.030
+     - 350 (228) at global route
+     - 0
+     - 142,103, 2.111 mm2
+     - routing
+   * - routing run 14, clock tree and routing
+     - 3d55af3
+     - revision B
+     - routed, extracted
+     - -0.256
+     - -0.9
+     - -0.036
+     - 383 (259) at global route
+     - 0
+     - 142,223, 2.084 mm2
+     - routing
+   * - first whole sign-off
+     - c8951ae
+     - base
+     - sign-off (run 11 layout)
+     - +0.282
+     - 0
+     - +0.085
+     - 
+     - router 0; KLayout 552 NW.b1
+     - 125,680 synthesized, 2.085 mm2
+     - signoff_base_1
 
 The model runs that changed the estimator (estimator_fit), and the sign-off command's function checks
 (function_checks: bench 15 of 15, mutants 29 of 30 and 15 of 20 in control), have records of their own.
