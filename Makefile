@@ -1,5 +1,6 @@
 # simulation
 include tests/bench.mk
+include tests/scan.mk
 
 # Layout flow
 include tools/tools.mk
@@ -202,12 +203,12 @@ signoff-ci:
 	signoff run signoff/$(REVB).toml --only lock --out $(BUILD)/signoff/ci-revb
 
 ci:
-	$(MAKE) -k model cases-check bench xcheck signoff-ci flow-ci
+	$(MAKE) -k model cases-check bench xcheck signoff-ci flow-ci scan-shift
 
 # Whole sign-off of both levels from a clean checkout: every level to GDS, the sign-off command on each in turn,
 # and the project's own checks. It runs outside CI (about two hours).
 .PHONY: signoff
 signoff: gds
-	@status=0; $(MAKE) -k check-layout flow-check equiv bench xcheck || status=1; \
+	@status=0; $(MAKE) -k check-layout flow-check equiv scan-shift bench xcheck || status=1; \
 	for level in $(LEVELS); do signoff run signoff/$$level.toml --out $(BUILD)/signoff/$$level || status=1; done; \
 	exit $$status
