@@ -1,6 +1,7 @@
 # Holds a level's last stage to what CI asks of the flow: every endpoint constrained, every constraint
-# matching something, legal macros, connected supplies, no overflow, no negative slack and no router DRC. A failure
-# that signoff/pending lists under flow:LEVEL:ITEM is printed and let pass.
+# matching something, a buffer at each port, legal macros, connected supplies, no overflow, no negative
+# slack, no slew or capacitance miss and no router DRC. A failure that signoff/pending lists under
+# flow.LEVEL.ITEM (a key without a colon, since the sign-off command reads NAME:CHECK keys) is printed and let pass.
 source flow/settings.tcl
 read_libraries
 read_db $::env(FLOW_INPUT)
@@ -17,7 +18,7 @@ if {[file exists signoff/pending]} {
 
 set failures 0
 proc verdict {item ok detail} {
-  set key flow:$::level:$item
+  set key flow.$::level.$item
   if {$ok} {
     puts [format "ok   %-36s %s" $key $detail]
   } elseif {[dict exists $::pending $key]} {
@@ -44,6 +45,10 @@ set unconstrained [expr {[regexp {There (?:are|is) (\d+) unconstrained endpoint}
 verdict unconstrained [expr {$unconstrained == 0}] "$unconstrained unconstrained endpoints"
 foreach sdc {constraints/func.sdc constraints/shift.sdc} { lappend unmatched {*}[read_constraints $sdc] }
 verdict sdc [expr {![llength $unmatched]}] "[llength $unmatched] unmatched [lrange $unmatched 0 1]"
+
+# A buffer at every port that switches
+set unbuffered [unbuffered_ports]
+verdict ports [expr {![llength $unbuffered]}] "[llength $unbuffered] ports without a buffer [lrange $unbuffered 0 3]"
 
 # Macros inside the core, on the manufacturing grid, fixed, at R0 or MX and clear of one another
 set grid [[ord::get_db_tech] getManufacturingGrid]
@@ -82,10 +87,17 @@ verdict supply [expr {!$open_pins && ![llength $grids]}] "$open_pins supply pins
 set text [read [open $log]]
 set overflow [expr {[regexp -line {^overflow (\d+) tracks} $text -> tracks] ? $tracks : -1}]
 verdict overflow [expr {$overflow == 0}] "overflow of $overflow tracks at global routing"
-set setup [expr {[regexp -line {^wns (\S+) ns, tns (\S+) ns \(setup} $text -> wns tns] ? $wns : "none"}]
-verdict setup [expr {$setup ne "none" && $setup >= 0}] "setup wns $setup ns, tns [expr {[info exists tns] ? $tns : {none}}] ns"
-set hold [expr {[regexp -line {^wns (\S+) ns, tns \S+ ns \(hold} $text -> wns] ? $wns : "none"}]
+
+# Slack and limits as the stage last gives them, after its own repairs
+set setups [regexp -all -inline -line {^wns (\S+) ns, tns (\S+) ns \(setup} $text]
+lassign [expr {[llength $setups] ? [lrange $setups end-1 end] : {none none}}] setup tns
+verdict setup [expr {$setup ne "none" && $setup >= 0}] "setup wns $setup ns, tns $tns ns"
+set holds [regexp -all -inline -line {^wns (\S+) ns, tns \S+ ns \(hold} $text]
+set hold [expr {[llength $holds] ? [lindex $holds end] : "none"}]
 verdict hold [expr {$hold ne "none" && $hold >= 0}] "hold wns $hold ns"
+set limits [regexp -all -inline -line {^limits (\d+) slew and (\d+) capacitance} $text]
+lassign [expr {[llength $limits] ? [lrange $limits end-1 end] : {none none}}] slew capacitance
+verdict limits [expr {$slew eq "0" && $capacitance eq "0"}] "$slew slew and $capacitance capacitance violations"
 set drc [expr {[regexp -line {^router drc (\d+) violations} $text -> count] ? $count : "none"}]
 verdict drc [expr {$drc eq "0"}] "router drc $drc violations"
 

@@ -34,9 +34,11 @@ set leads [lmap pin $sram_clocks { expr {$mean - [clock_arrival $pin]} }]
 puts [format "sram clock lead %.3f to %.3f ns over the registers' mean arrival of %.3f ns" \
   [tcl::mathfunc::min {*}$leads] [tcl::mathfunc::max {*}$leads] $mean]
 
-# Setup, then hold at both corners
+# Limits, then setup, then hold at both corners
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $tree_hold_margin
+join_fences
 detailed_placement
 check_placement
 

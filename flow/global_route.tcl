@@ -12,8 +12,10 @@ estimate_parasitics -global_routing
 
 # Repair on the routes' parasitics; the nets that it changes are routed again
 global_route -start_incremental
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $tree_hold_margin
+join_fences
 detailed_placement
 global_route -end_incremental -congestion_report_file $report
 puts "overflow after repair [overflow_of $report]"

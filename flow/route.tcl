@@ -4,6 +4,11 @@ open_stage $::env(FLOW_INPUT) {slow fast}
 pad_crowds
 set build $::env(FLOW_BUILD)
 
+# Port nets are free again from here, since the router cures no antenna on a don't-touch net
+foreach bterm [[ord::get_db_block] getBTerms] {
+  if {[$bterm getNet] ne "NULL"} { [$bterm getNet] setDoNotTouch 0 }
+}
+
 # Guides from the global routes, then antenna diodes on them
 set report $build/route_congestion.rpt
 global_route -allow_congestion -congestion_report_file $report
@@ -29,8 +34,8 @@ save_stage route
 
 # Timing on extracted wires at both corners
 extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
-write_spef $build/final.spef
-read_spef $build/final.spef
+write_spef $build/route.spef
+read_spef $build/route.spef
 report_cells
 puts [format "wns %.3f ns, tns %.1f ns (setup, routed)" [sta::worst_slack -max] [sta::total_negative_slack -max]]
 puts [format "wns %.3f ns, tns %.1f ns (hold, routed)" [sta::worst_slack -min] [sta::total_negative_slack -min]]

@@ -73,6 +73,11 @@ set tie_fanout 8
 set place_density 0.60
 set setup_margin 0.05
 set hold_margin 0.05
+# Slew and load kept in hand by repair for the wires that routing adds: the SRAM inputs' limit of 0.595 ns
+# at the slow corner was missed by up to 0.85 ns after routing
+set slew_margin 20
+set cap_margin 10
+set port_buffer sg13g2_buf_4
 
 # Crowds that get room in placement, so that their wires find tracks: the feeder's window of track words,
 # which six 8:1 multiplexers a bit read, and the regenerator's input stage of 128-bit registers and
@@ -154,6 +159,26 @@ proc pad_crowds {} {
   set cells [crowd_cells $::crowd_patterns $::crowd_depth]
   set_placement_padding -instances [lmap inst $cells { $inst getName }] -left $::crowd_padding -right $::crowd_padding
   puts "crowds: [llength $cells] cells padded by $::crowd_padding sites a side"
+}
+
+# Ports that switch and meet anything but buffers or hold delay cells (antenna diodes aside): clock
+# sources, unread inputs and tied outputs are left out
+proc unbuffered_ports {} {
+  set clock_ports {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] { lappend clock_ports [get_full_name $source] }
+  }
+  set found {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$bterm getName] in $clock_ports || [$net getSigType] in {POWER GROUND}} continue
+    set masters [lmap iterm [$net getITerms] { [[$iterm getInst] getMaster] getName }]
+    set masters [lsearch -all -inline -not $masters $::antenna_diode]
+    if {![llength $masters] || [lsearch -all -inline -not -glob $masters sg13g2_tie*] eq ""} continue
+    set others [lsearch -all -inline -not -glob [lsearch -all -inline -not -glob $masters sg13g2_buf_*] sg13g2_dlygate*]
+    if {[llength $others]} { lappend found [$bterm getName] }
+  }
+  return $found
 }
 
 # Overflow from a global router's congestion report: tracks short and the gcell edges over capacity
@@ -242,6 +267,43 @@ proc fence_of {iterm} {
     }
   }
   return NULL
+}
+
+# Cells that only drive into one channel fence join it. Repair and clock buffers join no group, so the
+# legaliser would else put them outside the fence, up to 500 um from the macro pins and flops they drive.
+# Port buffers stay at their ports.
+proc join_fences {} {
+  set block [ord::get_db_block]
+  set candidates [$block getInsts]
+  set joined 0
+  while {[llength $candidates]} {
+    set next {}
+    foreach inst $candidates {
+      if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock]} continue
+      set fences {}
+      set port 0
+      set inputs {}
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+        if {[llength [$net getBTerms]]} { set port 1 }
+        if {![$iterm isOutputSignal]} {
+          lappend inputs $net
+          continue
+        }
+        foreach load [loads_of $net] { lappend fences [fence_of $load] }
+      }
+      set fences [lsort -unique $fences]
+      if {$port || [llength $fences] != 1 || $fences eq "NULL" || [[$fences getRegion] getRegionType] ne "EXCLUSIVE"} continue
+      $fences addInst $inst
+      incr joined
+      foreach net $inputs {
+        foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { lappend next [$iterm getInst] } }
+      }
+    }
+    set candidates $next
+  }
+  puts "fences: $joined cells joined"
 }
 
 proc db_microns {value} { expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])} }
