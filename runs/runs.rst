@@ -163,6 +163,28 @@ Area is the standard-cell area without macros. Each row names the record that ex
      - router 0; KLayout 552 NW.b1
      - 125,680 synthesized, 2.085 mm2
      - signoff_base_1
+   * - ECO run 6
+     - 1cd97b8
+     - base
+     - ECO, extracted
+     - +0.252
+     - 0
+     - +0.106
+     - 144 (99) at global route
+     - 0
+     - 143,878
+     - eco
+   * - ECO run 6
+     - 1cd97b8
+     - revision B
+     - ECO, extracted
+     - +0.084
+     - 0
+     - +0.099
+     - 218 (157) at global route
+     - 0
+     - 146,206
+     - eco
 
 The model runs that changed the estimator (estimator_fit), and the sign-off command's function checks
 (function_checks: bench 15 of 15, mutants 29 of 30 and 15 of 20 in control), have records of their own.
