@@ -185,6 +185,17 @@ Area is the standard-cell area without macros. Each row names the record that ex
      - 0
      - 146,206
      - eco
+   * - second whole sign-off
+     - 1cd97b8
+     - base
+     - sign-off (ECO run 6)
+     - +0.306
+     - 0
+     - +0.119
+     - 
+     - router 0; KLayout 551 NW.b1
+     - 125,680 synthesized, 2.105 mm2
+     - signoff_base_2
 
 The model runs that changed the estimator (estimator_fit), and the sign-off command's function checks
 (function_checks: bench 15 of 15, mutants 29 of 30 and 15 of 20 in control), have records of their own.
