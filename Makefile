@@ -1,14 +1,14 @@
 # simulation
+export PDK_ROOT ?= /opt/pdk
+BUILD           ?= build
 include tests/bench.mk
 include tests/scan.mk
 
 # Layout flow
 include tools/tools.mk
 
-export PDK_ROOT  ?= /opt/pdk
 export FLOW_HOME ?= /opt/orfs/flow
 export RTL_FILES ?= rtl/files.f
-BUILD            ?= build
 
 BASE := kangri_mud
 REVB := kangri_mud_revb
@@ -195,20 +195,21 @@ flow-ci:
 
 FORCE:
 
-# Continuous integration, the README's test command: the model, the cases, the bench in both simulators, the
-# sign-off command's function checks with coverage, and the flow as far as it goes with its own checks
+# Continuous integration, the README's test command: the model, the cases, the bench at one to three lanes and in
+# the four-state simulator, the sign-off command's function checks with coverage, and the flow as far as it goes
+# with its own checks
 .PHONY: ci signoff-ci
 signoff-ci:
 	signoff run signoff/$(BASE).toml --only lock,design,bench,coverage,mutants -j 6 --out $(BUILD)/signoff/ci
 	signoff run signoff/$(REVB).toml --only lock --out $(BUILD)/signoff/ci-revb
 
 ci:
-	$(MAKE) -k model cases-check bench xcheck signoff-ci flow-ci scan-shift
+	$(MAKE) -k model cases-check lanes xcheck signoff-ci flow-ci scan-shift
 
 # Whole sign-off of both levels from a clean checkout: every level to GDS, the sign-off command on each in turn,
 # and the project's own checks. It runs outside CI (about two hours).
 .PHONY: signoff
 signoff: gds
-	@status=0; $(MAKE) -k check-layout flow-check equiv scan-shift bench xcheck || status=1; \
+	@status=0; $(MAKE) -k check-layout flow-check equiv scan-shift lanes xcheck || status=1; \
 	for level in $(LEVELS); do signoff run signoff/$$level.toml --out $(BUILD)/signoff/$$level || status=1; done; \
 	exit $$status

@@ -2,13 +2,11 @@
 # copies of the top with another default, because the bench never overrides a parameter), and the short
 # four-state run in which no control output may be unknown after reset.
 
-PDK_ROOT     ?= /opt/pdk
 KIT_MODELS   := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 SIM_MODELS   := $(KIT_MODELS)/RM_IHPSG13_1P_512x64_c2_bm_bist.v $(KIT_MODELS)/RM_IHPSG13_1P_256x32_c2_bm_bist.v \
                 $(KIT_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v tb/cells/sg13g2_slgcp_1.v
 BENCH_FILES  := tb/kangri_mud_tb.sv
 BENCH_RUNS   := workload modulations lengths backpressure pilots powers extrinsics resets slots regen_pressure registers
-BUILD        ?= build
 RTL_SOURCES  := $(wildcard rtl/*.v)
 BENCH_DIR    := $(BUILD)/bench
 

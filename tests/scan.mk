@@ -2,8 +2,6 @@
 
 include tools/sim.mk
 
-PDK_ROOT       ?= /opt/pdk
-BUILD          ?= build
 SCAN_DIR       ?= $(BUILD)/scan
 SCAN_THREADS   ?= 4
 SCAN_LEVELS    := kangri_mud kangri_mud_revb
