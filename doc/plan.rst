@@ -448,8 +448,10 @@ revision B core at 66 %                       6.38 mm2, die 2686.56 x 2420.52 um
 Macros stand at R0 or MX only, so their Metal4 straps run upright and Metal5 stripes cross them. Their pins are all
 on the long bottom edge, so they are paired face to face across a channel that holds their capture banks. A
 512x64 pair has about 300 nets leaving its channel (read data, write data and mask, address, scan), so its channel
-is 100 um wide. A 256x32 pair has about 150 and a 60 um channel. Each channel is fenced to its own capture bank,
-because the placer otherwise fills the channels with unrelated logic whose wires then leave at both mouths.
+is 120 um wide (the router finds about 2.6 horizontal tracks a micron at a mouth). A 256x32 pair has about 150 and
+a 60 um channel. Each channel is fenced to its own capture bank, because the placer otherwise fills the channels
+with unrelated logic whose wires then leave at both mouths. Stacked pairs keep at least 2 um between the facing
+top edges of two macros, where the kit's NW.b1 rule reads their NWells as different nets.
 
 * West column: the six sample macros as three face-to-face pairs, one pair per slot, centred on the die height.
   An 80 um soft-blocked corridor runs along its west side. Logic that reads one bit of all three sample pairs
@@ -473,13 +475,13 @@ east column and the centre, and rebuilds the clock tree. Only the base is held t
 Power grid
 ----------
 
-Metal1 follow-pin rails, Metal5 horizontal stripes over the macros and channels, and TopMetal1 vertical stripes
+Metal1 follow-pin rails, Metal5 horizontal stripes over the macros, and TopMetal1 vertical stripes
 (4 um at a 75.6 um pitch) over the whole core as the block's supply pins. TopMetal2 is left to the chip.
 ``VDDARRAY!`` joins VDD. Most of a 512x64's ``VDD!`` straps span only the 38.8 um next to its pin edge, and
 ``VDDARRAY!`` spans from 45.5 um to the far edge, so each band gets its own Metal5 stripes (2.4 um, 40 um pitch
-over the array band), placed per macro by its orientation. Each channel carries one VDD and one VSS stripe on
-Metal5, joined to TopMetal1 only, because a Metal1 connection would lay a via array all along the rail under it and
-block vertical routing. The static drop limit is 2.5 % (30 mV at 1.2 V) for the block alone. The chip shares its own
+over the array band), placed per macro by its orientation. The rails in the channels between macros reach
+TopMetal1 through their own stacks under every TopMetal1 stripe, as everywhere else in the core, so the channels
+carry no Metal5 stripe and leave its horizontal tracks to the buses (review item R35). The static drop limit is 2.5 % (30 mV at 1.2 V) for the block alone. The chip shares its own
 limit between its levels, since the drops add.
 
 RTL freeze

@@ -37,10 +37,10 @@ proc place_pair {lower upper x y} {
   return [expr {$upper_y + [db_microns [[$upper getMaster] getHeight]]}]
 }
 
-# Height taken by a pair, rounded up to whole rows
+# Height taken by a pair with at least pair_gap above it, rounded up to whole rows
 proc pair_pitch {master_name} {
   set master [[ord::get_db] findMaster $master_name]
-  set height [expr {2 * [db_microns [$master getHeight]] + [channel_of $master_name]}]
+  set height [expr {2 * [db_microns [$master getHeight]] + [channel_of $master_name] + $::pair_gap}]
   expr {ceil($height / $::row_height) * $::row_height}
 }
 

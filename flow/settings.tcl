@@ -33,6 +33,11 @@ set track_channel 60.0
 set macro_keepout 4.0
 # Twice the keep-out, so that no rows stand between the track pairs, where no strap reaches them
 set track_block_gap 8.0
+# Least gap between one pair and the next above it, where the macros' top edges meet. The kit's NW.b1 wants
+# 1.8 um of PWell between NWells of different nets. The sign-off DRC read the NWells along two facing top
+# edges as different nets, and the track pairs' gap of 0.58 um under the soft pair above them broke the rule
+# along the whole edge, while the 2.88 um gaps between the other pairs did not
+set pair_gap 2.0
 # Routing room at the columns' outer sides. Logic that reads bit i of all three sample pairs lands at
 # that bit's x above or below the column, and its wires pass the column on its west side; the east strip
 # holds the LLR output and the decoder ports, and the same kind of wires on the east side.
@@ -50,7 +55,6 @@ set top_strap_width 4.0
 set top_strap_pitch 75.6
 set macro_strap_width 2.4
 set macro_strap_pitch 40.0
-set channel_strap_width 2.4
 
 # Routing
 set signal_layers Metal1-Metal5
