@@ -122,6 +122,23 @@ $(BUILD)/%/final.gds: $(BUILD)/%/final.def flow/gds.py
 	@grep '^gds ' $(BUILD)/$*/gds.log
 gds: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.gds)
 
+# Hand-off views of each routed level, one session a corner. The slow session also writes the abstract,
+# netlist, constraints, parasitics and pin places.
+VIEW_CORNERS := slow fast
+VIEW_FILES := .lef .v .sdc .spef _pins.csv
+define view_rules
+# $(1) level, $(2) corner
+$(BUILD)/$(1)/views/$(1)_$(2).lib $(if $(filter slow,$(2)),$(foreach file,$(VIEW_FILES),$(BUILD)/$(1)/views/$(1)$(file))) &: $(BUILD)/$(1)/eco.odb flow/views.tcl
+	FLOW_LEVEL=$(1) FLOW_BUILD=$(BUILD)/$(1) FLOW_CORNER=$(2) FLOW_INPUT=$$< FLOW_SPEF=$(BUILD)/$(1)/final.spef FLOW_VIEWS=$(BUILD)/$(1)/views \
+	$$(call run_layout,flow/views.tcl,$(BUILD)/$(1)/views_$(2).log) > /dev/null \
+	  || { tail -20 $(BUILD)/$(1)/views_$(2).log; exit 1; }
+	@grep '^views: ' $(BUILD)/$(1)/views_$(2).log
+endef
+$(foreach level,$(LEVELS),$(foreach corner,$(VIEW_CORNERS),$(eval $(call view_rules,$(level),$(corner)))))
+
+.PHONY: views
+views: gds $(foreach level,$(LEVELS),$(foreach corner,$(VIEW_CORNERS),$(BUILD)/$(level)/views/$(level)_$(corner).lib))
+
 # Early sign-off of both levels: constraints and taps on the placed design
 .PHONY: early
 early: early-def
@@ -188,10 +205,22 @@ $(foreach level,$(LEVELS),$(eval $(call flow_check_rules,$(level))))
 .PHONY: flow-check flow-ci
 flow-check: $(foreach level,$(LEVELS),flow-check.$(level))
 
+# Clock skew and insertion delay by clock on the ECO'd database and its extraction
+define clock_report_rules
+clock-report.$(1): $(BUILD)/$(1)/eco.odb
+	FLOW_LEVEL=$(1) FLOW_BUILD=$(BUILD)/$(1) FLOW_INPUT=$$< FLOW_SPEF=$(BUILD)/$(1)/final.spef \
+	$$(call run_layout,flow/clock_report.tcl,$(BUILD)/$(1)/clock_report.log) > /dev/null; status=$$$$?; \
+	grep -E '^(ok|FAIL) ' $(BUILD)/$(1)/clock_report.log; exit $$$$status
+.PHONY: clock-report.$(1)
+endef
+$(foreach level,$(LEVELS),$(eval $(call clock_report_rules,$(level))))
+.PHONY: clock-report
+clock-report: $(foreach level,$(LEVELS),clock-report.$(level))
+
 # CI of the flow: both levels side by side as far as the flow goes, then every check; make -k runs them all
 flow-ci:
 	$(MAKE) -j2 eco
-	$(MAKE) -k check-layout flow-check early equiv gds pictures
+	$(MAKE) -k check-layout flow-check clock-report early equiv gds pictures
 
 FORCE:
 
@@ -209,7 +238,7 @@ ci:
 # Whole sign-off of both levels from a clean checkout: every level to GDS, the sign-off command on each in turn,
 # and the project's own checks. It runs outside CI (about two hours).
 .PHONY: signoff
-signoff: gds
-	@status=0; $(MAKE) -k check-layout flow-check equiv scan-shift lanes xcheck || status=1; \
+signoff: gds views
+	@status=0; $(MAKE) -k check-layout flow-check clock-report equiv scan-shift lanes xcheck || status=1; \
 	for level in $(LEVELS); do signoff run signoff/$$level.toml --out $(BUILD)/signoff/$$level || status=1; done; \
 	exit $$status
