@@ -70,9 +70,16 @@ module kangri_mud_tb;
         forever #(clk_half_ns) clk = ~clk;
     end
 
+    // The pilots run holds hclk at exactly four clk periods instead of letting it slide. Clocks locked in
+    // frequency keep one phase for the whole run, so a crossing that only works while the edges drift fails.
     initial begin
+        string run;
+        real hclk_half_ns;
         #(HCLK_PHASE_NS);
-        forever #(HCLK_HALF_NS) hclk = ~hclk;
+        hclk_half_ns = HCLK_HALF_NS;
+        if ($value$plusargs("test=%s", run) && run == "pilots")
+            hclk_half_ns = 4.0 * clk_half_ns;
+        forever #(hclk_half_ns) hclk = ~hclk;
     end
 
     // Ports

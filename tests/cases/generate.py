@@ -90,12 +90,17 @@ CASES = [
         spec(0x63, 600, (QAM16, QPSK), 2, (0.0, -4.0), (1e-4, 8e-5)),
     ]),
 
-    # Users 10 dB apart both ways, an absent user, and loud samples that clip at 16-bit full scale.
+    # Users 10 dB apart both ways, an absent user, and loud samples that clip at 16-bit full scale. The last
+    # two bursts turn each user by more than a quarter turn between the middle and the ends (offsets of 0.5 / N
+    # to 0.7 / N turns a symbol, of either sign), so that the segments without a gain in the first iteration
+    # take coefficients from the half of the sine table where the cosine is negative.
     dict(name="powers", seed=606, pilot=(32, 4), min_energy=0x800, timeout=0x10000, bursts=[
         spec(0x71, 300, (QPSK, QPSK), 3, (0.0, -10.0), noise_db=-25.0),
         spec(0x72, 300, (PSK8, QAM16), 3, (-10.0, 0.0), noise_db=-25.0),
         spec(0x73, 256, (QAM16, QPSK), 2, (0.0, -80.0), noise_db=-20.0),
         spec(0x74, 200, (QPSK, PSK8), 2, gains=(12.0 * np.exp(0.4j), 5.0 * np.exp(-2.0j)), noise_db=0.0),
+        spec(0x75, 200, (QPSK, PSK8), 2, (0.0, -3.0), (3.5e-3, -2.5e-3)),
+        spec(0x76, 180, (PSK8, QAM16), 2, (0.0, -3.0), (-3.6e-3, 3.8e-3), noise_db=-20.0),
     ]),
 
     # The testbench sends repeated, unknown-tag, early and withheld extrinsics. Burst 0x85 gets no extrinsics
