@@ -1,13 +1,13 @@
 Design review
 =============
 
-The plan was read against the requirements by reviewers who had no part in it. They worked concrete cases
-through it and reported the faults they could show. The table keeps each failing case, its severity, what was
+The plan was read against the requirements in a review kept apart from its writing, which worked concrete cases
+through it and reported the faults it could show. The table keeps each failing case, its severity, what was
 changed (or why nothing was), and the test or run that covers it. R25 to R28 come from a second reading of the
-plan and the requirements, in which nothing was run. R29 to R35 come from a review of the plan after the estimator,
-turnaround, lane count and floorplan changed, by a reviewer who had no part in it and read only the requirements
-and the plan. Bench runs are those of the top-level testbench
-(``make bench``), named by their ``+test`` value.
+plan and the requirements, in which nothing was run. R29 to R35 come from a third review, after the estimator,
+turnaround, lane count and floorplan changed, which read only the requirements and the plan.
+Bench runs are those of the top-level testbench (``make bench``), named by
+their ``+test`` value.
 
 .. list-table::
    :header-rows: 1
@@ -190,5 +190,6 @@ and the plan. Bench runs are those of the top-level testbench
    * - R35
      - minor
      - the Metal5 channel stripes join only TopMetal1 and feed no load, while they take horizontal tracks that the channel's buses need
-     - none yet
-     - open; the grid check and the first routed run will show whether they can go
+     - the stripes are gone; the channel rails reach TopMetal1 through their own stacks under each TopMetal1 stripe
+     - run A (record wells_and_grid): routed with no marker, base overflow down from 144 to 87 tracks; the sign-off
+       grid and static drop checks in the recorded whole runs of both levels

@@ -196,6 +196,29 @@ Area is the standard-cell area without macros. Each row names the record that ex
      - router 0; KLayout 551 NW.b1
      - 125,680 synthesized, 2.105 mm2
      - signoff_base_2
+   * - run A, pair gap and no channel stripes
+     - 7aed21a
+     - base
+     - ECO, extracted
+     - +0.118
+     - 0
+     - +0.079
+     - 87 (74) at global route
+     - router 0; KLayout 0 (extra rules on)
+     - 146,806
+     - wells_and_grid
+   * - run A, pair gap and no channel stripes
+     - 7aed21a
+     - revision B
+     - ECO, extracted
+     - +0.207
+     - 0
+     - +0.055
+     - 291 (244) at global route
+     - router 0
+     - 145,819
+     - wells_and_grid
 
 The model runs that changed the estimator (estimator_fit), and the sign-off command's function checks
-(function_checks: bench 15 of 15, mutants 29 of 30 and 15 of 20 in control), have records of their own.
+(function_checks: bench 15 of 15, mutants 29 of 30 and 15 of 20 in control, since then 30 of 30 and 16 of 20 with
+the bench of 6146e74), have records of their own.
