@@ -293,7 +293,9 @@ configuration it holds and goes on with its bursts. Records that complete while 
 since the registers then read their reset values. The AHB slave takes an access in the first cycle after
 ``hresetn`` rises.
 
-Both resets together return the whole block to its reset state, the detector's configuration included.
+Both resets together return the whole block to its reset state, the detector's configuration included. They
+count as together when one of them falls before the second rising edge of ``clk`` after the other rises, since each
+reset synchroniser holds its side in reset until that edge; ``clk`` must run until then.
 
 Ordering where requests meet
 ----------------------------

@@ -2139,6 +2139,38 @@ module kangri_mud_tb;
         plan_stream();
         wait_round("all bursts after both resets");
 
+        // Both resets at the edge of their window: rst_n falls between the first and the second rising edge of clk
+        // after hresetn rises, while the hresetn synchroniser still holds, so the two count as together and the
+        // configuration applied before returns to its reset values
+        seq_length = 0;
+        seq_add(1, REG_PILOT, 32'h0010_0008);
+        seq_add(1, REG_MIN_ENERGY, 32'h0000_1234);
+        seq_add(1, REG_TIMEOUT, 32'h0000_0020);
+        seq_add(1, REG_CTRL, 32'h1);
+        seq_run();
+        wait_apply("apply before the late rst_n");
+        wait_quiet();
+        @(posedge hclk);
+        #(INPUT_DELAY_NS);
+        hresetn = 1'b0;
+        wait_hclk(6);
+        @(posedge hclk);
+        #(INPUT_DELAY_NS);
+        hresetn = 1'b1;
+        @(posedge clk);
+        #(clk_half_ns * 0.5);
+        rst_n = 1'b0;
+        records_since_clear = 0;
+        wait_hclk(6);
+        release_rst_n();
+        wait_hclk(30);
+        check_reset_values("after rst_n one clk behind hresetn");
+        expect_register(REG_CYCLES, 32'h0, "CYCLES after rst_n one clk behind hresetn");
+        clear_round();
+        ahb_write(REG_CTRL, 32'h2);
+        plan_stream();
+        wait_round("all bursts after rst_n one clk behind hresetn");
+
         // A PILOT_PERIOD of 0 counts as 1, and a PILOT_LEN above PILOT_PERIOD as PILOT_PERIOD: every symbol is
         // then a pilot, no extrinsics can come, and a burst of several iterations times out after its first
         all_pilots = 1;
