@@ -37,7 +37,7 @@ Global-route overflow
 ---------------------
 
 The router reports of every edge that it counts as short that the edge still has free tracks, because its count is
-against the capacity after the layer adjustments (GRT-9010, "all have free tracks"), and detailed routing leaves no
+against the capacity after the layer adjustments, and detailed routing leaves no
 marker on either level. Two further attempts were judged at global route on run A's design, each in a build folder
 of its own:
 
