@@ -192,4 +192,4 @@ their ``+test`` value.
      - the Metal5 channel stripes join only TopMetal1 and feed no load, while they take horizontal tracks that the channel's buses need
      - the stripes are gone; the channel rails reach TopMetal1 through their own stacks under each TopMetal1 stripe
      - run A (record wells_and_grid): routed with no marker, base overflow down from 144 to 87 tracks; the sign-off
-       grid and static drop checks in the recorded whole runs of both levels
+       grid and static drop checks pass in the recorded whole runs of both levels (record signoff_both)

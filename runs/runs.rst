@@ -218,7 +218,30 @@ Area is the standard-cell area without macros. Each row names the record that ex
      - router 0
      - 145,819
      - wells_and_grid
+   * - recorded whole sign-off
+     - 0b7cecc
+     - base
+     - sign-off (run A layout)
+     - +0.217
+     - 0
+     - +0.101
+     - 
+     - router 0; KLayout 0
+     - 125,684 synthesized, 2.145 mm2
+     - signoff_both
+   * - recorded whole sign-off
+     - 0b7cecc
+     - revision B
+     - sign-off (run A layout)
+     - +0.307
+     - 0
+     - +0.107
+     - 
+     - router 0; KLayout 0
+     - 125,684 synthesized, 2.115 mm2
+     - signoff_both
 
 The model runs that changed the estimator (estimator_fit), and the sign-off command's function checks
 (function_checks: bench 15 of 15, mutants 29 of 30 and 15 of 20 in control, since then 30 of 30 and 16 of 20 with
-the bench of 6146e74), have records of their own.
+the bench of 6146e74 and 30 of 30 and 17 of 20 with that of 0b7cecc), and the project's own layout, flow and clock
+checks on both levels (own_checks), have records of their own.
