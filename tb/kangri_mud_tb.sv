@@ -2101,13 +2101,7 @@ module kangri_mud_tb;
         source_hold_at = -1;
         while (!source_idle())
             @(posedge clk);
-        seq_length = 0;
-        seq_add(1, REG_PILOT, 32'h0010_0008);
-        seq_add(1, REG_MIN_ENERGY, 32'h0000_1234);
-        seq_add(1, REG_TIMEOUT, 32'h0000_0020);
-        seq_add(1, REG_CTRL, 32'h3);
-        seq_run();
-        wait_apply("apply during traffic");
+        apply_other_configuration(32'h3, "apply during traffic");
         wait_round("all bursts");
         final_checks(records_total_seen, 0);
 
@@ -2142,13 +2136,7 @@ module kangri_mud_tb;
         // Both resets at the edge of their window: rst_n falls between the first and the second rising edge of clk
         // after hresetn rises, while the hresetn synchroniser still holds, so the two count as together and the
         // configuration applied before returns to its reset values
-        seq_length = 0;
-        seq_add(1, REG_PILOT, 32'h0010_0008);
-        seq_add(1, REG_MIN_ENERGY, 32'h0000_1234);
-        seq_add(1, REG_TIMEOUT, 32'h0000_0020);
-        seq_add(1, REG_CTRL, 32'h1);
-        seq_run();
-        wait_apply("apply before the late rst_n");
+        apply_other_configuration(32'h1, "apply before the late rst_n");
         wait_quiet();
         @(posedge hclk);
         #(INPUT_DELAY_NS);
@@ -2305,6 +2293,17 @@ module kangri_mud_tb;
             if (cycle - since > 100000)
                 fail($sformatf("%s: no LLR packet was in flight", what));
         end
+    endtask
+
+    // A configuration other than the reset's, its four registers written back to back and applied with ctrl
+    task automatic apply_other_configuration(input logic [31:0] ctrl, input string what);
+        seq_length = 0;
+        seq_add(1, REG_PILOT, 32'h0010_0008);
+        seq_add(1, REG_MIN_ENERGY, 32'h0000_1234);
+        seq_add(1, REG_TIMEOUT, 32'h0000_0020);
+        seq_add(1, REG_CTRL, ctrl);
+        seq_run();
+        wait_apply(what);
     endtask
 
     task automatic apply_again(input int count);
