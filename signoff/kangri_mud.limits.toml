@@ -113,6 +113,13 @@ value = "die_width_um / die_height_um"
 min = 1.19
 max = 1.21
 
+# Outline at 61 % utilization of the frozen netlist (1.912 mm2 of cells and 2.299 mm2 of macros), within
+# half a point.
+[[goal]]
+figure = "die_area_um2"
+min = 6985000
+max = 7100000
+
 # Throughput: at most 1,700 cycles an iteration at two lanes, half that rate at one.
 [[goal]]
 figure = "bench_lanes"

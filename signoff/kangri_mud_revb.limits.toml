@@ -106,6 +106,18 @@ figure = "macro_area_um2"
 min = 2299000
 max = 2300000
 
+# Outline at 66 % utilization of the frozen netlist (1.912 mm2 of cells and 2.299 mm2 of macros), within
+# half a point. The height is the base's, since the north pins keep their places.
+[[goal]]
+figure = "die_area_um2"
+min = 6465000
+max = 6560000
+
+[[goal]]
+figure = "die_height_um"
+min = 2420.0
+max = 2421.0
+
 # Throughput: at most 1,700 cycles an iteration at two lanes, half that rate at one.
 [[goal]]
 figure = "bench_lanes"
