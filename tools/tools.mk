@@ -17,6 +17,9 @@ run_synth = $(SYNTH_TOOL) tools/synth.tcl
 # Four-state simulation: $(call run_sim4,FILE_LIST,MORE_FILES,TOP,PLUSARGS,LOG)
 run_sim4 = $(SIMULATOR) sim -f $(1) $(2) --top $(3) --seed 1 -DFUNCTIONAL $(4) > $(5) 2>&1
 
+# A bench run, four states on one thread: $(call run_bench,FILE_LIST,MORE_FILES,TOP,PLUSARGS,LOG)
+run_bench = $(SIMULATOR) sim -f $(1) $(2) --top $(3) --seed 1 -DFUNCTIONAL --threads 1 --build-threads 1 $(4) > $(5) 2>&1
+
 # Options of the layout tool's own that the layout scripts pass on, with values from their settings: a
 # bound on the clock tree's skew, pin latencies built as skew, and metal at its least width in via stacks
 export LAYOUT_SKEW_OPTION := -max_skew
