@@ -217,6 +217,21 @@ $(foreach level,$(LEVELS),$(eval $(call clock_report_rules,$(level))))
 .PHONY: clock-report
 clock-report: $(foreach level,$(LEVELS),clock-report.$(level))
 
+# Standard cells by class at every stage of both levels, as a table. The databases in CELL_BUILD are read as
+# they stand and never remade here, so that the figures stay those of the run that built them.
+CELL_BUILD ?= $(BUILD)
+define cell_class_rules
+# $(1) level, $(2) stage
+$(CELL_BUILD)/$(1)/$(2)_classes.log: FORCE
+	FLOW_INPUT=$(CELL_BUILD)/$(1)/$(2).odb FLOW_FROZEN=$(CELL_BUILD)/$(BASE)/frozen.v \
+	$$(call run_layout,flow/cell_classes.tcl,$$@) > /dev/null || { tail -3 $$@; exit 1; }
+endef
+$(foreach level,$(LEVELS),$(foreach stage,$(STAGES_$(level)),$(eval $(call cell_class_rules,$(level),$(stage)))))
+.PHONY: cell-classes
+cell-classes: $(foreach level,$(LEVELS),$(foreach stage,$(STAGES_$(level)),$(CELL_BUILD)/$(level)/$(stage)_classes.log))
+	python3 flow/cell_table.py $(CELL_BUILD) $(foreach level,$(LEVELS),--level $(level) $(STAGES_$(level))) > $(CELL_BUILD)/cell_classes.rst
+	@cat $(CELL_BUILD)/cell_classes.rst
+
 # CI of the flow: both levels side by side as far as the flow goes, then every check; make -k runs them all
 flow-ci:
 	$(MAKE) -j2 eco
