@@ -252,10 +252,9 @@ divided by the distance of their centres in symbols, is the offset per symbol. O
 phase noise from being multiplied along the burst, as a fit from neighbouring segments would. The angle is
 unambiguous while the turn between the halves stays below half a turn, about 6e-4 turns a symbol for a full
 burst. With no usable segment in one half (N <= 8, or pilots in one half only) the offset is 0. Gbar is the plain
-average of gains that turn along the burst, so it loses amplitude as the offset grows: 4 % at 1e-4 turns a symbol
-over a full burst, and half at about 3.7e-4. The block is therefore specified for offsets up to 1e-4 turns a symbol
-(review item R29 is open). The fitted values
-are kept per set and user until the set's next estimation pass ends.
+average of gains that turn along the burst, so it loses amplitude as the offset grows (4 % at 1e-4 turns a symbol
+over a full burst, and half at about 3.7e-4). The fitted values are kept per set and user until the set's next
+estimation pass ends.
 
 ``cordic(W)`` is the angle of W in units of 2^16 a turn, by 16 vectoring steps:
 
@@ -268,6 +267,19 @@ are kept per set and user until the set's next estimation pass ends.
        if y >= 0:  x, y, z = x + (y >> i), y - (x >> i), z + ATAN[i]
        else:       x, y, z = x - (y >> i), y + (x >> i), z - ATAN[i]
    return z wrapped to -32768 to 32767
+
+Offset range
+~~~~~~~~~~~~
+
+The block is specified for frequency offsets of up to 1e-4 turns a symbol on each user, which is 0.16 turn over a
+full burst. The basis is the reference model's bit error rate after three iterations, on full bursts at the power
+ratios of the bench cases and in all three modulations (run record Estimator offset range, 30 bursts a point). At
+1e-4 no user's rate rises by more than 0.02 over its rate without offset. A user alone then makes no error in
+84,720 QPSK or 127,080 8PSK bits, and in 16QAM the same 3 errors in 169,440 bits as without offset. At 2e-4 the
+weaker user loses up to 0.043 (QPSK at 0 and -4 dB, 0.115 to 0.158). At 5e-4 the weaker user fails at every power
+ratio and a user alone loses bits in 8PSK and 16QAM, and at 1e-3 the offset fit wraps. The figures hold for full
+bursts only, since shorter ones were not run. Widening the range needs a fit that turns the halves' gain sums back
+to the centroid before adding them, an RTL change after the freeze (review item R29, open).
 
 Regenerator
 -----------
