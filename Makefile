@@ -257,3 +257,32 @@ signoff: gds views
 	@status=0; $(MAKE) -k check-layout flow-check clock-report equiv scan-shift lanes xcheck || status=1; \
 	for level in $(LEVELS); do signoff run signoff/$$level.toml --out $(BUILD)/signoff/$$level || status=1; done; \
 	exit $$status
+
+# Hand-off checks on the views as they stand, neither of which remakes a view or a database: revision B's pin
+# list against the base's, and each level's views read back in fresh sessions. VIEWS_<level> names another
+# folder of views.
+VIEWS_$(BASE) ?= $(BUILD)/$(BASE)/views
+VIEWS_$(REVB) ?= $(BUILD)/$(REVB)/views
+.PHONY: pin-compare views-check
+pin-compare:
+	@mkdir -p $(BUILD)/pins
+	@python3 flow/pin_compare.py $(VIEWS_$(BASE))/$(BASE)_pins.csv $(VIEWS_$(BASE))/$(BASE).lef \
+	  $(VIEWS_$(REVB))/$(REVB)_pins.csv $(VIEWS_$(REVB))/$(REVB).lef > $(BUILD)/pins/pin_compare.txt; \
+	status=$$?; cat $(BUILD)/pins/pin_compare.txt; exit $$status
+
+READBACK_PARTS := abstract timing.slow model.slow timing.fast model.fast
+define readback_rules
+views-check.$(1):
+	@mkdir -p $(BUILD)/$(1)/readback
+	@rm -f $(BUILD)/$(1)/readback/wrapper.v $(BUILD)/$(1)/readback/*.txt
+	@status=0; for part in $(READBACK_PARTS); do \
+	  FLOW_LEVEL=$(1) FLOW_VIEWS=$(VIEWS_$(1)) FLOW_INPUT=$(BUILD)/$(1)/eco.odb FLOW_READBACK=$(BUILD)/$(1)/readback \
+	  FLOW_PART=$$$${part%.*} FLOW_CORNER=$$$${part#*.} \
+	  $(call run_layout,flow/read_views.tcl,$(BUILD)/$(1)/readback/$$$$part.log) > /dev/null \
+	    || { status=1; grep -E '^(Error|\[ERROR)' $(BUILD)/$(1)/readback/$$$$part.log | tail -3; }; \
+	  grep -E '^(ok|FAIL) ' $(BUILD)/$(1)/readback/$$$$part.log; \
+	done; exit $$$$status
+.PHONY: views-check.$(1)
+endef
+$(foreach level,$(LEVELS),$(eval $(call readback_rules,$(level))))
+views-check: $(foreach level,$(LEVELS),views-check.$(level))
