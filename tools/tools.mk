@@ -25,6 +25,8 @@ run_bench = $(SIMULATOR) sim -f $(1) $(2) --top $(3) --seed 1 -DFUNCTIONAL --thr
 export LAYOUT_SKEW_OPTION := -max_skew
 export LAYOUT_LATENCY_OPTION := -latency_as_skew
 export LAYOUT_STACK_WIDTH_OPTION := -min_width_layers
+# The layout tool's own command that evens out a built clock tree, on placed or routed wires
+export LAYOUT_TREE_REPAIR := repair_clock_tree
 
 # A layout stage: $(call run_layout,SCRIPT,LOG)
 run_layout = $(LAYOUT_TOOL) -exit -no_splash -no_init -threads $(THREADS) -log $(2) $(1)
