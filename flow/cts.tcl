@@ -3,7 +3,8 @@ open_stage $::env(FLOW_INPUT) {slow fast}
 pad_crowds
 set block [ord::get_db_block]
 
-# The scan_en buffer tree and the grouped tie cells stay as the scan and tie stages built them
+# The grouped tie cells stay as the tie stage built them. The scan_en tree of the scan stage is already
+# rebuilt by repair at placement, so its pattern matches nothing from here on.
 foreach inst [$block getInsts] {
   if {[string match scan_en_tree_* [$inst getName]] || [string match sg13g2_tie* [[$inst getMaster] getName]]} {
     $inst setDoNotTouch 1
@@ -15,8 +16,16 @@ set sram_clocks [get_pins -of_objects [get_cells -filter "ref_name =~ RM_IHPSG13
 set_clock_latency [expr {-$sram_clock_lead}] $sram_clocks
 puts "sram clock pins: [llength $sram_clocks], lead $sram_clock_lead ns"
 
-clock_tree_synthesis -sink_clustering_size $clock_fanout $::env(LAYOUT_SKEW_OPTION) $clock_max_skew $::env(LAYOUT_LATENCY_OPTION)
+clock_tree_synthesis -sink_clustering_size $clock_fanout -buf_list $clock_buffers -root_buf $clock_root_buffer \
+  $::env(LAYOUT_SKEW_OPTION) $clock_max_skew $::env(LAYOUT_LATENCY_OPTION)
 report_cts -out_file $::env(FLOW_BUILD)/cts.rpt
+
+# Leaves of the capture banks into their channel fences first, where they will stay, then the branches
+# evened out on the placed wires by skew alone. Built outside the fences and moved in later, those leaves
+# put the banks up to 0.2 ns ahead of the other registers.
+join_fences
+detailed_placement
+$::env(LAYOUT_TREE_REPAIR) $::env(LAYOUT_SKEW_OPTION) $clock_max_skew -judge_by skew -rounds 4
 
 # Port budgets count from the mean arrival of the built tree
 set ::clock_tree_built 1
@@ -33,6 +42,28 @@ set mean [mean_clock_arrival clk slow]
 set leads [lmap pin $sram_clocks { expr {$mean - [clock_arrival $pin]} }]
 puts [format "sram clock lead %.3f to %.3f ns over the registers' mean arrival of %.3f ns" \
   [tcl::mathfunc::min {*}$leads] [tcl::mathfunc::max {*}$leads] $mean]
+
+# SRAM clock pins left over 0.1 ns ahead of the lead that they were built for get a buffer of their own.
+# Evening the tree by skew moved the registers later, and a leaf that drives one macro alone stayed early, so
+# those macros led by up to 0.79 ns.
+set trim_limit [expr {$sram_clock_lead + 0.1}]
+foreach pass {1 2} {
+  set early_pins [lmap pin $sram_clocks { expr {$mean - [clock_arrival $pin] > $trim_limit ? $pin : [continue]} }]
+  if {![llength $early_pins]} break
+  foreach pin $early_pins {
+    lassign [[$block findITerm [get_full_name $pin]] getAvgXY] found x y
+    insert_buffer -buffer_cell $clock_trim_buffer -load_pins $pin -location [list [db_microns $x] [db_microns $y]] \
+      -buffer_name sram_clock_trim -net_name sram_clock_trim_net
+  }
+  estimate_parasitics -placement
+  set mean [mean_clock_arrival clk slow]
+  set leads [lmap pin $sram_clocks { expr {$mean - [clock_arrival $pin]} }]
+  puts [format "sram clock trim %d: %d pins, lead now %.3f to %.3f ns" $pass [llength $early_pins] \
+    [tcl::mathfunc::min {*}$leads] [tcl::mathfunc::max {*}$leads]]
+}
+foreach inst [$block getInsts] {
+  if {[string match sram_clock_trim* [$inst getName]]} { $inst setDoNotTouch 1 }
+}
 
 # Limits, then setup, then hold at both corners
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin

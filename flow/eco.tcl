@@ -78,6 +78,16 @@ set report $build/eco_congestion.rpt
 global_route -allow_congestion -congestion_report_file $report
 puts "overflow [overflow_of $report]"
 
+# The clock tree evened out again on its routes, which moved the gated branches up to 0.13 ns apart, then
+# the repair rounds start from the extracted wires of that tree
+$::env(LAYOUT_TREE_REPAIR) $::env(LAYOUT_SKEW_OPTION) $clock_max_skew -judge_by skew \
+  -extract_args "-ext_model_file $platform/IHP_rcx_patterns.rules"
+extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
+write_spef $build/eco_tree.spef
+read_parasitics $build/eco_tree.spef
+file delete -force $build/eco_tree.spef
+set missed [report_timing_state "clock tree evened out, extracted"]
+
 # Rounds of repair on the extracted wires, until nothing misses. Unchanged cells are locked, so that only
 # new and resized cells move in legalisation, and the wires of the nets that they touch are routed again.
 set eco_rounds 4

@@ -34,10 +34,10 @@ repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 join_fences
 detailed_placement
 
-# Setup, then hold, at the slow corner with the derates and uncertainties of the constraints
+# Setup at the slow corner with the derates and uncertainties of the constraints. Hold waits for the clock
+# tree, since on ideal clocks it only padded paths that the tree then changed.
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
 join_fences
 detailed_placement
 check_placement

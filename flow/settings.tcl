@@ -95,7 +95,12 @@ set crowd_padding 2
 # the read (up to 7.1 ns with the derate) has time into the capture bank. Hold into the SRAMs needs a wider margin.
 set clock_fanout 8
 set clock_max_skew 0.15
+# Tree cells. A one- or two-strength leaf on a long wire came 0.24 ns after every other register (the scan
+# lockup latch, alone on its branch), so the tree takes four and up.
+set clock_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set clock_root_buffer sg13g2_buf_16
 set sram_clock_lead 0.5
+set clock_trim_buffer sg13g2_buf_4
 set tree_hold_margin 0.1
 
 # Reading a stage: the libraries, a database and the flow's constraints. Up to the clock tree only the
