@@ -147,7 +147,7 @@ early: early-def
 	done; exit $$status
 
 # Pictures of the levels, placed and routed
-PICTURES := $(foreach level,$(LEVELS),runs/$(level)_placed.png runs/$(level)_routed.png) runs/$(BASE)_die.png
+PICTURES := $(foreach level,$(LEVELS),runs/$(level)_placed.png runs/$(level)_routed.png runs/$(level)_die.png)
 runs/%_die.png: $(BUILD)/%/final.def flow/picture_die.tcl
 	@mkdir -p runs
 	FLOW_DEF=$< FLOW_PICTURE=$@ $(run_picture) flow/picture_die.tcl > $(BUILD)/$*/picture_die.log 2>&1 || { tail -5 $(BUILD)/$*/picture_die.log; exit 1; }
@@ -251,11 +251,12 @@ ci:
 	$(MAKE) -k model cases-check lanes xcheck signoff-ci flow-ci scan-shift
 
 # Whole sign-off of both levels from a clean checkout: every level to GDS, the sign-off command on each in turn,
-# and the project's own checks. It runs outside CI (about two hours).
+# and the project's own checks. It runs outside CI (about three hours). SIGNOFF_OPTIONS passes more, such as
+# --record or -j 8.
 .PHONY: signoff
 signoff: gds views
 	@status=0; $(MAKE) -k check-layout flow-check clock-report equiv scan-shift lanes xcheck || status=1; \
-	for level in $(LEVELS); do signoff run signoff/$$level.toml --out $(BUILD)/signoff/$$level || status=1; done; \
+	for level in $(LEVELS); do signoff run signoff/$$level.toml $(SIGNOFF_OPTIONS) --out $(BUILD)/signoff/$$level || status=1; done; \
 	exit $$status
 
 # Hand-off checks on the views as they stand, neither of which remakes a view or a database: revision B's pin

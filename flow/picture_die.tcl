@@ -8,4 +8,8 @@ set options {}
 foreach {control value} {Misc/Instances/Names false Nets/Power false Nets/Ground false Nets/Clock false {Instances/Physical/Fill cell} false} {
   lappend options -display_option [list $control $value]
 }
-save_image -width 400 {*}$options $::env(FLOW_PICTURE)
+
+# One scale for every level: the base's die at 400 pixels wide
+set pixels_per_micron [expr {400 / 2904.96}]
+set die [[ord::get_db_block] getDieArea]
+save_image -width [expr {round([db_microns [$die dx]] * $pixels_per_micron)}] {*}$options $::env(FLOW_PICTURE)
