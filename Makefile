@@ -210,7 +210,7 @@ define clock_report_rules
 clock-report.$(1): $(BUILD)/$(1)/eco.odb
 	FLOW_LEVEL=$(1) FLOW_BUILD=$(BUILD)/$(1) FLOW_INPUT=$$< FLOW_SPEF=$(BUILD)/$(1)/final.spef \
 	$$(call run_layout,flow/clock_report.tcl,$(BUILD)/$(1)/clock_report.log) > /dev/null; status=$$$$?; \
-	grep -E '^(ok|FAIL) ' $(BUILD)/$(1)/clock_report.log; exit $$$$status
+	grep -E '^(ok|open|FAIL) ' $(BUILD)/$(1)/clock_report.log; exit $$$$status
 .PHONY: clock-report.$(1)
 endef
 $(foreach level,$(LEVELS),$(eval $(call clock_report_rules,$(level))))

@@ -4,6 +4,14 @@ set ::clock_tree_built 1
 open_stage $::env(FLOW_INPUT) {slow fast}
 set failures 0
 
+# Open items of this level, by key, from the project's pending list
+set pending {}
+if {[file exists signoff/pending]} {
+  foreach line [split [read [open signoff/pending]] "\n"] {
+    if {[regexp {^(\S+)\s+(.*)$} $line -> key reason]} { dict set pending $key $reason }
+  }
+}
+
 proc verdict {name ok detail} {
   puts [format "%-4s %-20s %s" [expr {$ok ? "ok" : "FAIL"}] $name $detail]
   if {!$ok} { incr ::failures }
@@ -78,6 +86,18 @@ foreach clock {clk hclk} {
     set limit [dict get $spread_limit $clock]
     verdict $clock.$corner.spread [expr {$found && $high - $low <= $limit}] \
       [expr {$found ? [format "%.3f ns (up to %s ns)" [expr {$high - $low}] $limit] : "no arrivals"}]
+
+    # The tree's own aim at the slow corner, an open item while the pending list holds it
+    if {$clock eq "clk" && $corner eq "slow"} {
+      set key flow.$::env(FLOW_LEVEL).clock_spread
+      set ok [expr {$found && $high - $low <= $::clock_max_skew}]
+      set detail [expr {$found ? [format "%.3f ns (aim %s ns)" [expr {$high - $low}] $::clock_max_skew] : "no arrivals"}]
+      if {!$ok && [dict exists $pending $key]} {
+        puts [format "open %-20s %s (pending: %s)" $clock.$corner.tree-aim $detail [dict get $pending $key]]
+      } else {
+        verdict $clock.$corner.tree-aim $ok $detail
+      }
+    }
 
     # Lead of each SRAM clock pin over the registers' mean arrival
     if {$clock ne "clk"} continue
