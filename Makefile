@@ -147,7 +147,9 @@ early: early-def
 	done; exit $$status
 
 # Pictures of the levels, placed and routed
-PICTURES := $(foreach level,$(LEVELS),runs/$(level)_placed.png runs/$(level)_routed.png runs/$(level)_die.png)
+PICTURES := $(foreach level,$(LEVELS),runs/$(level)_placed.png runs/$(level)_routed.png runs/$(level)_die.png) runs/levels.png
+runs/levels.png: runs/$(BASE)_die.png runs/$(REVB)_die.png flow/picture_pair.py
+	python3 flow/picture_pair.py $(filter %.png,$^) $@
 runs/%_die.png: $(BUILD)/%/final.def flow/picture_die.tcl
 	@mkdir -p runs
 	FLOW_DEF=$< FLOW_PICTURE=$@ $(run_picture) flow/picture_die.tcl > $(BUILD)/$*/picture_die.log 2>&1 || { tail -5 $(BUILD)/$*/picture_die.log; exit 1; }
