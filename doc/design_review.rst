@@ -5,7 +5,8 @@ The plan was read against the requirements in a review kept apart from its writi
 through it and reported the faults it could show. The table keeps each failing case, its severity, what was
 changed (or why nothing was), and the test or run that covers it. R25 to R28 come from a second reading of the
 plan and the requirements, in which nothing was run. R29 to R35 come from a third review, after the estimator,
-turnaround, lane count and floorplan changed, which read only the requirements and the plan.
+turnaround, lane count and floorplan changed, which read only the requirements and the plan. R36 to R40 are findings from a
+reading of the routed design and its records after both levels first passed the whole sign-off run.
 Bench runs are those of the top-level testbench (``make bench``), named by
 their ``+test`` value.
 
@@ -160,8 +161,8 @@ their ``+test`` value.
    * - R29
      - serious
      - N = 1616, offset 4.6e-4 turns a symbol: Gbar is the plain average of gains that turn along the burst, so its magnitude is 0.30 of the true gain; in the first iteration most segments take Gbar, 16QAM inner bits take the wrong sign without noise, and 70 % of the other user stays
-     - none yet: the fit should rotate partial gain sums back to the centroid before adding them. At 1e-4 turns a symbol the loss is 4 %, and the model's error rates in model/README.rst hold up to there
-     - open; the specification's range of offsets is stated with it in the README
+     - none yet: the fit should rotate partial gain sums back to the centroid before adding them; the RTL is frozen, so this is a later functional ECO. The specification limits offsets to 1e-4 turns a symbol (Estimator, Offset range). In the reference model, at the bench's power ratios and in all three modulations, no user's bit error rate after three iterations rises by more than 0.02 at 1e-4; at 2e-4 the weaker user loses up to 0.043, at 5e-4 it fails at every power ratio, and at 1e-3 the offset fit wraps
+     - open; runs/estimator_range (full bursts, 30 a point, offsets 0 to 1e-3); the README states the range
    * - R30
      - serious as written
      - one lane, five-tap smoothing: reading a track two segments ahead leaves G[k+2] missing when segment k's gain is formed
@@ -193,3 +194,23 @@ their ``+test`` value.
      - the stripes are gone; the channel rails reach TopMetal1 through their own stacks under each TopMetal1 stripe
      - run A (record wells_and_grid): routed with no marker, base overflow down from 144 to 87 tracks; the sign-off
        grid and static drop checks pass in the recorded whole runs of both levels (record signoff_both)
+   * - R36
+     - minor
+     - the clk tree spread its registers over 0.536 ns at the slow corner (revision B 0.384 ns) against its own aim of 0.15 ns: a lockup latch on a one-strength leaf came 0.24 ns late, capture banks built outside their fences came early, and the gated branches drifted 0.13 ns apart on their routes
+     - run B: tree cells of strength four and up, capture-bank leaves joined to their fences before the tree is evened out by skew on placed and routed wires, early SRAM clock pins trimmed; spread 0.420 ns (revision B 0.363 ns), still over the aim
+     - runs/clock_tree; ``make clock-report`` prints the aim as an open item, listed in signoff/pending
+   * - R37
+     - minor
+     - cells rose 18 % after the freeze (146,806 on the base, 145,819 on revision B), and hold repair ran at placement on ideal clocks
+     - no hold repair before the tree; the narrower tree cuts hold cells from 4,260 to 3,213 (revision B 2,951 to 2,271); leaving out the placer's own trial repair lost 1.07 ns and was not kept
+     - runs/cells_added (classes by stage on run A and run B)
+   * - R38
+     - minor
+     - the bench ran in an open simulator while the team's simulator serves that step
+     - ``make bench`` and ``make lanes`` run every run in the four-state simulator, at one, two and three lanes
+     - tools/README.rst (33 runs in about 11 s); CI's ``make ci``
+   * - R40
+     - minor
+     - the README's picture of revision B showed a window of the middle sample channel, and its cells row kept the plan's estimate beside the frozen count
+     - both whole levels at one scale side by side, and the window pictures captioned as windows; the cells row says that the plan's size was corrected to the frozen count at one lane
+     - README; runs/trial_synthesis

@@ -240,8 +240,82 @@ Area is the standard-cell area without macros. Each row names the record that ex
      - router 0; KLayout 0
      - 125,684 synthesized, 2.115 mm2
      - signoff_both
+   * - clock tree attempt 1, strong cells, evened by slack
+     - working tree
+     - base
+     - clock tree
+     - +0.393
+     - 0
+     - +0.055
+     - 
+     - 
+     - 143,030
+     - clock_tree
+   * - placer's trial repair left out
+     - working tree
+     - base
+     - clock tree
+     - -1.069
+     - -23.3
+     - +0.049
+     - 
+     - 
+     - 140,391
+     - cells_added
+   * - clock tree attempt 2, fences first, evened by skew
+     - working tree
+     - base
+     - ECO
+     - +0.174
+     - 0
+     - +0.107
+     - 145 (103) at global route
+     - router 0
+     - 144,368
+     - clock_tree
+   * - clock tree attempt 2, fences first, evened by skew
+     - working tree
+     - revision B
+     - ECO
+     - +0.062
+     - 0
+     - +0.059
+     - 236 (191) at global route
+     - router 0
+     - 144,556
+     - clock_tree
+   * - run B, SRAM clock pins trimmed
+     - d9b327c
+     - base
+     - ECO
+     - +0.448
+     - 0
+     - +0.111
+     - 126 (96) at global route, 141 (107) after routing
+     - router 0
+     - 146,593, 2.120 mm2
+     - clock_tree
+   * - run B, SRAM clock pins trimmed
+     - d9b327c
+     - revision B
+     - ECO
+     - +0.235
+     - 0
+     - +0.053
+     - 228 (194) at global route, 238 (190) after routing
+     - router 0
+     - 144,789, 2.095 mm2
+     - clock_tree
 
 The model runs that changed the estimator (estimator_fit), and the sign-off command's function checks
 (function_checks: bench 15 of 15, mutants 29 of 30 and 15 of 20 in control, since then 30 of 30 and 16 of 20 with
 the bench of 6146e74 and 30 of 30 and 17 of 20 with that of 0b7cecc), and the project's own layout, flow and clock
 checks on both levels (own_checks), have records of their own.
+
+Pictures
+--------
+
+``make pictures`` draws them from the DEFs. ``levels.png`` holds both routed levels whole at one scale (base on the
+left, revision B on the right), and ``kangri_mud_die.png`` and ``kangri_mud_revb_die.png`` are its halves. The
+pictures ``*_placed.png`` and ``*_routed.png`` are windows of 220 x 160 um at the east mouth of the middle sample
+channel of each level, placed and routed, and show no whole level.
