@@ -9,7 +9,7 @@ each east pin on revision B's east edge at the same height and the same distance
 also come in the same order from south to north. Any difference, a pin in one list only, or a line it cannot read
 exits 1.
 
-It ran on run A's views (the build of commit 0b7cecc) with the script of this record:
+It ran on run B's views (commit d9b327c) with the script of this record, with the same result as on run A's:
 
 .. code-block:: text
 

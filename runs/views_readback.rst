@@ -1,8 +1,8 @@
 Hand-off views read back
 ========================
 
-Every view of both revisions was read back by ``make views-check THREADS=2`` in the layout tool, on run A's views
-and routed databases (the build of commit 0b7cecc), with ``flow/read_views.tcl`` as this record has it. Each level
+Every view of both revisions was read back by ``make views-check THREADS=2`` in the layout tool, on run B's views
+and routed databases (commit d9b327c; the first version of this record read run A's, with the same results), with ``flow/read_views.tcl`` as this record has it. Each level
 takes five fresh sessions, about 25 s in all:
 
 * ``abstract``: the kit's technology LEF, then the block's LEF. The pin list is held against the LEF pin by pin
@@ -23,33 +23,33 @@ LEF                        CLASS BLOCK, 2904.96 x 2420.52 um, 478 signal   CLASS
                            pins, VDD and VSS 38 shapes each on TopMetal1,  pins, VDD and VSS 35 shapes each, the same
                            obstructions on Metal1 to TopMetal1             obstructions
 pin list against the LEF   478 pins, 0 off the LEF                         478 pins, 0 off the LEF
-netlist                    146,806 standard cells and 18 macros, 478       145,819 standard cells and 18 macros, 478
+netlist                    146,593 standard cells and 18 macros, 478       144,789 standard cells and 18 macros, 478
                            ports, 0 unlike the LEF                         ports, 0 unlike the LEF
 SPEF                       0 drivers unannotated, 0 in part                the same
-SDC, worst slack           setup +0.119 ns at slow, hold +0.079 ns at      setup +0.207 ns at slow, hold +0.055 ns at
+SDC, worst slack           setup +0.448 ns at slow, hold +0.111 ns at      setup +0.236 ns at slow, hold +0.053 ns at
                            fast                                            fast
 Liberty, slow              478 ports of the netlist, each with a like pin  the same
                            of the same direction
-model against block, slow  36 of 36, largest difference 0.009 ns           36 of 36, largest difference 0.010 ns
+model against block, slow  36 of 36, largest difference 0.008 ns           36 of 36, largest difference 0.008 ns
                            (``ahb_hrdata[0]`` setup)                       (``ahb_hrdata[0]`` setup)
 model against block, fast  36 of 36, largest difference 0.002 ns           36 of 36, largest difference 0.002 ns
 =========================  ==============================================  ==============================================
 
-The worst slacks under the hand-off SDC equal the flow's own last figures (base setup +0.118 ns and hold +0.079 ns,
-revision B +0.207 and +0.055 ns, record signoff_both) within a picosecond. Some of the port slacks, from
+The worst slacks under the hand-off SDC equal the flow's own last figures (base setup +0.448 ns and hold +0.111 ns,
+revision B +0.235 and +0.053 ns, record clock_tree) within a picosecond. Some of the port slacks, from
 ``build/<level>/readback/compare_<corner>.txt`` (ns, at 0 ns input or output delay):
 
 ==========================  ===============  ===============  ===============  ===============
 port and check              base slow        base fast        revision B slow  revision B fast
                             (block / model)  (block / model)  (block / model)  (block / model)
 ==========================  ===============  ===============  ===============  ===============
-``smp_tvalid`` setup        8.034 / 8.034    7.904 / 7.904    6.593 / 6.593    7.315 / 7.315
-``smp_tvalid`` hold         -1.956 / -1.956  -0.902 / -0.902  -1.445 / -1.445  -0.695 / -0.695
-``ext_tdata[0]`` setup      8.736 / 8.736    8.246 / 8.246    8.510 / 8.510    8.136 / 8.136
-``llr_tvalid`` setup        4.042 / 4.040    6.103 / 6.102    4.633 / 4.632    6.335 / 6.333
-``llr_tvalid`` hold         3.236 / 3.236    1.402 / 1.402    2.653 / 2.653    1.166 / 1.166
-``ahb_hrdata[0]`` setup     12.561 / 12.553  16.529 / 16.527  12.966 / 12.956  16.682 / 16.681
-``scan_out[11]`` setup      16.166 / 16.164  17.923 / 17.921  15.886 / 15.886  17.823 / 17.822
+``smp_tvalid`` setup        7.772 / 7.772    7.807 / 7.807    7.362 / 7.362    7.644 / 7.644
+``smp_tvalid`` hold         -2.135 / -2.135  -0.974 / -0.974  -1.789 / -1.789  -0.853 / -0.853
+``ext_tdata[0]`` setup      9.110 / 9.110    8.372 / 8.372    8.903 / 8.903    8.276 / 8.276
+``llr_tvalid`` setup        4.182 / 4.181    6.197 / 6.196    4.160 / 4.160    6.168 / 6.168
+``llr_tvalid`` hold         3.098 / 3.098    1.313 / 1.313    3.124 / 3.124    1.343 / 1.343
+``ahb_hrdata[0]`` setup     12.874 / 12.866  16.638 / 16.637  13.004 / 12.996  16.675 / 16.674
+``scan_out[11]`` setup      16.076 / 16.075  17.854 / 17.853  16.056 / 16.056  17.872 / 17.871
 ==========================  ===============  ===============  ===============  ===============
 
 The hold slacks of the inputs are negative here because the input delay is 0 ns at the clock pin, which is ahead of
@@ -59,7 +59,7 @@ arrival, they pass. The model is never more optimistic than the block by as much
 How the model must be used
 --------------------------
 
-Two one-off sessions on the base's slow model, not part of the make target, show what the comparison depends on.
+Two one-off sessions on run A's base slow model, not part of the make target, show what the comparison depends on.
 Without the 5 % derate in the model's session, the setup and hold arcs gave the same slacks, but the
 clock-to-output arcs came out 0.175 ns faster (``llr_tvalid`` setup slack 4.217 ns against the block's 4.042), so
 the model carries no derate on those arcs and the chip must apply its own to the model cell. With ideal clocks the
@@ -89,7 +89,7 @@ the fast model under the slow model's name     'FAIL model.slow 36 of 36 port sl
 Not checked
 -----------
 
-The GDS is not read back here. Sign-off's DRC and LVS read it (record signoff_both). The SDC is read against the
+The GDS is not read back here. Sign-off's DRC and LVS read it (record signoff_runb). The SDC is read against the
 routed database only. The shift mode has no timing model, and shift timing was not compared. The model is compared
 on 18 ports of the 478, one or two of each interface and edge. The tolerance of 0.025 ns was set after the first
 comparison had shown differences up to 0.010 ns, and it is there to catch a stale view or one of the wrong corner,
