@@ -1,16 +1,17 @@
 The project's own checks on both levels
 ========================================
 
-The checks that ``make signoff`` runs besides the sign-off command, on the build of commit 0b7cecc (``make eco gds
-views``, which gave run A's layout again with the same figures), run by ``make -k check-layout flow-check
-clock-report equiv scan-shift`` and ``make lanes xcheck`` at that commit. Every item passed or stands open under its
-pending row.
+The checks that ``make signoff`` runs besides the sign-off command, on run B (commit d9b327c), from the fresh clone
+of commit de5b1c5 in which ``make signoff SIGNOFF_OPTIONS="--record -j 8"`` rebuilt both levels from an empty
+``build/`` (record signoff_runb). It runs ``make -k check-layout flow-check clock-report equiv scan-shift lanes
+xcheck`` before the sign-off command. Every item passed or stands open under its pending row. The first version of
+this record had the same checks on run A (commit 0b7cecc) with the same verdicts.
 
 =========================  ===============================================  =============================================
 check (make target)        base (``kangri_mud``)                            revision B (``kangri_mud_revb``)
 =========================  ===============================================  =============================================
-utilization                61.09 % of the frozen netlist (target 61 %),     66.10 % (target 66 %), 67.57 % as placed,
-(check-layout, flow)       62.59 % as placed, 64.5 % after the ECO          69.3 % after the ECO
+utilization                61.09 % of the frozen netlist (target 61 %),     66.10 % (target 66 %), 67.54 % as placed,
+(check-layout, flow)       62.56 % as placed, 64.1 % after the ECO          69.0 % after the ECO
 aspect                     2904.96 x 2420.52 um, 1.200:1                    (not a target of revision B)
 macros, orientation,       18 of 18 as planned, all at R0 or MX, no cell    the same
 keep-outs                  within 4 um of a macro
@@ -20,20 +21,24 @@ chains                     12 of 1,134 or 1,135 flops                       the 
 layers                     signals Metal1 to Metal5, no supply on           the same
                            TopMetal2
 region density             no region over 65 %                              no region over 65 %
-flow's last stage          0 unconstrained, 0 unmatched SDC, 0 ports        the same; setup +0.207 ns, hold +0.055 ns;
-(flow-check)               without a buffer, supply joined; setup           overflow 326 tracks open
-                           +0.118 ns, hold +0.079 ns, 0 slew or
+flow's last stage          0 unconstrained, 0 unmatched SDC, 0 ports        the same; setup +0.235 ns, hold +0.053 ns;
+(flow-check)               without a buffer, supply joined; setup           overflow 238 tracks open
+                           +0.448 ns, hold +0.111 ns, 0 slew or
                            capacitance misses, router DRC 0; overflow
-                           107 tracks open
-clock skew and insertion   clk slow 2.501 / 2.693 / 3.037 ns (min, mean,    clk slow 2.082 / 2.289 / 2.466 ns, spread
-(clock-report)             max), spread 0.536 ns; fast spread 0.173 ns;     0.384 ns; fast 0.155 ns; hclk slow 1.361 ns
-                           hclk slow mean 1.432 ns, spread 0.038 ns; SRAM   mean, 0.021 ns; SRAM lead 0.376 to 0.651 ns
-                           clock lead 0.414 to 0.629 ns (slow)
-equivalence (equiv)        the final netlist equals the RTL, links          the same
-                           synthesis and layout both proved
+                           141 tracks open
+clock skew and insertion   clk slow 2.568 / 2.803 / 2.988 ns (min, mean,    clk slow 2.246 / 2.429 / 2.609 ns, spread
+(clock-report)             max), spread 0.420 ns, over the tree's aim of    0.363 ns, open as on the base; fast
+                           0.15 ns, which the report prints as an open      0.147 ns; hclk slow 1.306 ns mean, 0.026 ns;
+                           item from commit 8eea803 on; fast spread
+                           0.144 ns; hclk slow                              SRAM lead 0.327 to 0.619 ns
+                           mean 1.313 ns, spread 0.042 ns; SRAM clock lead
+                           0.368 to 0.631 ns (slow)
+equivalence (equiv)        the final netlist equals the RTL, links          the same (41 s and 6 s)
+                           synthesis and layout both proved (40 s and 7 s)
 scan shift (scan-shift)    12 chains of 1,134 or 1,135 flops pass           the same
-bench (lanes, xcheck)      eleven runs pass at one, two and three lanes;    (one RTL)
-                           the four-state registers run passes
+bench (lanes, xcheck)      eleven runs pass at one, two and three lanes in  (one RTL)
+                           the four-state simulator; the short four-state
+                           registers run passes
 =========================  ===============================================  =============================================
 
 The block is one level: it holds no hardened partition, so flat timing across a hierarchy does not apply and no
@@ -50,6 +55,8 @@ wells_and_grid). The layout and flow checks were run once on bad copies, each in
 ================================================  ======================================================
 bad input                                         result
 ================================================  ======================================================
+the pending list without the base's               'FAIL clk.slow.tree-aim 0.420 ns (aim 0.15 ns)', exit 1
+``clock_spread`` row (run B)
 revision B against a copy of the base's pin list  'FAIL pins-kept 1 pins off the base's places
 with ``ahb_haddr[0]`` 10 um further east          {ahb_haddr[0]}', exit 1
 revision B with a target utilization of 70 %      'FAIL utilization 66.10 % of the frozen netlist
