@@ -3,6 +3,7 @@ export PDK_ROOT ?= /opt/pdk
 BUILD           ?= build
 include tests/bench.mk
 include tests/scan.mk
+include tests/proofs.mk
 
 # Layout flow
 include tools/tools.mk
@@ -241,16 +242,16 @@ flow-ci:
 
 FORCE:
 
-# Continuous integration, the README's test command: the model, the cases, the bench at one to three lanes and in
-# the four-state simulator, the sign-off command's function checks with coverage, and the flow as far as it goes
-# with its own checks
+# Continuous integration, the README's test command: the model, the cases, the bench in the simulator at one to
+# three lanes and the short four-state run, the proofs of two mutants, the sign-off command's function checks with
+# coverage, and the flow as far as it goes with its own checks
 .PHONY: ci signoff-ci
 signoff-ci:
 	signoff run signoff/$(BASE).toml --only lock,design,bench,coverage,mutants -j 6 --out $(BUILD)/signoff/ci
 	signoff run signoff/$(REVB).toml --only lock --out $(BUILD)/signoff/ci-revb
 
 ci:
-	$(MAKE) -k model cases-check lanes xcheck signoff-ci flow-ci scan-shift
+	$(MAKE) -k model cases-check lanes xcheck proofs signoff-ci flow-ci scan-shift
 
 # Whole sign-off of both levels from a clean checkout: every level to GDS, the sign-off command on each in turn,
 # and the project's own checks. It runs outside CI (about three hours). SIGNOFF_OPTIONS passes more, such as

@@ -1,0 +1,38 @@
+# Proofs with SymbiYosys that two mutants of the RTL change no output (tests/proofs/). Each runs in its own
+# folder on copies of the RTL, and sby exits 0 only when every property is proved.
+
+PROOF_DIR := $(BUILD)/proofs
+
+.PHONY: proofs proof-older-order proof-cordic-reset
+
+proofs: proof-older-order proof-cordic-reset
+
+# Age order written in every clock (mutant 92): the slot manager with its own asserts taken out and the proof
+# appended, fed by the intake
+proof-older-order:
+	@rm -rf $(PROOF_DIR)/older_order && mkdir -p $(PROOF_DIR)/older_order
+	sed -e '/^ *assert *(.*) *; *$$/d' -e '/^endmodule/,$$d' rtl/kmud_slot_manager.v > $(PROOF_DIR)/older_order/slot_manager.v
+	cat tests/proofs/older_order.v >> $(PROOF_DIR)/older_order/slot_manager.v
+	cp rtl/kmud_intake.v $(PROOF_DIR)/older_order/intake.v
+	cp rtl/kmud_sync.v $(PROOF_DIR)/older_order/sync.v
+	cp tests/proofs/older_order_top.v tests/proofs/older_order.sby $(PROOF_DIR)/older_order/
+	@start=$$(date +%s); cd $(PROOF_DIR)/older_order && sby -f older_order.sby > sby.log 2>&1 \
+	  || { tail -n 5 sby.log; echo "FAIL  proof older_order"; exit 1; }; \
+	  echo "pass  proof older_order, $$(( $$(date +%s) - start )) s"
+
+# CORDIC phase without its reset (mutant 101): the estimator beside a CORDIC made from the RTL's with the
+# phase's reset taken out, which must change exactly the two lines of that process
+proof-cordic-reset:
+	@rm -rf $(PROOF_DIR)/cordic_reset && mkdir -p $(PROOF_DIR)/cordic_reset
+	for unit in estimator estimator_user cordic divider reciprocal recip_table clock_gate; do \
+	  cp rtl/kmud_$$unit.v $(PROOF_DIR)/cordic_reset/$$unit.v || exit 1; done
+	sed -e 's/^module kmud_cordic (/module kmud_cordic_mutant (/' \
+	    -e 's/always @(posedge clk or negedge reset_n) begin/always @(posedge clk) begin/' \
+	    -e "s/if (!reset_n) begin/if (1'b0) begin/" rtl/kmud_cordic.v > $(PROOF_DIR)/cordic_reset/cordic_mutant.v
+	@test $$(diff rtl/kmud_cordic.v $(PROOF_DIR)/cordic_reset/cordic_mutant.v | grep -c '^>') -eq 3 \
+	  || { echo "FAIL  proof cordic_reset: the mutant CORDIC was not made as expected"; exit 1; }
+	cp tb/cells/sg13g2_slgcp_1.v tests/proofs/cordic_alike.v tests/proofs/cordic_reset.v \
+	   tests/proofs/cordic_reset.sby $(PROOF_DIR)/cordic_reset/
+	@start=$$(date +%s); cd $(PROOF_DIR)/cordic_reset && sby -f cordic_reset.sby > sby.log 2>&1 \
+	  || { grep -E 'DONE|failed' sby.log | tail -n 5; echo "FAIL  proof cordic_reset"; exit 1; }; \
+	  echo "pass  proof cordic_reset (LANES 1, 2 and 3), $$(( $$(date +%s) - start )) s"
