@@ -29,12 +29,55 @@ as both resets together; with the hresetn synchroniser's first stage stuck at 1 
 the registers run fails on the first LLR beat. The 0b7cecc figures are from the mutant check of the recorded whole
 run of revision B (record signoff_both).
 
-Three control survivors stay. The age-order register (92) is rewritten with the value it already holds. The
-CORDIC's phase (101) returns to zero by itself before it is read. Survivor 108 grants user 1's track write in a
-clock in which the feeder reads the same macro set: a probe that counted held-back track writes in all eleven runs
-at one lane, and in six of them at two and three lanes, found none for user 1 (user 0's writes were held back 69
-to 1,528 times a run at two and three lanes, and never at one). No run therefore reaches it. Whether user 1's write
-can meet a feeder read at all was not proved, so 108 is listed as not reached rather than as equivalent.
+Three control survivors stay in the sign-off command's count, which takes only its own proofs. Two of them are shown
+with SymbiYosys to change no output (``make proofs``, files in ``tests/proofs/``), 101 with one step argued rather
+than proved, and the third is reached by no burst but not proved.
+
+Age order written in every clock (92). The intake changes ``fill_slot`` only together with ``fill_start`` and takes
+slot 0 first after a reset, so the mutant rewrites the order that the last header wrote. Before the first header it
+ranks slots 1 and 2 before slot 0, which nothing reads while every slot is free. The proof ``older_order`` runs the
+intake and the slot manager from a reset with every other input free, keeps the mutant's order beside the real one,
+and shows that the three readers of ``older`` give the same result with either. These are the oldest-candidate pick,
+in every clock that starts a pass, and the order of two records in one clock and the output ``set_b_older``, in
+every clock. Time-outs, pass ends and the LLR credit are left free, which only adds behaviours. PDR proves it in 30
+to 80 s. With the mutant's order written the wrong way round (the newest burst first) it fails at step 10 on
+``set_b_older``.
+
+CORDIC phase without its reset (101). A reset in the middle of a rotation stops the original's phase and leaves the
+mutant's running, so the mutant's x, y and angle move on at the next edges of the estimator's gated clock. The fit
+reads the angle only while its operand select is ``B_ANGLE`` (fit steps 20 and 29), and the same fit has started the
+CORDIC at step 10. The proof ``cordic_reset`` puts a CORDIC made from the RTL, with only the phase's reset taken
+out, beside the estimator's own, on the gated clock with the testbench's model of the clock gate cell, and leaves
+both clocks, the reset and every estimator input free. k-induction shows at LANES 1, 2 and 3, in about 1 s, that
+whenever the select is ``B_ANGLE`` the two CORDICs have stepped alike since they last loaded a vector together. The
+step from there to equal angles is argued and not proved. Both copies run the same x, y, angle and shift logic, and
+the solver gave no answer in 10 minutes on a proof of the two CORDICs alone. With the property asserted instead
+wherever the select is not ``B_ANGLE``, the check fails at step 40, where a reset at the edge that takes the start
+of fit step 10 leaves the mutant one phase ahead.
+
+User 1's track write held back (108). A probe that counted held-back track writes in all eleven runs at one lane,
+and in six of them at two and three lanes, found none for user 1, while user 0's writes were held back 69 to 1,528
+times a run at two and three lanes and never at one. From a reading of the RTL, the feeder reads one track word a
+segment in an estimation pass that reads tracks, at a fixed distance from the group that enters the segment, and the
+gain datapath hands out user 1's gain one clock after user 0's at three lanes and two clocks after it at one and two
+lanes. Such a pass never stalls, so its reads and writes depend only on N and LANES, and the write buffers are empty
+before any other pass reads the same set. A harness outside the bench, which is not kept in the repository, then
+sent every N from 1 to 1616 with two iterations, one burst at a time, at one, two and three lanes, and counted
+refused grants at the top:
+
+=========  ===========================  ===========================
+LANES      user 0 writes held back      user 1 writes held back
+=========  ===========================  ===========================
+1          0                            0
+2          146,688                      0
+3          96,776                       0
+=========  ===========================  ===========================
+
+That the refusal of user 1's write cannot happen was not proved, because the timing spans the slot manager, the
+feeder, the lanes and the estimator, and no proof of it was attempted. Bursts sent back to back were not swept. 108
+stays listed as not reached.
+
+The sign-off command's mutant check was not run again for these proofs, since neither the bench nor the RTL changed.
 
 Coverage (``--only coverage`` at commit 4a33f2f, 29 s) passed its three items: the eleven runs reach at least 90 % of
 the RTL's lines and of its branches. Three points in constant functions, or in code that parameters switch off, are
