@@ -40,7 +40,7 @@ abstract          ``<level>.lef``                     One macro ``kangri_mud``, 
 timing model      ``<level>_slow.lib``,               Library ``<level>_<corner>``, cell ``kangri_mud``, functional
                   ``<level>_fast.lib``                mode only (see Timing model).
 netlist           ``<level>.v``                       The routed netlist without fill cells, with the antenna diodes,
-                                                      146,806 standard cells (base) or 145,819 (revision B) and the
+                                                      146,593 standard cells (base) or 144,789 (revision B) and the
                                                       18 SRAMs. No supply connections.
 parasitics        ``<level>.spef``                    The flow's own extraction of the routed database, one set of
                                                       values for both corners.
@@ -88,7 +88,7 @@ Pins
 
 Signal pins are 0.72 um deep and 0.20 um wide, on Metal3 on the east and west edges and on Metal4 on the north and
 south edges. Coordinates are pin centres in microns from the block's south-west corner, and the pitch is in microns
-too (run A, ``<level>_pins.csv``).
+too (run B, ``<level>_pins.csv``).
 
 =====  ======  =====================  =======  ==============================================
 edge   layer   range (um)             pitch    ports, in order
@@ -169,32 +169,32 @@ run in phase (see Scan).
 
 Each clock has its own tree inside the block, rooted at its pin. The chip should balance its own registers on each
 clock to the block's mean register arrival, because the port budgets count from it. The clock report gives the
-arrivals at the registers, midway between early and late, with the hand-off SPEF (run A,
+arrivals at the registers, midway between early and late, with the hand-off SPEF (run B,
 ``build/<level>/clock_report.log``, ``make clock-report``):
 
 ==========  =====  ======  ========================  ========================
 revision    clock  corner  min / mean / max (ns)     spread (ns)
 ==========  =====  ======  ========================  ========================
-base        clk    slow    2.501 / 2.693 / 3.037     0.536
-base        clk    fast    1.123 / 1.198 / 1.295     0.173
-base        hclk   slow    1.414 / 1.432 / 1.452     0.038
-base        hclk   fast    0.622 / 0.628 / 0.637     0.015
-revision B  clk    slow    2.082 / 2.289 / 2.466     0.384
-revision B  clk    fast    0.931 / 1.024 / 1.086     0.155
-revision B  hclk   slow    1.351 / 1.361 / 1.372     0.021
-revision B  hclk   fast    0.606 / 0.610 / 0.614     0.008
+base        clk    slow    2.568 / 2.803 / 2.988     0.420
+base        clk    fast    1.143 / 1.227 / 1.286     0.144
+base        hclk   slow    1.293 / 1.313 / 1.335     0.042
+base        hclk   fast    0.601 / 0.609 / 0.616     0.016
+revision B  clk    slow    2.246 / 2.429 / 2.609     0.363
+revision B  clk    fast    0.984 / 1.067 / 1.131     0.147
+revision B  hclk   slow    1.293 / 1.306 / 1.319     0.026
+revision B  hclk   fast    0.601 / 0.606 / 0.609     0.008
 ==========  =====  ======  ========================  ========================
 
 Sign-off took its own extraction, with 12 % more capacitance at the slow corner, and found mean arrivals of 2.893
 ns (``clk``) and 1.551 ns (``hclk``) at slow and 1.282 and 0.656 ns at fast for the base, and 2.464, 1.479, 1.086
 and 0.646 ns for revision B. The timing model gives minimum and maximum clock tree paths at zero input slew of
-1.888 and 2.902 ns (``clk``) and 1.253 and 1.313 ns (``hclk``) at slow for the base, and 1.449 and 2.347 ns and
-1.299 and 1.340 ns for revision B. They span more than the register arrivals above, and we did not trace which
+2.064 and 2.909 ns (``clk``) and 1.214 and 1.280 ns (``hclk``) for a rising edge at slow for the base, and 1.731
+and 2.561 ns and 1.224 and 1.270 ns for revision B. They span more than the register arrivals above, and we did not trace which
 clock pins set them.
 
 The SRAM clock pins are taken from the tree about 0.5 ns ahead of the registers, so that the SRAM read has time to
-reach the capture registers at the macro pins. The lead over the mean register arrival is 0.414 to 0.629 ns at slow
-and 0.166 to 0.269 ns at fast (base), and 0.376 to 0.651 ns and 0.160 to 0.269 ns (revision B). It is internal and
+reach the capture registers at the macro pins. The lead over the mean register arrival is 0.368 to 0.631 ns at slow
+and 0.163 to 0.242 ns at fast (base), and 0.327 to 0.619 ns and 0.140 to 0.254 ns (revision B). It is internal and
 needs nothing from the chip.
 
 Port budgets
@@ -287,7 +287,7 @@ group                              pins   y (um)                  base x     rev
 What the chip sees unchanged: the ports and cell name, every north, south and west pin with its coordinates and
 layer, the die height, the supply straps that remain (the base's 35 westmost straps of each net, at the same x),
 the port budgets and constraints, the scan chains, and the function, which is proved equal to the RTL on both
-revisions. What changes: the width and the east pins' x, the clock insertion delays (``clk`` 2.289 against 2.693 ns
+revisions. What changes: the width and the east pins' x, the clock insertion delays (``clk`` 2.429 against 2.803 ns
 mean at slow), the timing model's values, the SPEF, the static drop and the GDS. Revision B has its own sign-off
 (SIGNOFF PASS, setup +0.307 ns and hold +0.107 ns, record signoff_both).
 
@@ -296,7 +296,7 @@ Checks on the hand-off
 
 ``make pin-compare`` compares the two revisions' pin lists. Every north, south and west pin must have the same
 coordinates and layer, and every east pin must stand on revision B's east edge at the same height and in the same
-order. On run A's views it compared 121 north, 30 south, 36 west and 291 east pins, and the largest move was 0.000
+order. On run B's views it compared 121 north, 30 south, 36 west and 291 east pins, and the largest move was 0.000
 um, with the east edge 218.40 um in (record pin_compare).
 
 ``make views-check`` reads every view of both revisions back in fresh sessions (record views_readback). The LEF is
