@@ -2,21 +2,21 @@ name,figure,value
 kangri_mud,bench_iteration_cycles,3301
 kangri_mud,bench_lanes,1
 kangri_mud,bench_llr_latency_cycles,11
-kangri_mud,cell_area_um2,2.14518e+06
+kangri_mud,cell_area_um2,2.11981e+06
 kangri_mud,core_area_um2,6.89339e+06
 kangri_mud,die_area_um2,7.03151e+06
 kangri_mud,die_aspect,1.20014
 kangri_mud,excepted_endpoints,8347
 kangri_mud,exceptions,13
-kangri_mud,hold_slack_ns,0.101473
+kangri_mud,hold_slack_ns,0.121151
 kangri_mud,iteration_rate_cycles,3301
 kangri_mud,max_delays_ns,45
 kangri_mud,period_ns,8
-kangri_mud,power_mw,122.085
-kangri_mud,setup_slack_ns,0.216613
+kangri_mud,power_mw,113.207
+kangri_mud,setup_slack_ns,0.023486
 kangri_mud,synth_cells,125684
 kangri_mud,timed_endpoints,62864
-kangri_mud,wire_length_um,9.17909e+06
+kangri_mud,wire_length_um,9.45585e+06
 kangri_mud_revb,bench_iteration_cycles,3301
 kangri_mud_revb,bench_lanes,1
 kangri_mud_revb,bench_llr_latency_cycles,11
