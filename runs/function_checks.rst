@@ -73,9 +73,50 @@ LANES      user 0 writes held back      user 1 writes held back
 3          96,776                       0
 =========  ===========================  ===========================
 
-That the refusal of user 1's write cannot happen was not proved, because the timing spans the slot manager, the
-feeder, the lanes and the estimator, and no proof of it was attempted. Bursts sent back to back were not swept. 108
-stays listed as not reached.
+A proof was tried next, and no engine decided it. The harness ``track_grant`` runs the slot manager, the feeder and
+the estimator from a reset together with the top's two grant lines, which its make rule compares with the top. Every
+other input is free: the intake's outputs, the lanes' sums, the memories' read data, ``scan_en``, the extrinsic
+completions and, as in ``older_order``, the time-outs and the LLR credit. Without the intake a burst's record can
+change between its iterations, which only adds behaviours. The gate cell is replaced by its enable, and a techmap
+makes each register on a gated clock load only in a step where that enable is high. This is the edge that the latch
+lets through, because the enable comes from registers on ``clk`` and from ``scan_en``. The assertion is that user
+1's request is never refused, and with it the mutant's buffer pops in exactly the clocks where the original's does.
+
+=====================================  ====================================================================
+engine and model                       result
+=====================================  ====================================================================
+abc pdr, free clocks, LANES 1, 2, 3    no answer at frames 34 to 111 after 6 to 15 minutes, stopped
+abc pdr, one clock, LANES 1, 2, 3      no answer at frames 19 to 23 after 2 to 8 minutes, stopped
+abc dprove, LANES 2                    undecided after 75 s
+smtbmc k-induction, depth 24, LANES 2  base case passes, induction step fails in 7 s
+=====================================  ====================================================================
+
+The failed induction step starts from a state that no reset reaches: the estimator is still closing segments when a
+pass that reads tracks of the same set is prepared, and user 1's entry then meets a track read. Ruling such states
+out needs invariants that tie the feeder's fetch and form counters, the groups in its pipeline and the estimator's
+read slots to each other and to the slot manager's turn. They were not written, so 108 is still not proved.
+
+What runs instead is a bounded check, ``make bound-track-grant``, which is not part of ``make proofs``. It runs the
+same harness with abc bmc3 to 120 clocks after a reset at one, two and three lanes:
+
+=========  ======================================  ==========
+LANES      user 1 refused within 120 clocks        bmc3 time
+=========  ======================================  ==========
+1          never                                   1,153 s
+2          never                                   1,318 s
+3          never                                   1,146 s
+=========  ======================================  ==========
+
+The cover asks for a write of user 1 in an estimation pass that has read tracks of its set. Its smtbmc run had
+reached step 79 without a trace after 38 minutes and was stopped, so the rule no longer runs it (its task ``cover``
+stays in ``track_grant.sby``). The same
+condition asserted false and run with bmc3 at three lanes, outside the rule, fails at step 87 in 64 s, so such a
+write lies inside the bound and the check is not vacuous. With the assertion put on user 0 instead (task ``user0``,
+two lanes) the check fails at step 90 in 192 s: a burst of two symbols passes iteration 0, the free intake rewrites
+its record to 284 symbols, and in the second estimation pass, prepared at step 64, user 0's write meets a track
+read. No pass that reads tracks can start much before step 64, so the bound only holds the first 50 or so clocks of
+such a pass, and of bursts sent back to back only what fits in 120 clocks. It is not a proof, and 108 stays listed
+as not reached.
 
 The sign-off command's mutant check was not run again for these proofs, since neither the bench nor the RTL changed.
 
