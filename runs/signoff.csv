@@ -20,17 +20,17 @@ kangri_mud,wire_length_um,9.45585e+06
 kangri_mud_revb,bench_iteration_cycles,3301
 kangri_mud_revb,bench_lanes,1
 kangri_mud_revb,bench_llr_latency_cycles,11
-kangri_mud_revb,cell_area_um2,2.11459e+06
+kangri_mud_revb,cell_area_um2,2.09494e+06
 kangri_mud_revb,core_area_um2,6.37081e+06
 kangri_mud_revb,die_area_um2,6.50287e+06
 kangri_mud_revb,excepted_endpoints,8347
 kangri_mud_revb,exceptions,13
-kangri_mud_revb,hold_slack_ns,0.107103
+kangri_mud_revb,hold_slack_ns,0.061561
 kangri_mud_revb,iteration_rate_cycles,3301
 kangri_mud_revb,max_delays_ns,45
 kangri_mud_revb,period_ns,8
-kangri_mud_revb,power_mw,116.178
-kangri_mud_revb,setup_slack_ns,0.306595
+kangri_mud_revb,power_mw,109.502
+kangri_mud_revb,setup_slack_ns,-0.172782
 kangri_mud_revb,synth_cells,125684
 kangri_mud_revb,timed_endpoints,62864
-kangri_mud_revb,wire_length_um,9.13194e+06
+kangri_mud_revb,wire_length_um,9.12873e+06
