@@ -12,9 +12,9 @@ strip along the east edge for the decoder. Every north, south and west pin stays
 move in with the edge. The chip takes one revision or the other, never both, because both carry the same cell name
 (``kangri_mud``) in their LEF, Liberty and GDS.
 
-Every layout figure in this note comes from run A, the layout of commit 7aed21a, rebuilt unchanged at commit
-0b7cecc and signed off there (record signoff_both: SIGNOFF PASS on both revisions, 29 checks each). A figure from
-another run names it.
+Every layout figure in this note comes from run B, the layout of commit d9b327c, and its recorded whole sign-off
+runs (record signoff_runb: SIGNOFF PASS on the base; revision B failed on one setup path at the slow corner by
+0.173 ns, listed as open). A figure from another run names it.
 
 Deliverables
 ------------
@@ -56,7 +56,7 @@ pin list          ``<level>_pins.csv``                Each signal pin's name, di
 
 The kit's SRAM Liberty has slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V, -55 C) corners, and the
 views and sign-off time the SRAMs with their own slow and fast models. No timing figure here rests on a
-typical-only model. The power of 122.1 mW (base) and 116.2 mW (revision B) and the static drop below are typical
+typical-only model. The power of 113.2 mW (base) and 109.5 mW (revision B) and the static drop below are typical
 corner figures from the workload run and are estimates. Note also that the SRAMs' fast corner is at -55 C and the
 standard cells' at -40 C.
 
@@ -137,12 +137,12 @@ chip's own grid has what the block leaves:
 ==========  ======================  ======================  ======================  ======================
 rail        base, block             base, left to chip      revision B, block       revision B, left to chip
 ==========  ======================  ======================  ======================  ======================
-VDD         0.670 % (8.04 mV)       1.830 % (21.96 mV)      0.724 % (8.68 mV)       1.777 % (21.32 mV)
-VSS         0.660 % (7.92 mV)       1.840 % (22.08 mV)      0.568 % (6.82 mV)       1.932 % (23.18 mV)
+VDD         0.661 % (7.94 mV)       1.839 % (22.06 mV)      0.647 % (7.76 mV)       1.853 % (22.24 mV)
+VSS         0.665 % (7.99 mV)       1.835 % (22.01 mV)      0.595 % (7.13 mV)       1.905 % (22.87 mV)
 ==========  ======================  ======================  ======================  ======================
 
-These drops are estimates at the typical corner with the workload's activity (sign-off record signoff_both). A chip
-that keeps both revisions open should plan on 1.777 % (21.32 mV) for its own grid down to the straps. Because the
+These drops are estimates at the typical corner with the workload's activity (sign-off record signoff_runb). A chip
+that keeps both revisions open should plan on 1.835 % (22.01 mV) for its own grid down to the straps. Because the
 block's figure assumes a supply along each strap, the chip's TopMetal2 should cross every strap, and its drop along
 a strap between two crossings counts against the chip's share.
 
@@ -155,8 +155,8 @@ therefore belong to the chip. The chip's fill must bring the block's area to the
 (TM1.c, TM1.d). Several of the kit's 800 x 800 um windows fall wholly inside the block. We did not measure the
 block's own layer densities. The SRAM layouts are the kit's, and their density was not checked either.
 
-Fill adds capacitance that the hand-off SPEF does not contain. The block's setup slack at sign-off is +0.217 ns
-(base) and +0.307 ns (revision B). The chip should extract the block with its fill for its final timing, or keep
+Fill adds capacitance that the hand-off SPEF does not contain. The block's setup slack at sign-off is +0.023 ns
+(base) and -0.173 ns on one path of revision B, which is open. The chip should extract the block with its fill for its final timing, or keep
 that slack in hand.
 
 Clocks
@@ -185,9 +185,9 @@ revision B  hclk   slow    1.293 / 1.306 / 1.319     0.026
 revision B  hclk   fast    0.601 / 0.606 / 0.609     0.008
 ==========  =====  ======  ========================  ========================
 
-Sign-off took its own extraction, with 12 % more capacitance at the slow corner, and found mean arrivals of 2.893
-ns (``clk``) and 1.551 ns (``hclk``) at slow and 1.282 and 0.656 ns at fast for the base, and 2.464, 1.479, 1.086
-and 0.646 ns for revision B. The timing model gives minimum and maximum clock tree paths at zero input slew of
+Sign-off took its own extraction, with 12 % more capacitance at the slow corner, and found mean arrivals of 3.024
+ns (``clk``) and 1.436 ns (``hclk``) at slow and 1.280 and 0.665 ns at fast for the base, and 2.600, 1.429, 1.113
+and 0.666 ns for revision B. The timing model gives minimum and maximum clock tree paths at zero input slew of
 2.064 and 2.909 ns (``clk``) and 1.214 and 1.280 ns (``hclk``) for a rising edge at slow for the base, and 1.731
 and 2.561 ns and 1.224 and 1.270 ns for revision B. They span more than the register arrivals above, and we did not trace which
 clock pins set them.
@@ -289,7 +289,8 @@ layer, the die height, the supply straps that remain (the base's 35 westmost str
 the port budgets and constraints, the scan chains, and the function, which is proved equal to the RTL on both
 revisions. What changes: the width and the east pins' x, the clock insertion delays (``clk`` 2.429 against 2.803 ns
 mean at slow), the timing model's values, the SPEF, the static drop and the GDS. Revision B has its own sign-off
-(SIGNOFF PASS, setup +0.307 ns and hold +0.107 ns, record signoff_both).
+(record signoff_runb: SIGNOFF FAIL on one setup path at the slow corner, -0.173 ns, hold +0.062 ns; the path
+is listed as open).
 
 Checks on the hand-off
 ----------------------
