@@ -57,8 +57,17 @@ proc report_timing_state {label} {
   expr {[sta::worst_slack -max] < 0 || [sta::worst_slack -min] < 0 || $slew || $cap || $sram_pins}
 }
 
+# Sign-off times the slow corner with the extracted capacitance times 1.12 and the fast corner with 0.88. A path of
+# revision B's run B met by 0.24 ns on the plain extraction and missed sign-off by 0.17 ns, so the ECO is judged and
+# repaired on the same scaled wires.
+set corner_capacitance {slow 1.12 fast 0.88}
 proc read_parasitics {spef} {
-  foreach corner {slow fast} { read_spef -corner $corner $spef }
+  foreach {corner factor} $::corner_capacitance {
+    set scaled [file rootname $spef]_$corner.spef
+    exec python3 flow/spef_scale.py $spef $factor $scaled
+    read_spef -corner $corner $scaled
+    file delete $scaled
+  }
 }
 
 # SRAM inputs are held to the macros' 0.595 ns at the slow corner less a fifth, since sign-off's slow
