@@ -8,12 +8,12 @@ kangri_mud,die_area_um2,7.03151e+06
 kangri_mud,die_aspect,1.20014
 kangri_mud,excepted_endpoints,8347
 kangri_mud,exceptions,13
-kangri_mud,hold_slack_ns,0.121151
+kangri_mud,hold_slack_ns,0.109743
 kangri_mud,iteration_rate_cycles,3301
 kangri_mud,max_delays_ns,45
 kangri_mud,period_ns,8
 kangri_mud,power_mw,113.207
-kangri_mud,setup_slack_ns,0.023486
+kangri_mud,setup_slack_ns,0.168042
 kangri_mud,synth_cells,125684
 kangri_mud,timed_endpoints,62864
 kangri_mud,wire_length_um,9.45585e+06
@@ -25,12 +25,12 @@ kangri_mud_revb,core_area_um2,6.37081e+06
 kangri_mud_revb,die_area_um2,6.50287e+06
 kangri_mud_revb,excepted_endpoints,8347
 kangri_mud_revb,exceptions,13
-kangri_mud_revb,hold_slack_ns,0.061561
+kangri_mud_revb,hold_slack_ns,0.07923
 kangri_mud_revb,iteration_rate_cycles,3301
 kangri_mud_revb,max_delays_ns,45
 kangri_mud_revb,period_ns,8
 kangri_mud_revb,power_mw,109.502
-kangri_mud_revb,setup_slack_ns,-0.172782
+kangri_mud_revb,setup_slack_ns,0.328569
 kangri_mud_revb,synth_cells,125684
 kangri_mud_revb,timed_endpoints,62864
 kangri_mud_revb,wire_length_um,9.12873e+06
