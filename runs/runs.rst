@@ -306,6 +306,61 @@ Area is the standard-cell area without macros. Each row names the record that ex
      - router 0
      - 144,789, 2.095 mm2
      - clock_tree
+   * - recorded whole sign-off, run B
+     - de5b1c5
+     - base
+     - sign-off
+     - +0.023
+     - 0
+     - +0.121
+     - 
+     - router 0; KLayout 0
+     - 146,593, 2.120 mm2
+     - signoff_runb
+   * - recorded whole sign-off, run B
+     - de5b1c5
+     - revision B
+     - sign-off, slack failed
+     - -0.173
+     - -0.17
+     - +0.062
+     - 
+     - router 0; KLayout 0
+     - 144,789, 2.095 mm2
+     - signoff_runb
+   * - release run of 1.0
+     - 21fbed9
+     - revision B
+     - sign-off, slack failed
+     - -0.173
+     - -0.17
+     - +0.062
+     - 
+     - router 0; KLayout 0
+     - 144,789, 2.095 mm2
+     - release_1_0
+   * - run C, ECO on sign-off's corner capacitance
+     - 5ed75ee
+     - base
+     - ECO; sign-off timing only
+     - +0.168
+     - 0
+     - +0.110
+     - 
+     - router 0
+     - 146,648
+     - eco_corners
+   * - run C, ECO on sign-off's corner capacitance
+     - 5ed75ee
+     - revision B
+     - ECO; sign-off timing only
+     - +0.329
+     - 0
+     - +0.079
+     - 
+     - router 0
+     - 144,836
+     - eco_corners
 
 The model runs that changed the estimator (estimator_fit), and the sign-off command's function checks
 (function_checks: bench 15 of 15, mutants 29 of 30 and 15 of 20 in control, since then 30 of 30 and 16 of 20 with

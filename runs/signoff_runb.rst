@@ -52,8 +52,8 @@ extraction. On paths whose cells drive 0.1 pF and more at slews over 1 ns, as he
 0.4 ns. The base's worst path, into the mask pin ``A_BM[31]`` of ``u_soft_mem_0``, is of the same kind: +0.023 ns at
 sign-off against +0.663 ns in the flow.
 
-The miss stands in ``signoff/pending`` for run B. The fix is in the ECO stage: judge and repair on the
-extraction scaled as sign-off scales it (record eco_corners).
+The miss stood in ``signoff/pending`` at 1.0 (commit 21fbed9). The fix is in the ECO stage, which now judges and
+repairs on the extraction scaled as sign-off scales it (run C, record eco_corners), and the row was removed.
 
 What the runs did not check, from their notes: the crossing search leaves out mode shift; equivalence and the RTL
 check compare with ``scan_en`` and ``test_mode`` at 0 and leave out ``scan_out``, and the RTL check rests part of
