@@ -14,7 +14,9 @@ move in with the edge. The chip takes one revision or the other, never both, bec
 
 Every layout figure in this note comes from run B, the layout of commit d9b327c, and its recorded whole sign-off
 runs (record signoff_runb: SIGNOFF PASS on the base; revision B failed on one setup path at the slow corner by
-0.173 ns, listed as open). A figure from another run names it.
+0.173 ns, listed as open). A figure from another run names it. Run C (commit 5ed75ee), which ``make`` now builds,
+changes only the ECO stage's repairs and closes that path in sign-off's timing check (record eco_corners). Its views
+were built but not read back, and its figures here were not renewed.
 
 Deliverables
 ------------
