@@ -9,7 +9,8 @@ each east pin on revision B's east edge at the same height and the same distance
 also come in the same order from south to north. Any difference, a pin in one list only, or a line it cannot read
 exits 1.
 
-It ran on run B's views (commit d9b327c) with the script of this record, with the same result as on run A's:
+It ran on run C's views (commit 5ed75ee, built from an empty ``build/`` at commit 5a256b4) with the script of this
+record, with the same result as on run A's and run B's:
 
 .. code-block:: text
 

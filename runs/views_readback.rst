@@ -1,9 +1,10 @@
 Hand-off views read back
 ========================
 
-Every view of both revisions was read back by ``make views-check THREADS=2`` in the layout tool, on run B's views
-and routed databases (commit d9b327c; the first version of this record read run A's, with the same results), with ``flow/read_views.tcl`` as this record has it. Each level
-takes five fresh sessions, about 25 s in all:
+Every view of both revisions was read back by ``make views-check THREADS=2`` in the layout tool, on run C's views
+and routed databases (commit 5ed75ee, built from an empty ``build/`` at commit 5a256b4), with ``flow/read_views.tcl``
+as this record has it. Earlier versions of this record read run A's and run B's views, with the same results but
+for the figures that the ECO changes. Each level takes five fresh sessions, about 25 s in all:
 
 * ``abstract``: the kit's technology LEF, then the block's LEF. The pin list is held against the LEF pin by pin
   (layer and shape centre), the netlist is linked against the kit's cell and SRAM LEFs and the slow Liberty, and
@@ -23,33 +24,36 @@ LEF                        CLASS BLOCK, 2904.96 x 2420.52 um, 478 signal   CLASS
                            pins, VDD and VSS 38 shapes each on TopMetal1,  pins, VDD and VSS 35 shapes each, the same
                            obstructions on Metal1 to TopMetal1             obstructions
 pin list against the LEF   478 pins, 0 off the LEF                         478 pins, 0 off the LEF
-netlist                    146,593 standard cells and 18 macros, 478       144,789 standard cells and 18 macros, 478
+netlist                    146,648 standard cells and 18 macros, 478       144,836 standard cells and 18 macros, 478
                            ports, 0 unlike the LEF                         ports, 0 unlike the LEF
 SPEF                       0 drivers unannotated, 0 in part                the same
-SDC, worst slack           setup +0.448 ns at slow, hold +0.111 ns at      setup +0.236 ns at slow, hold +0.053 ns at
+SDC, worst slack           setup +0.450 ns at slow, hold +0.059 ns at      setup +0.294 ns at slow, hold +0.066 ns at
                            fast                                            fast
 Liberty, slow              478 ports of the netlist, each with a like pin  the same
                            of the same direction
 model against block, slow  36 of 36, largest difference 0.008 ns           36 of 36, largest difference 0.008 ns
                            (``ahb_hrdata[0]`` setup)                       (``ahb_hrdata[0]`` setup)
 model against block, fast  36 of 36, largest difference 0.002 ns           36 of 36, largest difference 0.002 ns
+                           (``ahb_hsel`` setup)                            (``ahb_hsel`` setup)
 =========================  ==============================================  ==============================================
 
-The worst slacks under the hand-off SDC equal the flow's own last figures (base setup +0.448 ns and hold +0.111 ns,
-revision B +0.235 and +0.053 ns, record clock_tree) within a picosecond. Some of the port slacks, from
+The worst slacks under the hand-off SDC are timed on the hand-off SPEF, the plain extraction with one set of
+values for both corners. They differ from the flow's own last figures (base setup +0.207 ns and hold +0.085 ns,
+revision B +0.106 and +0.069 ns, record eco_corners), which the ECO stage takes on the extraction scaled by corner
+as sign-off scales it. Some of the port slacks, from
 ``build/<level>/readback/compare_<corner>.txt`` (ns, at 0 ns input or output delay):
 
 ==========================  ===============  ===============  ===============  ===============
 port and check              base slow        base fast        revision B slow  revision B fast
                             (block / model)  (block / model)  (block / model)  (block / model)
 ==========================  ===============  ===============  ===============  ===============
-``smp_tvalid`` setup        7.772 / 7.772    7.807 / 7.807    7.362 / 7.362    7.644 / 7.644
-``smp_tvalid`` hold         -2.135 / -2.135  -0.974 / -0.974  -1.789 / -1.789  -0.853 / -0.853
-``ext_tdata[0]`` setup      9.110 / 9.110    8.372 / 8.372    8.903 / 8.903    8.276 / 8.276
-``llr_tvalid`` setup        4.182 / 4.181    6.197 / 6.196    4.160 / 4.160    6.168 / 6.168
-``llr_tvalid`` hold         3.098 / 3.098    1.313 / 1.313    3.124 / 3.124    1.343 / 1.343
-``ahb_hrdata[0]`` setup     12.874 / 12.866  16.638 / 16.637  13.004 / 12.996  16.675 / 16.674
-``scan_out[11]`` setup      16.076 / 16.075  17.854 / 17.853  16.056 / 16.056  17.872 / 17.871
+``smp_tvalid`` setup        7.773 / 7.773    7.807 / 7.807    7.362 / 7.362    7.645 / 7.645
+``smp_tvalid`` hold         -2.138 / -2.138  -0.975 / -0.975  -1.789 / -1.789  -0.854 / -0.854
+``ext_tdata[0]`` setup      9.084 / 9.084    8.362 / 8.362    8.910 / 8.910    8.280 / 8.280
+``llr_tvalid`` setup        4.179 / 4.178    6.195 / 6.194    4.160 / 4.159    6.169 / 6.168
+``llr_tvalid`` hold         3.101 / 3.101    1.315 / 1.314    3.125 / 3.125    1.343 / 1.343
+``ahb_hrdata[0]`` setup     12.875 / 12.866  16.638 / 16.637  13.004 / 12.996  16.675 / 16.674
+``scan_out[11]`` setup      16.077 / 16.076  17.854 / 17.854  16.056 / 16.055  17.871 / 17.871
 ==========================  ===============  ===============  ===============  ===============
 
 The hold slacks of the inputs are negative here because the input delay is 0 ns at the clock pin, which is ahead of
