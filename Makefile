@@ -243,7 +243,7 @@ flow-ci:
 FORCE:
 
 # Continuous integration, the README's test command: the model, the cases, the bench in the simulator at one to
-# three lanes and the short four-state run, the proofs of two mutants, the sign-off command's function checks with
+# three lanes and the short four-state run, the proofs of three mutants, the sign-off command's function checks with
 # coverage, and the flow as far as it goes with its own checks
 .PHONY: ci signoff-ci
 signoff-ci:

@@ -118,6 +118,69 @@ read. No pass that reads tracks can start much before step 64, so the bound only
 such a pass, and of bursts sent back to back only what fits in 120 clocks. It is not a proof, and 108 stays listed
 as not reached.
 
+Proof of 108 by k-induction
+---------------------------
+
+User 1's track write is now proved never to be refused, at one, two and three lanes. We added the missing
+invariants as assertions in ``tests/proofs/track_grant_induction.v``. The harness instantiates that module when it
+is read with ``INDUCTION`` defined, and ``track_grant_probes.ys`` ties its ports to the units' registers after
+flattening, so the RTL copies are read as they are. ``make proof-track-grant`` runs k-induction with smtbmc and
+yices at depth 24, the same depth that failed before, at LANES 1, 2 and 3 one after the other. It checks the grant
+lines against the top as ``bound-track-grant`` does and passes only when all three tasks report PASS. It is part of
+``make proofs``.
+
+The invariants come in three groups:
+
+* Slot manager. Each phase of the schedule fixes the issue registers: the countdown's range, the clocks in which
+  ``prepare`` and the cancellation flag are set, and, while groups issue, a next position of LANES times the next
+  group inside the burst. A slot that holds a burst, or runs the pass, has a segment count that matches its
+  length. The age order has no two slots older than each other and no cycle. Without that, both picks cleared in
+  one induction trace and a free slot was started.
+* Feeder. Its track flag follows the slot manager's, and the fetch counter equals the landed words plus the reads
+  in flight. In an estimation pass that reads tracks, the last issued position and segment follow the slot
+  manager's group count. From nine clocks after the prepare, the formed count is the issued segment plus two and
+  the fetch counter is the formed count plus six, each capped at the pass's segment count, except in the clock
+  right after a step. So a track word is read only three clocks after a group takes lane 0 into a new segment.
+* Estimator. At every strobe its position is LANES times the group, and its boundary flags follow that position.
+  Its close and gain pipeline and both write buffers are empty while no pass runs, in the preparation and
+  cancellation phases, from 29 clocks into the turn, and in the first ten groups of an estimation pass. A fit runs
+  only in the turn and ends at least three clocks before the turn does, with the pipeline empty. User 1's buffer
+  never holds a second entry.
+
+With these, the induction step rules out every state that the old failure started from. The estimator has no
+segment left to close when a pass that reads tracks is prepared. In the pass, user 1's write of a segment falls in
+the clock of the read that a group issued 15 groups after the segment's last group would start (13 groups at three
+lanes), and that group never takes lane 0 into a new segment. For user 0 the distance is 13 groups (12 at three
+lanes), and there it can.
+
+=========  =============================================  =========
+LANES      result (base case 24 steps, then induction)     time
+=========  =============================================  =========
+1          proved                                         52 s
+2          proved                                         38 s
+3          proved                                         54 s
+=========  =============================================  =========
+
+The whole rule took 145 s, and 167 to 174 s in two earlier runs. The same model with z3 as the solver also proves
+LANES 2 (431 s). The induction proves the invariants as well as the harness's assertion, for every state that a
+reset reaches. Apart from the 24 steps of the base case, no separate bounded run of the invariants was made.
+
+The proof was seen to fail on two bad inputs. With the assertion put on user 0 (task ``user0``, two lanes) the
+induction step fails in 22 s. Its trace is an estimation pass 26 clocks after its prepare, in which user 0's first
+gain entry meets a track read, the refusal that the sweep counted. With the two feeder invariants on the formed and
+fetch counters taken out, the rule printed ``FAIL  proof track_grant``, because LANES 1 and 2 fail on the harness's
+assertion. LANES 3 still proved without them. A failed induction step ends in sby as ERROR rather than FAIL, since
+the solver stops while the witness file is written after the .vcd. The rule fails either way.
+
+The proof rests on the harness as described above. Every input of the three units is free, as are the time-outs
+and the LLR credit. Reads past the end of a slot array are free as well. The gate-enable techmap stands for the
+latch clock gate as a load enable, which is argued and not proved. The asynchronous reset is read as async2sync
+models it. The top uses the grant only together with the request, in the track macros' write enables, the
+estimator's buffer pop and the feeder's snoop, so with user 1's request always granted the mutant changes no
+output. The free intake also gives burst lengths of 0 and above 2,040, whose segment count wraps to 0. The proof
+covers those as well, although the intake never sends them. 108 stays in the sign-off command's count, which
+takes only its own proofs.
+
 The sign-off command's mutant check was not run again for these proofs, since neither the bench nor the RTL changed.
 
 Coverage (``--only coverage`` at commit 4a33f2f, 29 s) passed its three items: the eleven runs reach at least 90 % of

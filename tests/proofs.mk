@@ -1,11 +1,11 @@
-# Proofs with SymbiYosys that two mutants of the RTL change no output (tests/proofs/). Each runs in its own
+# Proofs with SymbiYosys that three mutants of the RTL change no output (tests/proofs/). Each runs in its own
 # folder on copies of the RTL, and sby exits 0 only when every property is proved.
 
 PROOF_DIR := $(BUILD)/proofs
 
-.PHONY: proofs proof-older-order proof-cordic-reset
+.PHONY: proofs proof-older-order proof-cordic-reset proof-track-grant
 
-proofs: proof-older-order proof-cordic-reset
+proofs: proof-older-order proof-cordic-reset proof-track-grant
 
 # Age order written in every clock (mutant 92): the slot manager with its own asserts taken out and the proof
 # appended, fed by the intake
@@ -55,3 +55,21 @@ bound-track-grant:
 	@start=$$(date +%s); cd $(PROOF_DIR)/track_grant && sby -j 3 -f track_grant.sby lanes3 lanes2 lanes1 > sby.log 2>&1 \
 	  || { grep -E 'DONE|failed' sby.log | tail -n 5; echo "FAIL  bound track_grant"; exit 1; }; \
 	  echo "pass  bound track_grant (LANES 1, 2 and 3, 120 clocks from a reset), $$(( $$(date +%s) - start )) s"
+
+# User 1's track write never refused (mutant 108), proved by k-induction at LANES 1, 2 and 3: the harness of
+# bound-track-grant with the invariants of track_grant_induction.v, whose ports track_grant_probes.ys ties to the
+# units' registers. The tasks run one after the other.
+proof-track-grant:
+	@rm -rf $(PROOF_DIR)/track_grant_proof && mkdir -p $(PROOF_DIR)/track_grant_proof
+	for unit in slot_manager feeder estimator estimator_user cordic divider reciprocal recip_table clock_gate; do \
+	  cp rtl/kmud_$$unit.v $(PROOF_DIR)/track_grant_proof/$$unit.v || exit 1; done
+	@for user in 0 1; do \
+	  grep -qxF "    assign track_wr_grant[$$user] = ~(track_rd_en[$$user] & (track_rd_set == track_wr_set));" rtl/kangri_mud.v \
+	  && grep -qxF "    assign track_wr_grant[$$user] = ~(track_rd_en[$$user] & (track_rd_set == track_wr_set));" tests/proofs/track_grant.v \
+	  || { echo "FAIL  proof track_grant: the grants in the top and in the proof differ"; exit 1; }; done
+	cp tests/proofs/track_grant.v tests/proofs/track_grant_induction.v tests/proofs/track_grant_probes.ys \
+	   tests/proofs/gate_enable.v tests/proofs/gate_enable_map.v tests/proofs/track_grant_proof.sby $(PROOF_DIR)/track_grant_proof/
+	@start=$$(date +%s); cd $(PROOF_DIR)/track_grant_proof && sby -j 1 -f track_grant_proof.sby lanes1 lanes2 lanes3 > sby.log 2>&1 \
+	  && test $$(grep -c 'DONE (PASS, rc=0)' sby.log) -eq 3 \
+	  || { grep -E 'DONE|failed' sby.log | tail -n 5; echo "FAIL  proof track_grant"; exit 1; }; \
+	  echo "pass  proof track_grant (LANES 1, 2 and 3), $$(( $$(date +%s) - start )) s"

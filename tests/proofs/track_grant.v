@@ -247,6 +247,30 @@ module track_grant #(
     assign track_wr_grant[0] = ~(track_rd_en[0] & (track_rd_set == track_wr_set));
     assign track_wr_grant[1] = ~(track_rd_en[1] & (track_rd_set == track_wr_set));
 
+`ifdef INDUCTION
+    // Invariants for the unbounded proof, tied to the units' registers by the proof script
+    track_grant_induction #(
+        .LANES (LANES)
+    ) u_induction (
+        .clk            (clk),
+        .reset_n        (reset_n),
+        .prepare        (prepare),
+        .prepare_tracks (prepare_tracks),
+        .pass_slot      (pass_slot),
+        .pass_cancel    (pass_cancel),
+        .pass_length    (pass_length),
+        .pass_segments  (pass_segments),
+        .issue_valid    (issue_valid),
+        .issue_first    (issue_first),
+        .issue_last     (issue_last),
+        .issue_group    (issue_group),
+        .est_strobe     (est_strobe),
+        .est_first      (est_first),
+        .est_group      (est_group),
+        .est_length     (est_length)
+    );
+`endif
+
     // The first step is in reset
     always @(*) if ($initstate) assume (!reset_n);
 
