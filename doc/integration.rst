@@ -12,11 +12,9 @@ strip along the east edge for the decoder. Every north, south and west pin stays
 move in with the edge. The chip takes one revision or the other, never both, because both carry the same cell name
 (``kangri_mud``) in their LEF, Liberty and GDS.
 
-Every layout figure in this note comes from run B, the layout of commit d9b327c, and its recorded whole sign-off
-runs (record signoff_runb: SIGNOFF PASS on the base; revision B failed on one setup path at the slow corner by
-0.173 ns, listed as open). A figure from another run names it. Run C (commit 5ed75ee), which ``make`` now builds,
-changes only the ECO stage's repairs and closes that path in sign-off's timing check (record eco_corners). Its views
-were built but not read back, and its figures here were not renewed.
+Every layout figure in this note comes from run C, the layout of commit 5ed75ee that ``make`` builds, and its
+recorded whole sign-off runs (record signoff_runc: SIGNOFF PASS on both revisions). A figure from another run names
+it.
 
 Deliverables
 ------------
@@ -42,7 +40,7 @@ abstract          ``<level>.lef``                     One macro ``kangri_mud``, 
 timing model      ``<level>_slow.lib``,               Library ``<level>_<corner>``, cell ``kangri_mud``, functional
                   ``<level>_fast.lib``                mode only (see Timing model).
 netlist           ``<level>.v``                       The routed netlist without fill cells, with the antenna diodes,
-                                                      146,593 standard cells (base) or 144,789 (revision B) and the
+                                                      146,648 standard cells (base) or 144,836 (revision B) and the
                                                       18 SRAMs. No supply connections.
 parasitics        ``<level>.spef``                    The flow's own extraction of the routed database, one set of
                                                       values for both corners.
@@ -90,7 +88,7 @@ Pins
 
 Signal pins are 0.72 um deep and 0.20 um wide, on Metal3 on the east and west edges and on Metal4 on the north and
 south edges. Coordinates are pin centres in microns from the block's south-west corner, and the pitch is in microns
-too (run B, ``<level>_pins.csv``).
+too (run C, ``<level>_pins.csv``).
 
 =====  ======  =====================  =======  ==============================================
 edge   layer   range (um)             pitch    ports, in order
@@ -139,12 +137,12 @@ chip's own grid has what the block leaves:
 ==========  ======================  ======================  ======================  ======================
 rail        base, block             base, left to chip      revision B, block       revision B, left to chip
 ==========  ======================  ======================  ======================  ======================
-VDD         0.661 % (7.94 mV)       1.839 % (22.06 mV)      0.647 % (7.76 mV)       1.853 % (22.24 mV)
-VSS         0.665 % (7.99 mV)       1.835 % (22.01 mV)      0.595 % (7.13 mV)       1.905 % (22.87 mV)
+VDD         0.661 % (7.94 mV)       1.839 % (22.06 mV)      0.646 % (7.75 mV)       1.854 % (22.25 mV)
+VSS         0.666 % (7.99 mV)       1.834 % (22.01 mV)      0.595 % (7.14 mV)       1.905 % (22.86 mV)
 ==========  ======================  ======================  ======================  ======================
 
-These drops are estimates at the typical corner with the workload's activity (sign-off record signoff_runb). A chip
-that keeps both revisions open should plan on 1.835 % (22.01 mV) for its own grid down to the straps. Because the
+These drops are estimates at the typical corner with the workload's activity (sign-off record signoff_runc). A chip
+that keeps both revisions open should plan on 1.834 % (22.01 mV) for its own grid down to the straps. Because the
 block's figure assumes a supply along each strap, the chip's TopMetal2 should cross every strap, and its drop along
 a strap between two crossings counts against the chip's share.
 
@@ -157,8 +155,8 @@ therefore belong to the chip. The chip's fill must bring the block's area to the
 (TM1.c, TM1.d). Several of the kit's 800 x 800 um windows fall wholly inside the block. We did not measure the
 block's own layer densities. The SRAM layouts are the kit's, and their density was not checked either.
 
-Fill adds capacitance that the hand-off SPEF does not contain. The block's setup slack at sign-off is +0.023 ns
-(base) and -0.173 ns on one path of revision B, which is open. The chip should extract the block with its fill for its final timing, or keep
+Fill adds capacitance that the hand-off SPEF does not contain. The block's setup slack at sign-off is +0.168 ns
+(base) and +0.329 ns (revision B). The chip should extract the block with its fill for its final timing, or keep
 that slack in hand.
 
 Clocks
@@ -171,32 +169,32 @@ run in phase (see Scan).
 
 Each clock has its own tree inside the block, rooted at its pin. The chip should balance its own registers on each
 clock to the block's mean register arrival, because the port budgets count from it. The clock report gives the
-arrivals at the registers, midway between early and late, with the hand-off SPEF (run B,
+arrivals at the registers, midway between early and late, with the hand-off SPEF (run C,
 ``build/<level>/clock_report.log``, ``make clock-report``):
 
 ==========  =====  ======  ========================  ========================
 revision    clock  corner  min / mean / max (ns)     spread (ns)
 ==========  =====  ======  ========================  ========================
-base        clk    slow    2.568 / 2.803 / 2.988     0.420
+base        clk    slow    2.569 / 2.804 / 2.986     0.418
 base        clk    fast    1.143 / 1.227 / 1.286     0.144
 base        hclk   slow    1.293 / 1.313 / 1.335     0.042
 base        hclk   fast    0.601 / 0.609 / 0.616     0.016
-revision B  clk    slow    2.246 / 2.429 / 2.609     0.363
-revision B  clk    fast    0.984 / 1.067 / 1.131     0.147
-revision B  hclk   slow    1.293 / 1.306 / 1.319     0.026
-revision B  hclk   fast    0.601 / 0.606 / 0.609     0.008
+revision B  clk    slow    2.245 / 2.429 / 2.607     0.362
+revision B  clk    fast    0.984 / 1.067 / 1.131     0.148
+revision B  hclk   slow    1.293 / 1.306 / 1.320     0.026
+revision B  hclk   fast    0.601 / 0.606 / 0.609     0.009
 ==========  =====  ======  ========================  ========================
 
-Sign-off took its own extraction, with 12 % more capacitance at the slow corner, and found mean arrivals of 3.024
-ns (``clk``) and 1.436 ns (``hclk``) at slow and 1.280 and 0.665 ns at fast for the base, and 2.600, 1.429, 1.113
-and 0.666 ns for revision B. The timing model gives minimum and maximum clock tree paths at zero input slew of
-2.064 and 2.909 ns (``clk``) and 1.214 and 1.280 ns (``hclk``) for a rising edge at slow for the base, and 1.731
-and 2.561 ns and 1.224 and 1.270 ns for revision B. They span more than the register arrivals above, and we did not trace which
+Sign-off took its own extraction, with 12 % more capacitance at the slow corner, and found mean arrivals of 3.025
+ns (``clk``) and 1.436 ns (``hclk``) at slow and 1.280 and 0.665 ns at fast for the base, and 2.600, 1.431, 1.113
+and 0.668 ns for revision B. The timing model gives minimum and maximum clock tree paths at zero input slew of
+2.063 and 2.907 ns (``clk``) and 1.214 and 1.280 ns (``hclk``) for a rising edge at slow for the base, and 1.733
+and 2.559 ns and 1.224 and 1.270 ns for revision B. They span more than the register arrivals above, and we did not trace which
 clock pins set them.
 
 The SRAM clock pins are taken from the tree about 0.5 ns ahead of the registers, so that the SRAM read has time to
-reach the capture registers at the macro pins. The lead over the mean register arrival is 0.368 to 0.631 ns at slow
-and 0.163 to 0.242 ns at fast (base), and 0.327 to 0.619 ns and 0.140 to 0.254 ns (revision B). It is internal and
+reach the capture registers at the macro pins. The lead over the mean register arrival is 0.364 to 0.632 ns at slow
+and 0.161 to 0.243 ns at fast (base), and 0.333 to 0.618 ns and 0.140 to 0.254 ns (revision B). It is internal and
 needs nothing from the chip.
 
 Port budgets
@@ -265,7 +263,7 @@ A full load takes 1135 shift cycles. Chain 11 crosses from ``clk`` to ``hclk`` t
 (``scan_lockup_latch``, ``sg13g2_dllrq_1``) that is open while ``clk`` is low, so the first ``hclk`` flop takes the
 last ``clk`` flop's bit half a cycle later. This only works with the two clocks in phase at the block's pins.
 Sign-off timed the shift mode with ideal, in-phase clocks at the pins, and the worst shift-mode hold slack at the
-fast corner is +0.101 ns (base) and +0.107 ns (revision B), so skew between the chip's ``clk`` and ``hclk`` at the
+fast corner is +0.121 ns (base) and +0.079 ns (revision B), so skew between the chip's ``clk`` and ``hclk`` at the
 block should stay well under that. The timing model has no shift mode. The chip times shift flat with the netlist,
 SPEF and ``constraints/shift.sdc``, or relies on the block's figures. Revision B is placed from the same scan
 netlist and keeps the same chains. A scan shift through all 12 chains passes on both revisions in simulation
@@ -289,22 +287,21 @@ group                              pins   y (um)                  base x     rev
 What the chip sees unchanged: the ports and cell name, every north, south and west pin with its coordinates and
 layer, the die height, the supply straps that remain (the base's 35 westmost straps of each net, at the same x),
 the port budgets and constraints, the scan chains, and the function, which is proved equal to the RTL on both
-revisions. What changes: the width and the east pins' x, the clock insertion delays (``clk`` 2.429 against 2.803 ns
+revisions. What changes: the width and the east pins' x, the clock insertion delays (``clk`` 2.429 against 2.804 ns
 mean at slow), the timing model's values, the SPEF, the static drop and the GDS. Revision B has its own sign-off
-(record signoff_runb: SIGNOFF FAIL on one setup path at the slow corner, -0.173 ns, hold +0.062 ns; the path
-is listed as open).
+(record signoff_runc: SIGNOFF PASS, setup +0.329 ns at the slow corner and hold +0.079 ns at the fast corner).
 
 Checks on the hand-off
 ----------------------
 
 ``make pin-compare`` compares the two revisions' pin lists. Every north, south and west pin must have the same
 coordinates and layer, and every east pin must stand on revision B's east edge at the same height and in the same
-order. On run B's views it compared 121 north, 30 south, 36 west and 291 east pins, and the largest move was 0.000
+order. On run C's views it compared 121 north, 30 south, 36 west and 291 east pins, and the largest move was 0.000
 um, with the east edge 218.40 um in (record pin_compare).
 
 ``make views-check`` reads every view of both revisions back in fresh sessions (record views_readback). The LEF is
 read with the kit's technology LEF and checked against the pin list and the netlist's ports. The netlist links
-against the kit's cells. The routed database with the hand-off SPEF and SDC gives the flow's own worst slack again
-(base setup +0.119 ns at slow, hold +0.079 ns at fast). The timing model of each corner, as the only cell of a
+against the kit's cells. The routed database with the hand-off SPEF and SDC gives the worst slacks under that plain
+extraction (base setup +0.450 ns at slow and hold +0.059 ns at fast, revision B +0.294 and +0.066 ns). The timing model of each corner, as the only cell of a
 wrapper, gives the routed block's port slacks within 0.010 ns. The GDS is not read back by these checks, and
 sign-off's DRC and LVS read it.

@@ -34,6 +34,5 @@ the flow's last stage meets setup and hold with no slew or capacitance miss and 
 netlists are proved equal to the RTL, and the clk spread is 0.418 ns (base) and 0.362 ns (revision B), with the
 overflow and the tree's aim open as before.
 
-Not run on run C: the whole sign-off run, so its DRC, LVS, antenna, routing, power and static drop checks were not
-repeated after the ECO's rounds, which left 55 (base) and 47 (revision B) more cells than run B and rerouted the nets
-that they touched. The pictures, views and integration figures are run B's. The release runs of 1.0 are on run B.
+The whole sign-off runs of run C, made afterwards, give SIGNOFF PASS on both levels with the same slacks (record
+signoff_runc). Its views and pictures are renewed from there.

@@ -1,11 +1,11 @@
 The project's own checks on both levels
 ========================================
 
-The checks that ``make signoff`` runs besides the sign-off command, on run B (commit d9b327c), from the fresh clone
-of commit de5b1c5 in which ``make signoff SIGNOFF_OPTIONS="--record -j 8"`` rebuilt both levels from an empty
-``build/`` (record signoff_runb). It runs ``make -k check-layout flow-check clock-report equiv scan-shift lanes
-xcheck`` before the sign-off command. Every item passed or stands open under its pending row. The first version of
-this record had the same checks on run A (commit 0b7cecc) with the same verdicts.
+The checks that ``make signoff`` runs besides the sign-off command, on run C (commit 5ed75ee), from the working
+copy of commit 5a256b4 in which ``make signoff SIGNOFF_OPTIONS="--record -j 8"`` rebuilt both levels from an empty
+``build/`` (record signoff_runc). It runs ``make -k check-layout flow-check clock-report equiv scan-shift lanes
+xcheck`` before the sign-off command. Every item passed or stands open under its pending row. Earlier versions of
+this record had the same checks on run A (commit 0b7cecc) and run B (commit d9b327c) with the same verdicts.
 
 =========================  ===============================================  =============================================
 check (make target)        base (``kangri_mud``)                            revision B (``kangri_mud_revb``)
@@ -21,20 +21,20 @@ chains                     12 of 1,134 or 1,135 flops                       the 
 layers                     signals Metal1 to Metal5, no supply on           the same
                            TopMetal2
 region density             no region over 65 %                              no region over 65 %
-flow's last stage          0 unconstrained, 0 unmatched SDC, 0 ports        the same; setup +0.235 ns, hold +0.053 ns;
+flow's last stage          0 unconstrained, 0 unmatched SDC, 0 ports        the same; setup +0.106 ns, hold +0.069 ns;
 (flow-check)               without a buffer, supply joined; setup           overflow 238 tracks open
-                           +0.448 ns, hold +0.111 ns, 0 slew or
-                           capacitance misses, router DRC 0; overflow
-                           141 tracks open
-clock skew and insertion   clk slow 2.568 / 2.803 / 2.988 ns (min, mean,    clk slow 2.246 / 2.429 / 2.609 ns, spread
-(clock-report)             max), spread 0.420 ns, over the tree's aim of    0.363 ns, open as on the base; fast
-                           0.15 ns, which the report prints as an open      0.147 ns; hclk slow 1.306 ns mean, 0.026 ns;
+                           +0.207 ns, hold +0.085 ns on the scaled
+                           extraction, 0 slew or capacitance misses,
+                           router DRC 0; overflow 141 tracks open
+clock skew and insertion   clk slow 2.569 / 2.804 / 2.986 ns (min, mean,    clk slow 2.245 / 2.429 / 2.607 ns, spread
+(clock-report)             max), spread 0.418 ns, over the tree's aim of    0.362 ns, open as on the base; fast
+                           0.15 ns, which the report prints as an open      0.148 ns; hclk slow 1.306 ns mean, 0.026 ns;
                            item from commit 8eea803 on; fast spread
-                           0.144 ns; hclk slow                              SRAM lead 0.327 to 0.619 ns
+                           0.144 ns; hclk slow                              SRAM lead 0.333 to 0.618 ns
                            mean 1.313 ns, spread 0.042 ns; SRAM clock lead
-                           0.368 to 0.631 ns (slow)
-equivalence (equiv)        the final netlist equals the RTL, links          the same (41 s and 6 s)
-                           synthesis and layout both proved (40 s and 7 s)
+                           0.364 to 0.632 ns (slow)
+equivalence (equiv)        the final netlist equals the RTL, links          the same (36 s and 6 s)
+                           synthesis and layout both proved (35 s and 6 s)
 scan shift (scan-shift)    12 chains of 1,134 or 1,135 flops pass           the same
 bench (lanes, xcheck)      eleven runs pass at one, two and three lanes in  (one RTL)
                            the four-state simulator; the short four-state

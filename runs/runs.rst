@@ -361,6 +361,28 @@ Area is the standard-cell area without macros. Each row names the record that ex
      - router 0
      - 144,836
      - eco_corners
+   * - recorded whole sign-off, run C
+     - 5a256b4
+     - base
+     - sign-off
+     - +0.168
+     - 0
+     - +0.110
+     - 149 (111) after the ECO
+     - router 0; KLayout 0
+     - 146,648, 2.120 mm2
+     - signoff_runc
+   * - recorded whole sign-off, run C
+     - 5a256b4
+     - revision B
+     - sign-off
+     - +0.329
+     - 0
+     - +0.079
+     - 243 (195) after the ECO
+     - router 0; KLayout 0
+     - 144,836, 2.095 mm2
+     - signoff_runc
 
 The model runs that changed the estimator (estimator_fit), and the sign-off command's function checks
 (function_checks: bench 15 of 15, mutants 29 of 30 and 15 of 20 in control, since then 30 of 30 and 16 of 20 with
