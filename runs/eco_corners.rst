@@ -35,4 +35,5 @@ netlists are proved equal to the RTL, and the clk spread is 0.418 ns (base) and 
 overflow and the tree's aim open as before.
 
 The whole sign-off runs of run C, made afterwards, give SIGNOFF PASS on both levels with the same slacks (record
-signoff_runc). Its views and pictures are renewed from there.
+signoff_runc). Run C's views were then read back and its pins compared (records views_readback and pin_compare),
+and the pictures in runs/ are drawn from it.
