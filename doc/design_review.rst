@@ -219,3 +219,8 @@ their ``+test`` value.
      - the README's picture of revision B showed a window of the middle sample channel, and its cells row kept the plan's estimate beside the frozen count
      - both whole levels at one scale side by side, and the window pictures captioned as windows; the cells row says that the plan's size was corrected to the frozen count at one lane
      - README; runs/trial_synthesis
+   * - R41
+     - major
+     - revision B's recorded whole run of run B missed setup at the slow corner by 0.173 ns on one path (``u_feeder.half_c`` to ``u_lane_0.sample_2[8]``), which the flow had at +0.235 ns: the ECO stage repaired on the plain extraction, while sign-off times the slow corner with 12 % more capacitance and the fast corner with 12 % less
+     - run C: the ECO stage times and repairs on the extraction scaled by corner as sign-off scales it; that path now has +0.329 ns and the base's worst path +0.168 ns
+     - runs/eco_corners; runs/signoff_runc (SIGNOFF PASS on both levels)

@@ -93,7 +93,7 @@ the fast model under the slow model's name     'FAIL model.slow 36 of 36 port sl
 Not checked
 -----------
 
-The GDS is not read back here. Sign-off's DRC and LVS read it (record signoff_runb). The SDC is read against the
+The GDS is not read back here. Sign-off's DRC and LVS read it (record signoff_runc). The SDC is read against the
 routed database only. The shift mode has no timing model, and shift timing was not compared. The model is compared
 on 18 ports of the 478, one or two of each interface and edge. The tolerance of 0.025 ns was set after the first
 comparison had shown differences up to 0.010 ns, and it is there to catch a stale view or one of the wrong corner,
