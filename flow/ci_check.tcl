@@ -9,12 +9,8 @@ set block [ord::get_db_block]
 set level $::env(FLOW_LEVEL)
 set log $::env(FLOW_LOG)
 
-set pending {}
-if {[file exists signoff/pending]} {
-  foreach line [split [read [open signoff/pending]] "\n"] {
-    if {[regexp {^(\S+)\s+(.*)$} $line -> key reason]} { dict set pending $key $reason }
-  }
-}
+source flow/pending.tcl
+set pending [read_pending]
 
 set failures 0
 proc verdict {item ok detail} {
@@ -85,8 +81,12 @@ verdict supply [expr {!$open_pins && ![llength $grids]}] "$open_pins supply pins
 
 # Overflow and slack as the stage's log gives them
 set text [read [open $log]]
-set overflow [expr {[regexp -line {^overflow (\d+) tracks} $text -> tracks] ? $tracks : -1}]
-verdict overflow [expr {$overflow == 0}] "overflow of $overflow tracks at global routing"
+# The last count stands, which after an ECO is that of its last round
+set overflow -1
+foreach {line tracks} [regexp -all -inline -line {^overflow (?:after eco round \d+ )?(\d+) tracks} $text] {
+  set overflow $tracks
+}
+verdict overflow [expr {$overflow == 0}] "overflow of $overflow tracks after the stage's last routing"
 
 # Slack and limits as the stage last gives them, after its own repairs
 set setups [regexp -all -inline -line {^wns (\S+) ns, tns (\S+) ns \(setup} $text]

@@ -5,12 +5,8 @@ open_stage $::env(FLOW_INPUT) {slow fast}
 set failures 0
 
 # Open items of this level, by key, from the project's pending list
-set pending {}
-if {[file exists signoff/pending]} {
-  foreach line [split [read [open signoff/pending]] "\n"] {
-    if {[regexp {^(\S+)\s+(.*)$} $line -> key reason]} { dict set pending $key $reason }
-  }
-}
+source flow/pending.tcl
+set pending [read_pending]
 
 proc verdict {name ok detail} {
   puts [format "%-4s %-20s %s" [expr {$ok ? "ok" : "FAIL"}] $name $detail]

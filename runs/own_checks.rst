@@ -22,10 +22,10 @@ layers                     signals Metal1 to Metal5, no supply on           the 
                            TopMetal2
 region density             no region over 65 %                              no region over 65 %
 flow's last stage          0 unconstrained, 0 unmatched SDC, 0 ports        the same; setup +0.106 ns, hold +0.069 ns;
-(flow-check)               without a buffer, supply joined; setup           overflow 238 tracks open
+(flow-check)               without a buffer, supply joined; setup           overflow 243 tracks open
                            +0.207 ns, hold +0.085 ns on the scaled
                            extraction, 0 slew or capacitance misses,
-                           router DRC 0; overflow 141 tracks open
+                           router DRC 0; overflow 149 tracks open
 clock skew and insertion   clk slow 2.569 / 2.804 / 2.986 ns (min, mean,    clk slow 2.245 / 2.429 / 2.607 ns, spread
 (clock-report)             max), spread 0.418 ns, over the tree's aim of    0.362 ns, open as on the base; fast
                            0.15 ns, which the report prints as an open      0.148 ns; hclk slow 1.306 ns mean, 0.026 ns;
@@ -65,4 +65,12 @@ a copy of revision B's placed database with       'FAIL density regions over 65 
 every third standard cell moved to y = 30 um      column}' (190.5 %), exit 1
 a copy of revision B's ECO log whose last setup   'FAIL flow.kangri_mud_revb.setup setup wns -0.031
 line reads -0.031 ns                              ns', exit 1
+revision B's ECO log of run C with the pending    'FAIL flow.kangri_mud_revb.overflow overflow of 243
+list without the overflow rows                    tracks after the stage's last routing', exit 1
 ================================================  ======================================================
+
+The flow check read the first overflow count of the ECO log until run C, which is the routed database's count
+before the ECO's rounds (141 and 238 tracks), and printed it as the count at global routing. It now takes the last
+count in the log, after the ECO's last round (149 and 243 tracks), as the table above gives them. The own checks
+of the whole runs were made before that change and printed 141 and 238. With a copy of that log whose last round
+reads 0 tracks the new reading printed 'ok ... overflow of 0 tracks'.
