@@ -212,8 +212,8 @@ their ``+test`` value.
    * - R39
      - minor
      - three control mutants survived the sign-off command's mutant check with no argument: the age order written in every clock (92), the CORDIC phase without its reset (101), and user 1's track write grant stuck at 1 (108)
-     - none in the frozen RTL. 92 changes no output. For 101 the CORDIC that was not reset has stepped alike with the RTL's whenever the fit reads its angle; that equal steps give equal registers is argued, not proved. User 1's track write is proved never to be refused at one, two and three lanes (a later ECO may tie its grant to 1)
-     - ``make proofs`` (older_order, cordic_reset, track_grant); for 108 a sweep of every burst length from 1 to 1616 at one, two and three lanes refused user 1 never and user 0 146,688 and 96,776 times at two and three lanes, a bounded check with every input free finds no refusal within 120 clocks of a reset (``make bound-track-grant``), and k-induction with invariants on the slot manager, feeder and estimator proves it (runs/function_checks)
+     - none in the frozen RTL. 92 changes no output. For 101 the CORDIC that was not reset gives the RTL's angle whenever the fit reads it, proved at one, two and three lanes together with a check that both CORDICs' next values are equal from equal registers. User 1's track write is proved never to be refused at one, two and three lanes (a later ECO may tie its grant to 1)
+     - ``make proofs`` (older_order, cordic_step and cordic_reset, track_grant); for 108 a sweep of every burst length from 1 to 1616 at one, two and three lanes refused user 1 never and user 0 146,688 and 96,776 times at two and three lanes, a bounded check with every input free finds no refusal within 120 clocks of a reset (``make bound-track-grant``), and k-induction with invariants on the slot manager, feeder and estimator proves it (runs/function_checks)
    * - R40
      - minor
      - the README's picture of revision B showed a window of the middle sample channel, and its cells row kept the plan's estimate beside the frozen count

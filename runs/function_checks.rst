@@ -29,9 +29,9 @@ as both resets together; with the hresetn synchroniser's first stage stuck at 1 
 the registers run fails on the first LLR beat. The 0b7cecc figures are from the mutant check of the recorded whole
 run of revision B (record signoff_both).
 
-Three control survivors stay in the sign-off command's count, which takes only its own proofs. Two of them are shown
-with SymbiYosys to change no output (``make proofs``, files in ``tests/proofs/``), 101 with one step argued rather
-than proved, and the third is reached by no burst but not proved.
+Three control survivors stay in the sign-off command's count, which takes only its own proofs. All three are proved
+with SymbiYosys to change no output (``make proofs``, files in ``tests/proofs/``), 108 in the later section on its
+k-induction. Each proof rests on its harness and on a reading of the RTL, as given below.
 
 Age order written in every clock (92). The intake changes ``fill_slot`` only together with ``fill_start`` and takes
 slot 0 first after a reset, so the mutant rewrites the order that the last header wrote. Before the first header it
@@ -46,14 +46,62 @@ to 80 s. With the mutant's order written the wrong way round (the newest burst f
 CORDIC phase without its reset (101). A reset in the middle of a rotation stops the original's phase and leaves the
 mutant's running, so the mutant's x, y and angle move on at the next edges of the estimator's gated clock. The fit
 reads the angle only while its operand select is ``B_ANGLE`` (fit steps 20 and 29), and the same fit has started the
-CORDIC at step 10. The proof ``cordic_reset`` puts a CORDIC made from the RTL, with only the phase's reset taken
-out, beside the estimator's own, on the gated clock with the testbench's model of the clock gate cell, and leaves
-both clocks, the reset and every estimator input free. k-induction shows at LANES 1, 2 and 3, in about 1 s, that
-whenever the select is ``B_ANGLE`` the two CORDICs have stepped alike since they last loaded a vector together. The
-step from there to equal angles is argued and not proved. Both copies run the same x, y, angle and shift logic, and
-the solver gave no answer in 10 minutes on a proof of the two CORDICs alone. With the property asserted instead
-wherever the select is not ``B_ANGLE``, the check fails at step 40, where a reset at the edge that takes the start
-of fit step 10 leaves the mutant one phase ahead.
+CORDIC at step 10. The angle has no other reader in the estimator. The proof ``cordic_reset`` puts a CORDIC made
+from the RTL, with only the phase's reset taken out, beside the estimator's own, on the gated clock with the
+testbench's model of the clock gate cell and with the estimator's start and vector. Both clocks, the reset and every
+estimator input are free. k-induction at depth 6 proves at LANES 1, 2 and 3 that whenever the select is
+``B_ANGLE`` the two CORDICs have stepped alike since they last loaded a vector together, that while they step alike
+their shift, x, y and angle registers are equal, and that the angle the fit reads is equal in both. So the fit
+multiplier gets the same operand from either CORDIC, and 101 changes no output.
+
+Equal registers were first left as an argued step, because no engine could compare the two copies' rotation logic,
+which is the same Verilog but separate adders and shifters in the model:
+
+=========================================  ====================================================
+engine and model                           result
+=========================================  ====================================================
+smtbmc yices, ``cordic_reset`` at LANES 1  base case passes, induction step no answer in 10 min
+smtbmc yices, the two CORDICs alone        no answer in 3 min on the base case of one clock
+smtbmc z3, the two CORDICs alone           base case of one clock passes in 111 s, then stopped
+abc pdr, the two CORDICs alone             no answer in 5 min, at frame 3
+=========================================  ====================================================
+
+The proof now avoids that comparison. Its script makes the mutant's shift, x, y and angle registers load the RTL
+copy's next value in a clock where all five registers of the two copies (the phase included) are equal, and their
+own next value otherwise. A second check, ``cordic_step``, ties every register of the mutant to the RTL copy's,
+leaves them free, and proves that the next values of shift, x, y and angle are then equal. Those next values read
+only the registers, the start and the vector, which the copies share in ``cordic_reset``, so the rewiring changes
+no value there, while the solver meets the same signal on both sides. ``cordic_step`` is decided at once, because the
+two copies' logic merges when their registers are tied. ``make proof-cordic-reset`` runs ``cordic_step`` first and
+then the three lane counts one after the other, and fails unless every task reports PASS.
+
+==============  =========  ==========  =========
+check           LANES      result      time
+==============  =========  ==========  =========
+cordic_step     (none)     proved      under 1 s
+cordic_reset    1          proved      6 s
+cordic_reset    2          proved      5 s
+cordic_reset    3          proved      4 s
+==============  =========  ==========  =========
+
+The whole rule took 16 s. The proof was seen to fail on three bad inputs:
+
+* With the alike property asserted instead wherever the select is not ``B_ANGLE``, the check fails at step 40, where
+  a reset at the edge that takes the start of fit step 10 leaves the mutant one phase ahead.
+* With a mutant copy whose first rotation of each pair turns the wrong way (``first_down = y[22]``, one more
+  expression in a copy of the rule's sed), ``cordic_step`` fails at once on x, y and angle, and the rule prints
+  ``FAIL  proof cordic_step``. ``cordic_reset`` alone still passes with that copy (6 s at LANES 2), since it takes
+  the mutant's next values from the RTL copy wherever the registers are equal. It holds only together with
+  ``cordic_step``.
+* Without the assumption that the two copies' shift, x, y and angle power up equal, ``cordic_reset`` fails at step 0
+  on the register equality.
+
+The proof rests on these points. Registers without a reset power up equal in the two copies, as the phases already
+did, which is how a mutant is compared with the RTL it came from. The clock gate is the testbench's cell model, and
+the asynchronous reset is read as sby's multiclock model has it. The script names the registers' next values by the
+nets that yosys gives them, and a name that is missing stops the script with an error. That the estimator then sees
+the same values with either CORDIC is read from the RTL, where that select is the angle's only reader, and is not
+checked separately.
 
 User 1's track write held back (108). A probe that counted held-back track writes in all eleven runs at one lane,
 and in six of them at two and three lanes, found none for user 1, while user 0's writes were held back 69 to 1,528

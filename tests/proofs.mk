@@ -21,9 +21,12 @@ proof-older-order:
 	  echo "pass  proof older_order, $$(( $$(date +%s) - start )) s"
 
 # CORDIC phase without its reset (mutant 101): the estimator beside a CORDIC made from the RTL's with the
-# phase's reset taken out, which must change exactly the two lines of that process
+# phase's reset taken out, which must change exactly the two lines of that process. cordic_reset loads the
+# mutant's shift, x, y and angle from the RTL copy's next values where all their registers are equal, and
+# cordic_step, run first, proves that those next values are then equal.
 proof-cordic-reset:
-	@rm -rf $(PROOF_DIR)/cordic_reset && mkdir -p $(PROOF_DIR)/cordic_reset
+	@rm -rf $(PROOF_DIR)/cordic_reset $(PROOF_DIR)/cordic_step
+	mkdir -p $(PROOF_DIR)/cordic_reset $(PROOF_DIR)/cordic_step
 	for unit in estimator estimator_user cordic divider reciprocal recip_table clock_gate; do \
 	  cp rtl/kmud_$$unit.v $(PROOF_DIR)/cordic_reset/$$unit.v || exit 1; done
 	sed -e 's/^module kmud_cordic (/module kmud_cordic_mutant (/' \
@@ -33,7 +36,14 @@ proof-cordic-reset:
 	  || { echo "FAIL  proof cordic_reset: the mutant CORDIC was not made as expected"; exit 1; }
 	cp tb/cells/sg13g2_slgcp_1.v tests/proofs/cordic_alike.v tests/proofs/cordic_reset.v \
 	   tests/proofs/cordic_reset.sby $(PROOF_DIR)/cordic_reset/
-	@start=$$(date +%s); cd $(PROOF_DIR)/cordic_reset && sby -f cordic_reset.sby > sby.log 2>&1 \
+	cp $(PROOF_DIR)/cordic_reset/cordic.v $(PROOF_DIR)/cordic_reset/cordic_mutant.v tests/proofs/cordic_step.v \
+	   tests/proofs/cordic_step.sby $(PROOF_DIR)/cordic_step/
+	@start=$$(date +%s); cd $(PROOF_DIR)/cordic_step && sby -f cordic_step.sby > sby.log 2>&1 \
+	  && grep -q 'DONE (PASS, rc=0)' sby.log \
+	  || { grep -E 'DONE|failed' sby.log | tail -n 5; echo "FAIL  proof cordic_step"; exit 1; }; \
+	  echo "pass  proof cordic_step, $$(( $$(date +%s) - start )) s"
+	@start=$$(date +%s); cd $(PROOF_DIR)/cordic_reset && sby -j 1 -f cordic_reset.sby > sby.log 2>&1 \
+	  && test $$(grep -c 'DONE (PASS, rc=0)' sby.log) -eq 3 \
 	  || { grep -E 'DONE|failed' sby.log | tail -n 5; echo "FAIL  proof cordic_reset"; exit 1; }; \
 	  echo "pass  proof cordic_reset (LANES 1, 2 and 3), $$(( $$(date +%s) - start )) s"
 

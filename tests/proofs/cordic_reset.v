@@ -1,6 +1,6 @@
-// The estimator with the mutant CORDIC beside its own, on the same clock, reset and start. The fit multiplier
-// reads the angle only where its operand select is B_ANGLE, so the two estimators evolve alike if the two
-// CORDICs have stepped alike whenever that select is set.
+// The estimator with the mutant CORDIC beside its own, on the same clock, reset, start and vector. The fit
+// multiplier reads the angle only where its operand select is B_ANGLE, so the two estimators evolve alike if the
+// two angles are equal whenever that select is set.
 module cordic_reset #(
     parameter LANES = 1
 ) (
@@ -63,15 +63,47 @@ module cordic_reset #(
     wire [3:0]         mutant_phase;
     wire               alike;
 
-    // Only the mutant's phase is read here, and it does not depend on the vector
+    // Views of both CORDICs' other registers and of the vector
+    wire signed [45:0] wide_i;
+    wire signed [45:0] wide_q;
+    wire [4:0]         shift;
+    wire signed [22:0] x;
+    wire signed [22:0] y;
+    wire signed [15:0] angle;
+    wire [4:0]         mutant_shift;
+    wire signed [22:0] mutant_x;
+    wire signed [22:0] mutant_y;
+    wire signed [15:0] mutant_angle;
+
+    // Next values of both CORDICs' registers
+    wire [4:0]         shift_next;
+    wire signed [22:0] x_next;
+    wire signed [22:0] y_next;
+    wire signed [15:0] angle_next;
+    wire [4:0]         mutant_shift_next;
+    wire signed [22:0] mutant_x_next;
+    wire signed [22:0] mutant_y_next;
+    wire signed [15:0] mutant_angle_next;
+
+    // The proof script makes the mutant's shift, x, y and angle load the RTL copy's next value in a clock where
+    // every register of the two copies is equal. The check cordic_step proves that both next values are then
+    // equal, so this changes nothing, and the solver need not compare two copies of the rotation logic.
+    wire registers_equal = phase == mutant_phase && shift == mutant_shift && x == mutant_x && y == mutant_y &&
+                           angle == mutant_angle;
+
+    (* keep *) wire [4:0]         mutant_shift_load = registers_equal ? shift_next : mutant_shift_next;
+    (* keep *) wire signed [22:0] mutant_x_load = registers_equal ? x_next : mutant_x_next;
+    (* keep *) wire signed [22:0] mutant_y_load = registers_equal ? y_next : mutant_y_next;
+    (* keep *) wire signed [15:0] mutant_angle_load = registers_equal ? angle_next : mutant_angle_next;
+
     (* keep *)
     kmud_cordic_mutant u_mutant (
         .clk      (gated_clk),
         .reset_n  (reset_n),
         .start    (cordic_start),
-        .vector_i (46'sd0),
-        .vector_q (46'sd0),
-        .angle    ()
+        .vector_i (wide_i),
+        .vector_q (wide_q),
+        .angle    (mutant_angle)
     );
 
     cordic_alike u_alike (
@@ -86,10 +118,23 @@ module cordic_reset #(
     wire together = alike && phase == mutant_phase;
 
     // The first step is in reset, and both CORDICs power up alike
-    always @(*) if ($initstate) assume (!reset_n && phase == mutant_phase);
+    always @(*) begin
+        if ($initstate) begin
+            assume (!reset_n && phase == mutant_phase);
+            assume (shift == mutant_shift && x == mutant_x && y == mutant_y && angle == mutant_angle);
+        end
+    end
 
     always @(*) begin
         assert (mul_b_select != B_ANGLE || alike);
+    end
+
+    // Equal steps keep every register equal, and the angle that the fit reads with them. Both shifts are
+    // loaded by the start that comes before phase 1.
+    always @(*) begin
+        assert (!alike || (shift == mutant_shift && x == mutant_x && y == mutant_y && angle == mutant_angle));
+        assert (phase != 4'd1 || mutant_phase != 4'd1 || shift == mutant_shift);
+        assert (mul_b_select != B_ANGLE || angle == mutant_angle);
     end
 
     // Steps of the fit: the start at step 10 and the load at step 11 bring the two together. The gate is
