@@ -14,7 +14,8 @@ move in with the edge. The chip takes one revision or the other, never both, bec
 
 Every layout figure in this note comes from run C, the layout of commit 5ed75ee that ``make`` builds, and its
 recorded whole sign-off runs (record signoff_runc: SIGNOFF PASS on both revisions). A figure from another run names
-it.
+it. Release 1.1 (commit 7c5dfda) holds that layout's sources and passed its release runs on both revisions (record
+release_1_1).
 
 Deliverables
 ------------

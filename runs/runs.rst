@@ -383,6 +383,28 @@ Area is the standard-cell area without macros. Each row names the record that ex
      - router 0; KLayout 0
      - 144,836, 2.095 mm2
      - signoff_runc
+   * - release run of 1.1
+     - 7c5dfda
+     - base
+     - sign-off, release
+     - +0.168
+     - 0
+     - +0.110
+     - 
+     - router 0; KLayout 0
+     - 146,648, 2.120 mm2
+     - release_1_1
+   * - release run of 1.1
+     - 7c5dfda
+     - revision B
+     - sign-off, release
+     - +0.329
+     - 0
+     - +0.079
+     - 
+     - router 0; KLayout 0
+     - 144,836, 2.095 mm2
+     - release_1_1
 
 The model runs that changed the estimator (estimator_fit), and the sign-off command's function checks
 (function_checks: bench 15 of 15, mutants 29 of 30 and 15 of 20 in control, since then 30 of 30 and 16 of 20 with
