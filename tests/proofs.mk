@@ -47,6 +47,17 @@ proof-cordic-reset:
 	  || { grep -E 'DONE|failed' sby.log | tail -n 5; echo "FAIL  proof cordic_reset"; exit 1; }; \
 	  echo "pass  proof cordic_reset (LANES 1, 2 and 3), $$(( $$(date +%s) - start )) s"
 
+# The track grant harness's units copied into folder $(1), and the grant lines of the top and the harness held
+# alike; $(2) names the check in its FAIL line
+define track_grant_units
+	for unit in slot_manager feeder estimator estimator_user cordic divider reciprocal recip_table clock_gate; do \
+	  cp rtl/kmud_$$unit.v $(1)/$$unit.v || exit 1; done
+	@for user in 0 1; do \
+	  grep -qxF "    assign track_wr_grant[$$user] = ~(track_rd_en[$$user] & (track_rd_set == track_wr_set));" rtl/kangri_mud.v \
+	  && grep -qxF "    assign track_wr_grant[$$user] = ~(track_rd_en[$$user] & (track_rd_set == track_wr_set));" tests/proofs/track_grant.v \
+	  || { echo "FAIL  $(2): the grants in the top and in the proof differ"; exit 1; }; done
+endef
+
 # User 1's track write never refused (mutant 108), checked only to 120 clocks from a reset and so not a proof:
 # the slot manager, feeder and estimator with the top's grants and every other input free. Not part of proofs,
 # since each lane count takes about 20 minutes. The task cover of track_grant.sby found no trace in 38 minutes and
@@ -54,12 +65,7 @@ proof-cordic-reset:
 .PHONY: bound-track-grant
 bound-track-grant:
 	@rm -rf $(PROOF_DIR)/track_grant && mkdir -p $(PROOF_DIR)/track_grant
-	for unit in slot_manager feeder estimator estimator_user cordic divider reciprocal recip_table clock_gate; do \
-	  cp rtl/kmud_$$unit.v $(PROOF_DIR)/track_grant/$$unit.v || exit 1; done
-	@for user in 0 1; do \
-	  grep -qxF "    assign track_wr_grant[$$user] = ~(track_rd_en[$$user] & (track_rd_set == track_wr_set));" rtl/kangri_mud.v \
-	  && grep -qxF "    assign track_wr_grant[$$user] = ~(track_rd_en[$$user] & (track_rd_set == track_wr_set));" tests/proofs/track_grant.v \
-	  || { echo "FAIL  bound track_grant: the grants in the top and in the proof differ"; exit 1; }; done
+	$(call track_grant_units,$(PROOF_DIR)/track_grant,bound track_grant)
 	cp tests/proofs/track_grant.v tests/proofs/gate_enable.v tests/proofs/gate_enable_map.v \
 	   tests/proofs/track_grant.sby $(PROOF_DIR)/track_grant/
 	@start=$$(date +%s); cd $(PROOF_DIR)/track_grant && sby -j 3 -f track_grant.sby lanes3 lanes2 lanes1 > sby.log 2>&1 \
@@ -71,12 +77,7 @@ bound-track-grant:
 # units' registers. The tasks run one after the other.
 proof-track-grant:
 	@rm -rf $(PROOF_DIR)/track_grant_proof && mkdir -p $(PROOF_DIR)/track_grant_proof
-	for unit in slot_manager feeder estimator estimator_user cordic divider reciprocal recip_table clock_gate; do \
-	  cp rtl/kmud_$$unit.v $(PROOF_DIR)/track_grant_proof/$$unit.v || exit 1; done
-	@for user in 0 1; do \
-	  grep -qxF "    assign track_wr_grant[$$user] = ~(track_rd_en[$$user] & (track_rd_set == track_wr_set));" rtl/kangri_mud.v \
-	  && grep -qxF "    assign track_wr_grant[$$user] = ~(track_rd_en[$$user] & (track_rd_set == track_wr_set));" tests/proofs/track_grant.v \
-	  || { echo "FAIL  proof track_grant: the grants in the top and in the proof differ"; exit 1; }; done
+	$(call track_grant_units,$(PROOF_DIR)/track_grant_proof,proof track_grant)
 	cp tests/proofs/track_grant.v tests/proofs/track_grant_induction.v tests/proofs/track_grant_probes.ys \
 	   tests/proofs/gate_enable.v tests/proofs/gate_enable_map.v tests/proofs/track_grant_proof.sby $(PROOF_DIR)/track_grant_proof/
 	@start=$$(date +%s); cd $(PROOF_DIR)/track_grant_proof && sby -j 1 -f track_grant_proof.sby lanes1 lanes2 lanes3 > sby.log 2>&1 \
