@@ -36,7 +36,7 @@ SCRIPT_place        := flow/place.tcl
 SCRIPT_cts          := flow/cts.tcl
 SCRIPT_global_route := flow/global_route.tcl
 SCRIPT_route        := flow/route.tcl
-SCRIPT_eco          := flow/eco.tcl flow/spef_scale.py
+SCRIPT_eco          := flow/eco.tcl flow/corners.tcl flow/spef_scale.py
 SCRIPT_$(REVB)_floorplan := flow/floorplan_revb.tcl flow/outline.tcl
 
 .PHONY: FORCE all synth floorplan pdn scan_swap global_place ties scan_stitch place cts global_route route eco early-def check-layout gds
@@ -123,13 +123,13 @@ $(BUILD)/%/final.gds: $(BUILD)/%/final.def flow/gds.py
 	@grep '^gds ' $(BUILD)/$*/gds.log
 gds: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.gds)
 
-# Hand-off views of each routed level, one session a corner. The slow session also writes the abstract,
-# netlist, constraints, parasitics and pin places.
+# Hand-off views of each routed level, one session a corner, each with its model and parasitics. The slow
+# session also writes the abstract, netlist, constraints and pin places.
 VIEW_CORNERS := slow fast
-VIEW_FILES := .lef .v .sdc .spef _pins.csv
+VIEW_FILES := .lef .v .sdc _pins.csv
 define view_rules
 # $(1) level, $(2) corner
-$(BUILD)/$(1)/views/$(1)_$(2).lib $(if $(filter slow,$(2)),$(foreach file,$(VIEW_FILES),$(BUILD)/$(1)/views/$(1)$(file))) &: $(BUILD)/$(1)/eco.odb flow/views.tcl
+$(BUILD)/$(1)/views/$(1)_$(2).lib $(BUILD)/$(1)/views/$(1)_$(2).spef $(if $(filter slow,$(2)),$(foreach file,$(VIEW_FILES),$(BUILD)/$(1)/views/$(1)$(file))) &: $(BUILD)/$(1)/eco.odb flow/views.tcl flow/corners.tcl flow/spef_scale.py
 	FLOW_LEVEL=$(1) FLOW_BUILD=$(BUILD)/$(1) FLOW_CORNER=$(2) FLOW_INPUT=$$< FLOW_SPEF=$(BUILD)/$(1)/final.spef FLOW_VIEWS=$(BUILD)/$(1)/views \
 	$$(call run_layout,flow/views.tcl,$(BUILD)/$(1)/views_$(2).log) > /dev/null \
 	  || { tail -20 $(BUILD)/$(1)/views_$(2).log; exit 1; }

@@ -224,3 +224,8 @@ their ``+test`` value.
      - revision B's recorded whole run of run B missed setup at the slow corner by 0.173 ns on one path (``u_feeder.half_c`` to ``u_lane_0.sample_2[8]``), which the flow had at +0.235 ns: the ECO stage repaired on the plain extraction, while sign-off times the slow corner with 12 % more capacitance and the fast corner with 12 % less
      - run C: the ECO stage times and repairs on the extraction scaled by corner as sign-off scales it; that path now has +0.329 ns and the base's worst path +0.168 ns
      - runs/eco_corners; runs/signoff_runc (SIGNOFF PASS on both levels)
+   * - R42
+     - major
+     - the hand-off views of release 1.1 were timed on the plain extraction at both corners, while sign-off scales its capacitance by 1.12 at slow and 0.88 at fast, so the slow timing model gave output ports up to 0.30 ns more setup slack than sign-off (``ahb_hrdata[0]``), and the fast model up to 0.07 ns more hold slack
+     - the views stage writes a SPEF for each corner with the factors that the ECO stage uses, and times each model with its own; the layout is unchanged
+     - runs/views_readback (model within 0.008 ns of the block, whose worst slacks now equal the flow's own)

@@ -15,7 +15,10 @@ move in with the edge. The chip takes one revision or the other, never both, bec
 Every layout figure in this note comes from run C, the layout of commit 5ed75ee that ``make`` builds, and its
 recorded whole sign-off runs (record signoff_runc: SIGNOFF PASS on both revisions). A figure from another run names
 it. Release 1.1 (commit 7c5dfda) holds that layout's sources and passed its release runs on both revisions (record
-release_1_1).
+release_1_1). Its views were written with the plain extraction at both corners, and its slow timing model gives
+output ports up to 0.30 ns more setup slack than the block has at sign-off's slow corner, and its fast model up
+to 0.07 ns more hold slack. The views of this note are
+written with each corner's scaled extraction (record views_readback), and the chip should take those.
 
 Deliverables
 ------------
@@ -43,8 +46,10 @@ timing model      ``<level>_slow.lib``,               Library ``<level>_<corner>
 netlist           ``<level>.v``                       The routed netlist without fill cells, with the antenna diodes,
                                                       146,648 standard cells (base) or 144,836 (revision B) and the
                                                       18 SRAMs. No supply connections.
-parasitics        ``<level>.spef``                    The flow's own extraction of the routed database, one set of
-                                                      values for both corners.
+parasitics        ``<level>_slow.spef``,              The flow's own extraction of the routed database, with every
+                  ``<level>_fast.spef``               capacitance times 1.12 at slow and 0.88 at fast, as sign-off
+                                                      scales its own extraction. The timing models are written with
+                                                      them.
 constraints       ``<level>.sdc``                     The functional constraints as the block was timed, without
                                                       driving cells. The port budgets are given against a register
                                                       clock pin inside the block (``-reference_pin``), and this file
@@ -64,7 +69,7 @@ standard cells' at -40 C.
 Timing model
 ~~~~~~~~~~~~
 
-Each Liberty file was written in a session of its own corner from the routed database, its SPEF and the functional
+Each Liberty file was written in a session of its own corner from the routed database, that corner's SPEF and the functional
 constraints. It contains setup and hold arcs from every input that reaches a register, clock-to-output arcs for
 every output driven by a register, the minimum period and pulse width of ``clk`` and ``hclk``, and the minimum and
 maximum clock tree path at both clock pins. It has no power data. These pins have no arcs:
@@ -156,7 +161,7 @@ therefore belong to the chip. The chip's fill must bring the block's area to the
 (TM1.c, TM1.d). Several of the kit's 800 x 800 um windows fall wholly inside the block. We did not measure the
 block's own layer densities. The SRAM layouts are the kit's, and their density was not checked either.
 
-Fill adds capacitance that the hand-off SPEF does not contain. The block's setup slack at sign-off is +0.168 ns
+Fill adds capacitance that the hand-off SPEFs do not contain. The block's setup slack at sign-off is +0.168 ns
 (base) and +0.329 ns (revision B). The chip should extract the block with its fill for its final timing, or keep
 that slack in hand.
 
@@ -170,7 +175,7 @@ run in phase (see Scan).
 
 Each clock has its own tree inside the block, rooted at its pin. The chip should balance its own registers on each
 clock to the block's mean register arrival, because the port budgets count from it. The clock report gives the
-arrivals at the registers, midway between early and late, with the hand-off SPEF (run C,
+arrivals at the registers, midway between early and late, with the flow's plain extraction (run C,
 ``build/<level>/clock_report.log``, ``make clock-report``):
 
 ==========  =====  ======  ========================  ========================
@@ -302,7 +307,7 @@ um, with the east edge 218.40 um in (record pin_compare).
 
 ``make views-check`` reads every view of both revisions back in fresh sessions (record views_readback). The LEF is
 read with the kit's technology LEF and checked against the pin list and the netlist's ports. The netlist links
-against the kit's cells. The routed database with the hand-off SPEF and SDC gives the worst slacks under that plain
-extraction (base setup +0.450 ns at slow and hold +0.059 ns at fast, revision B +0.294 and +0.066 ns). The timing model of each corner, as the only cell of a
+against the kit's cells. The routed database with the hand-off SPEF of each corner and the SDC gives the flow's own last
+figures again (base setup +0.207 ns at slow and hold +0.085 ns at fast, revision B +0.106 and +0.069 ns). The timing model of each corner, as the only cell of a
 wrapper, gives the routed block's port slacks within 0.010 ns. The GDS is not read back by these checks, and
 sign-off's DRC and LVS read it.

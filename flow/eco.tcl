@@ -57,14 +57,13 @@ proc report_timing_state {label} {
   expr {[sta::worst_slack -max] < 0 || [sta::worst_slack -min] < 0 || $slew || $cap || $sram_pins}
 }
 
-# Sign-off times the slow corner with the extracted capacitance times 1.12 and the fast corner with 0.88. A path of
-# revision B's run B met by 0.24 ns on the plain extraction and missed sign-off by 0.17 ns, so the ECO is judged and
-# repaired on the same scaled wires.
-set corner_capacitance {slow 1.12 fast 0.88}
+# Extraction at each corner as sign-off scales it. A path of revision B's run B met by 0.24 ns on the plain
+# extraction and missed sign-off by 0.17 ns.
+source flow/corners.tcl
 proc read_parasitics {spef} {
-  foreach {corner factor} $::corner_capacitance {
+  foreach corner [dict keys $::corner_capacitance] {
     set scaled [file rootname $spef]_$corner.spef
-    exec python3 flow/spef_scale.py $spef $factor $scaled
+    write_corner_spef $spef $corner $scaled
     read_spef -corner $corner $scaled
     file delete $scaled
   }

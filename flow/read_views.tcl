@@ -169,7 +169,7 @@ if {$part eq "abstract"} {
     [format "routed database %.2f x %.2f um, the same as the LEF's size" [db_microns [$die dx]] [db_microns [$die dy]]]
 
   set message ""
-  if {![catch { read_spef [view .spef] } message]} {
+  if {![catch { read_spef [view _$corner.spef] } message]} {
     sta::with_output_to_variable message { report_parasitic_annotation }
   }
   set counted [regexp {Found (\d+) unannotated drivers.*Found (\d+) partially unannotated drivers} $message -> missing partial]

@@ -9,7 +9,11 @@ if {$corner ni {slow fast}} { error "views: FLOW_CORNER is $corner, not slow or 
 read_libraries $corner
 read_db $::env(FLOW_INPUT)
 set block [ord::get_db_block]
-read_spef $::env(FLOW_SPEF)
+
+# Parasitics of this corner as sign-off scales them, which the model is timed with and the chip gets
+source flow/corners.tcl
+write_corner_spef $::env(FLOW_SPEF) $corner $views/${level}_$corner.spef
+read_spef $views/${level}_$corner.spef
 
 # Functional constraints with the built tree, without the port drivers, since the top's own cells drive
 # these ports. A driving cell can't be unset once read, so set_driving_cell does nothing while the SDC is read.
@@ -22,7 +26,7 @@ rename flow_set_driving_cell set_driving_cell
 
 # Timing model
 write_timing_model -library_name ${level}_$corner -cell_name [$block getName] $views/${level}_$corner.lib
-puts "views: $views/${level}_$corner.lib"
+puts "views: $views/${level}_$corner.lib and .spef"
 
 # Views that do not change with the corner, from the slow session
 if {$corner eq "slow"} {
@@ -32,11 +36,6 @@ if {$corner eq "slow"} {
   # Netlist without fill, and the constraints as read. The antenna diodes stay, as in the SPEF and the GDS.
   write_verilog -remove_cells [get_lib_cells $fill_cells] $views/$level.v
   write_sdc -no_timestamp $views/$level.sdc
-
-  # A plain copy, dated now. Tcl's file copy keeps the source's date, which make then finds older than
-  # this script, and copies a link as a link.
-  file delete $views/$level.spef
-  exec cp $::env(FLOW_SPEF) $views/$level.spef
 
   # Signal pins at the centres of their shapes
   set pins [open $views/${level}_pins.csv w]
@@ -54,5 +53,5 @@ if {$corner eq "slow"} {
     }
   }
   close $pins
-  puts "views: $views/$level.lef, .v, .sdc, .spef and _pins.csv"
+  puts "views: $views/$level.lef, .v, .sdc and _pins.csv"
 }

@@ -1,16 +1,16 @@
 Hand-off views read back
 ========================
 
-Every view of both revisions was read back by ``make views-check THREADS=2`` in the layout tool, on run C's views
-and routed databases (commit 5ed75ee, built from an empty ``build/`` at commit 5a256b4), with ``flow/read_views.tcl``
-as this record has it. Earlier versions of this record read run A's and run B's views, with the same results but
-for the figures that the ECO changes. Each level takes five fresh sessions, about 25 s in all:
+Every view of both revisions was read back by ``make views-check`` in the layout tool, on run C's routed databases
+(commit 5ed75ee) and on the views that the flow writes after release 1.1, with ``flow/read_views.tcl`` as this
+record has it. Earlier versions of this record read run A's and run B's views, and run C's as release 1.1 wrote
+them, with the same verdicts. Each level takes five fresh sessions, about 25 s in all:
 
 * ``abstract``: the kit's technology LEF, then the block's LEF. The pin list is held against the LEF pin by pin
   (layer and shape centre), the netlist is linked against the kit's cell and SRAM LEFs and the slow Liberty, and
   its ports are held against the LEF's. A wrapper module that holds the block as one cell is written from the
   netlist's port declarations.
-* ``timing`` at slow and at fast: the routed database with the hand-off SPEF and SDC, and the LEF's size against
+* ``timing`` at slow and at fast: the routed database with that corner's hand-off SPEF and the SDC, and the LEF's size against
   the die. The worst slack under the SDC is reported. Then the input and output delays of 18 ports are replaced by
   0 ns against the clock edge at the port, and their setup and hold slacks are written out.
 * ``model`` at slow and at fast: the kit's technology LEF, the block's LEF and the corner's Liberty, linked as the
@@ -27,7 +27,7 @@ pin list against the LEF   478 pins, 0 off the LEF                         478 p
 netlist                    146,648 standard cells and 18 macros, 478       144,836 standard cells and 18 macros, 478
                            ports, 0 unlike the LEF                         ports, 0 unlike the LEF
 SPEF                       0 drivers unannotated, 0 in part                the same
-SDC, worst slack           setup +0.450 ns at slow, hold +0.059 ns at      setup +0.294 ns at slow, hold +0.066 ns at
+SDC, worst slack           setup +0.207 ns at slow, hold +0.085 ns at      setup +0.106 ns at slow, hold +0.069 ns at
                            fast                                            fast
 Liberty, slow              478 ports of the netlist, each with a like pin  the same
                            of the same direction
@@ -37,28 +37,40 @@ model against block, fast  36 of 36, largest difference 0.002 ns           36 of
                            (``ahb_hsel`` setup)                            (``ahb_hsel`` setup)
 =========================  ==============================================  ==============================================
 
-The worst slacks under the hand-off SDC are timed on the hand-off SPEF, the plain extraction with one set of
-values for both corners. They differ from the flow's own last figures (base setup +0.207 ns and hold +0.085 ns,
-revision B +0.106 and +0.069 ns, record eco_corners), which the ECO stage takes on the extraction scaled by corner
-as sign-off scales it. Some of the port slacks, from
+The worst slacks under the hand-off SDC equal the flow's own last figures (record eco_corners), since the views
+and the ECO stage now take the same scaled extraction. Some of the port slacks, from
 ``build/<level>/readback/compare_<corner>.txt`` (ns, at 0 ns input or output delay):
 
 ==========================  ===============  ===============  ===============  ===============
 port and check              base slow        base fast        revision B slow  revision B fast
                             (block / model)  (block / model)  (block / model)  (block / model)
 ==========================  ===============  ===============  ===============  ===============
-``smp_tvalid`` setup        7.773 / 7.773    7.807 / 7.807    7.362 / 7.362    7.645 / 7.645
-``smp_tvalid`` hold         -2.138 / -2.138  -0.975 / -0.975  -1.789 / -1.789  -0.854 / -0.854
-``ext_tdata[0]`` setup      9.084 / 9.084    8.362 / 8.362    8.910 / 8.910    8.280 / 8.280
-``llr_tvalid`` setup        4.179 / 4.178    6.195 / 6.194    4.160 / 4.159    6.169 / 6.168
-``llr_tvalid`` hold         3.101 / 3.101    1.315 / 1.314    3.125 / 3.125    1.343 / 1.343
-``ahb_hrdata[0]`` setup     12.875 / 12.866  16.638 / 16.637  13.004 / 12.996  16.675 / 16.674
-``scan_out[11]`` setup      16.077 / 16.076  17.854 / 17.854  16.056 / 16.055  17.871 / 17.871
+``smp_tvalid`` setup        7.771 / 7.771    7.805 / 7.805    7.362 / 7.362    7.642 / 7.642
+``smp_tvalid`` hold         -2.251 / -2.251  -0.925 / -0.925  -1.864 / -1.864  -0.818 / -0.818
+``ext_tdata[0]`` setup      9.131 / 9.131    8.341 / 8.341    8.945 / 8.945    8.265 / 8.265
+``llr_tvalid`` setup        4.034 / 4.033    6.257 / 6.256    4.040 / 4.039    6.224 / 6.223
+``llr_tvalid`` hold         3.229 / 3.229    1.260 / 1.259    3.233 / 3.233    1.295 / 1.294
+``ahb_hrdata[0]`` setup     12.571 / 12.563  16.763 / 16.762  12.669 / 12.661  16.812 / 16.811
+``scan_out[11]`` setup      15.903 / 15.902  17.936 / 17.935  15.865 / 15.864  17.959 / 17.958
 ==========================  ===============  ===============  ===============  ===============
 
 The hold slacks of the inputs are negative here because the input delay is 0 ns at the clock pin, which is ahead of
 the registers' clock by the insertion delay. Against the real budgets, which count from the registers' mean
 arrival, they pass. The model is never more optimistic than the block by as much as 0.001 ns.
+
+Views on the scaled extraction
+------------------------------
+
+Up to release 1.1 the views stage wrote one SPEF, the plain extraction, and timed both models with it, while
+sign-off times the slow corner with that capacitance times 1.12 and the fast corner with 0.88. A one-off session on
+run C's base with the slow SPEF scaled by 1.12 gave port slacks up to 0.304 ns smaller than the plain one
+(``ahb_hrdata[0]`` setup 12.571 against 12.875 ns, ``scan_out[0]`` 0.249 ns, ``ext_tready`` 0.208 ns), all of them
+on outputs, so 1.1's slow model gave the chip that much more setup slack than sign-off allows. At the fast corner the
+plain extraction gave the outputs up to 0.071 ns more hold slack (``scan_out[11]`` 1.212 against 1.141 ns). The
+views stage now writes ``<level>_slow.spef`` and ``<level>_fast.spef`` with the factors that the ECO stage uses
+(``flow/corners.tcl``), and times each model with its own. The ECO stage ran again with that shared file and gave
+byte-for-byte the same DEFs on both levels. The read-back figures above are from the new views, and release 1.1's
+views are superseded by them.
 
 How the model must be used
 --------------------------
@@ -98,4 +110,6 @@ routed database only. The shift mode has no timing model, and shift timing was n
 on 18 ports of the 478, one or two of each interface and edge. The tolerance of 0.025 ns was set after the first
 comparison had shown differences up to 0.010 ns, and it is there to catch a stale view or one of the wrong corner,
 which differ by far more. The routed database is the flow's own checkpoint, which OpenROAD itself cannot read, so
-``final.def`` stands in for it outside the layout tool and was not read back.
+``final.def`` stands in for it outside the layout tool and was not read back. Nothing here checks that each SPEF carries
+its corner's factor, because the block and the model are timed with the same file. A SPEF of the wrong corner
+would show only against sign-off's port timing, which was not compared.
