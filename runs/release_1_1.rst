@@ -22,6 +22,10 @@ record (figures within     20 of 20                        19 of 19
 1.1 is signed off on both levels. The project's own items in ``signoff/pending`` (global-route overflow and the
 clock tree's aim) are not checks of the sign-off command, and the release runs did not count them.
 
+1.1's hand-off views were timed on the plain extraction at both corners. They are superseded by the views written
+after 1.1 with each corner's scaled extraction (record views_readback). The layout and every file that sign-off
+reads are unchanged by that.
+
 The base's first release run was stopped by the system at its 19th minute (exit 137, killed) while memory ran out,
 with revision B's release run and a proof run of at most 5 GB beside it; nothing in its output was used. It was
 started again on the same clone after revision B's had ended, and ran alone.
