@@ -88,8 +88,8 @@ module cordic_reset #(
     // The proof script makes the mutant's shift, x, y and angle load the RTL copy's next value in a clock where
     // every register of the two copies is equal. The check cordic_step proves that both next values are then
     // equal, so this changes nothing, and the solver need not compare two copies of the rotation logic.
-    wire registers_equal = phase == mutant_phase && shift == mutant_shift && x == mutant_x && y == mutant_y &&
-                           angle == mutant_angle;
+    wire data_equal = shift == mutant_shift && x == mutant_x && y == mutant_y && angle == mutant_angle;
+    wire registers_equal = phase == mutant_phase && data_equal;
 
     (* keep *) wire [4:0]         mutant_shift_load = registers_equal ? shift_next : mutant_shift_next;
     (* keep *) wire signed [22:0] mutant_x_load = registers_equal ? x_next : mutant_x_next;
@@ -121,7 +121,7 @@ module cordic_reset #(
     always @(*) begin
         if ($initstate) begin
             assume (!reset_n && phase == mutant_phase);
-            assume (shift == mutant_shift && x == mutant_x && y == mutant_y && angle == mutant_angle);
+            assume (data_equal);
         end
     end
 
@@ -132,7 +132,7 @@ module cordic_reset #(
     // Equal steps keep every register equal, and the angle that the fit reads with them. Both shifts are
     // loaded by the start that comes before phase 1.
     always @(*) begin
-        assert (!alike || (shift == mutant_shift && x == mutant_x && y == mutant_y && angle == mutant_angle));
+        assert (!alike || data_equal);
         assert (phase != 4'd1 || mutant_phase != 4'd1 || shift == mutant_shift);
         assert (mul_b_select != B_ANGLE || angle == mutant_angle);
     end
