@@ -225,7 +225,8 @@ The estimation pass sums, for each user and segment k over the symbols of the se
 
 and it is written to the user's track at address k. A segment whose gain is not reserved is usable. Over the
 usable segments of each half h of the burst (h = 0 where 2k < S, h = 1 otherwise) the estimator keeps the count
-cnt_h, the gain sums SG_h.I and SG_h.Q, and the index sum SK_h. After the last segment it fits the burst:
+cnt_h, the gain sums SG_h.I and SG_h.Q, and the index sum SK_h. After the last segment the frozen design (release
+1.1) fits the burst as below. The estimator's functional ECO replaces this fit (Burst gain after the ECO).
 
 .. code-block:: text
 
@@ -251,12 +252,12 @@ cnt_h, the gain sums SG_h.I and SG_h.Q, and the index sum SK_h. After the last s
 divided by the distance of their centres in symbols, is the offset per symbol. One long lag keeps the segments'
 phase noise from being multiplied along the burst, as a fit from neighbouring segments would. The angle is
 unambiguous while the turn between the halves stays below half a turn, about 6e-4 turns a symbol for a full
-burst. With no usable segment in one half (N <= 8, or pilots in one half only) the offset is 0. Gbar is the plain
-average of gains that turn along the burst, so it loses amplitude as the offset grows (4 % at 1e-4 turns a symbol
-over a full burst, and half at about 3.7e-4). The fitted values are kept per set and user until the set's next
-estimation pass ends.
+burst. With no usable segment in one half (N <= 8, or pilots in one half only) the offset is 0. In the frozen
+design Gbar is the plain average of gains that turn along the burst, so it loses amplitude as the offset grows (4 %
+at 1e-4 turns a symbol over a full burst, and half at about 3.7e-4). The fitted values are kept per set and user
+until the set's next estimation pass ends.
 
-``cordic(W)`` is the angle of W in units of 2^16 a turn, by 16 vectoring steps:
+In the frozen design ``cordic(W)`` is the angle of W in units of 2^16 a turn, by 16 vectoring steps:
 
 .. code-block:: text
 
@@ -279,7 +280,197 @@ ratios of the bench cases and in all three modulations (run record Estimator off
 weaker user loses up to 0.043 (QPSK at 0 and -4 dB, 0.115 to 0.158). At 5e-4 the weaker user fails at every power
 ratio and a user alone loses bits in 8PSK and 16QAM, and at 1e-3 the offset fit wraps. The figures hold for full
 bursts only, since shorter ones were not run. Widening the range needs a fit that turns the halves' gain sums back
-to the centroid before adding them, an RTL change after the freeze (review item R29, open).
+to the centroid before adding them, an RTL change after the freeze (review item R29, open). That fit is the
+estimator's functional ECO (Burst gain after the ECO), and the offset range with the ECO will be taken from its own
+run record.
+
+Burst gain after the ECO
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The functional ECO changes only the fit after the last segment gain. The estimation pass keeps exactly the sums
+that it keeps today (cnt_h, SK_h, SG_h.I and SG_h.Q for each user and half), so the segment gains, the tracks, the
+user sums and every port stay as they are. The fit vectors each half's gain sum into a magnitude X_h and an angle
+psi_h. The offset comes from the turn between the two angles, as the frozen fit takes it from the angle of W. Gbar
+is then built from the halves' magnitudes, divided by the count and corrected for the turn inside each half, and
+placed on the phase at the centroid of the usable segments. That centroid is the point that phiref already assumes,
+so the coefficients and everything after the fit are unchanged.
+
+.. code-block:: text
+
+   cnt = cnt_0 + cnt_1;  SK = SK_0 + SK_1
+   if cnt == 0:  Gbar = (0, 0);  dphi = 0;  phiref = 0
+   else:
+       rc = floor(2**16 / cnt)
+       X_h, psi_h = vector(SG_h)  if cnt_h >= 1  else  (0, 0)        # for h = 0 and 1
+       a = 0;  dphi = 0
+       if cnt_0 >= 1 and cnt_1 >= 1:
+           a   = wrap16(psi_1 - psi_0)                  # turn between the halves' centres, 2^16 a turn
+           rc0 = floor(2**16 / cnt_0);  rc1 = floor(2**16 / cnt_1)
+           d   = (SK_1 * rc1 - SK_0 * rc0 + 2**11) >> 12
+           if d >= 1:
+               rs   = floor(2**24 / d)
+               dphi = wrap24((a * rs + 2**14) >> 15)
+       base   = psi_0  if cnt_0 >= 1  else  psi_1
+       share  = cnt_1 * rc                              # half 1's part of the usable segments, 2^16 = all
+       psi_c  = wrap16(base + ((a * share + 2**15) >> 16))     # phase at the centroid
+       S      = (X_0 + X_1) >> 1
+       P      = (S * RESTORE[(|a| + 2**8) >> 9] + 2**16) >> 17
+       M      = (P * rc + 2**14) >> 15                 # magnitude of the gain at the centroid
+       idx    = ((psi_c + 2**5) >> 6) mod 1024
+       Gbar.I = sat16((M * COS[idx] + 2**13) >> 14)
+       Gbar.Q = sat16((M * SIN[idx] + 2**13) >> 14)
+       nbar2  = ((16 * SK + 7 * cnt) * rc + 2**15) >> 16
+       phiref = ((dphi * nbar2) >> 1) mod 2**24
+
+   vector(v):                                           # the steps of cordic() without its scaling
+       x = v.I;  y = v.Q;  z = 0
+       if x < 0:  x = -x;  y = -y;  z = 32768
+       for i in 0..15:
+           if y >= 0:  x, y, z = x + (y >> i), y - (x >> i), z + ATAN[i]
+           else:       x, y, z = x - (y >> i), y + (x >> i), z - ATAN[i]
+       return x, z wrapped to -32768 to 32767
+
+``wrap16`` takes the value modulo 2^16 into -2^15 to 2^15 - 1. The magnitude X_h is the CORDIC's x, about
+K = 1.6468 times the length of SG_h, where K is the product of sqrt(1 + 2^-2i) for i = 0 to 15. d, rs, dphi,
+nbar2 and phiref are formed exactly as in the frozen fit, with a in place of cordic(W). The centroid phase is
+psi_0 plus the fraction cnt_1 / cnt of the turn a, formed from exact integer products with one rounding. With
+one half only, a is 0 and psi_c is that half's angle.
+
+The segments of each half spread over about the distance d between the halves' centres, so their gains turn by
+about a inside a half, and each half's sum is short by sinc(a) = sin(pi a) / (pi a), with a in turns. The table
+undoes that loss and the CORDIC gain together:
+
+* ``RESTORE[i] = round(2**17 / (K * sinc(i / 128)))`` for i = 0 to 64, with sinc(0) = 1 (79594 at i = 0,
+  106154 at 52 and 125026 at 64).
+
+Taking a to the nearest 1/128 turn costs at most 0.8 % of M, at half a turn. The RTL stores the table in any
+form as long as every entry is equal.
+
+For example, the model's self-test burst at 5e-4 turns a symbol (N = 1616, pilots only, true gain (1448, 1448),
+that is 2048 at 45 degrees) gives cnt_0 = 26 and cnt_1 = 25, X_0 = 65798 at psi_0 = 21354 and X_1 = 64852 at
+psi_1 = -17452. Then a = 26730 (0.408 turn), share = 25 * 1285 = 32125, psi_c = -31079, S = 65325,
+RESTORE[52] = 106154, P = 52906, M = 2075 and Gbar = (-2049, -330). The true gain at the pilots' mean position
+(symbol 801.5) is (-2021, -330), and the frozen fit gives (-438, -72).
+
+Widths
+......
+
+The bounds follow from a half holding at most 101 usable segments (S <= 202) and every usable gain part lying in
+-32767 to 32767. Products are formed on the fit multiplier (24-bit signed by 18-bit signed, 42-bit product).
+
+===================  ===============  =======================================================================
+value                width            bound
+===================  ===============  =======================================================================
+SG_h.I, SG_h.Q       23 signed        at most 101 * 32767 = 3,309,467 in size
+X_h                  23 unsigned      at most 7,707,321 (both parts of SG_h at 3,309,467), and so are x and
+                                      the size of y at every CORDIC step, held in 24 signed bits
+X_0 + X_1            24 unsigned      at most 15,414,642
+S                    23 unsigned      at most 7,707,321, so it fits the multiplier's 24-bit signed operand
+RESTORE[i]           17 unsigned      79594 to 125026
+S * RESTORE          40 unsigned      at most 9.64e11
+P                    23 unsigned      at most 7,351,803
+share                17 unsigned      at most cnt * floor(2^16 / cnt) <= 65536
+a * share            32 signed        at most 2^31 in size
+psi_c                16               modulo 2^16; only ((psi_c + 32) >> 6) mod 1024 is kept
+P * rc               32 unsigned      below 72,800 * 2^15 < 2^32
+M                    17 unsigned      below 46341 * K * 125026 / 2^17 = 72,792 plus rounding
+M * COS, M * SIN     32 signed        below 72,800 * 16384 < 2^31
+===================  ===============  =======================================================================
+
+Schedule
+........
+
+The fit runs on the frozen fit's resources: the count divider, the span divider, gain lane 0 for the distance
+products and the fit multiplier, whose W products are gone. A second CORDIC is added, so that each half has its
+own, and the CORDIC gives its x as the magnitude and loses its normalising shift, since a half sum already fits
+its width. A start loads the folded vector, eight clocks make two steps each, and the results can be read from
+the ninth clock after the start until the clock in which the next start loads. A second sine table gives COS and
+SIN at idx.
+
+Step 0 is the clock after user 1's last gain entry. A product named at step s takes its operands at the end of s
+and writes its rounded result at the end of s + 2, so it can be used from step s + 3. A count reciprocal can be
+used from the fourth step after its start and an offset reciprocal from the sixth, each until the end of the
+divider's next start.
+
+====  ========================================================================================================
+step  actions
+====  ========================================================================================================
+0     CORDICs start on user 0's half sums; count divider on cnt_0 of user 0
+4     count divider on cnt_1 of user 0; lane forms SK_0 * rc0 of user 0
+6     distance set to 2048 - SK_0 * rc0
+8     count divider on cnt of user 0; lane forms SK_1 * rc1 of user 0
+9     user 0's CORDIC results taken (a, base, S); CORDICs start on user 1's half sums
+10    distance completed; P of user 0
+11    span divider on d of user 0
+12    count divider on cnt_0 of user 1; user 0's rc held; share of user 0
+13    M of user 0
+14    nbar2 of user 0
+15    psi_c of user 0
+16    count divider on cnt_1 of user 1; lane forms SK_0 * rc0 of user 1
+17    dphi of user 0
+18    Gbar.I of user 0; user 1's CORDIC results taken; distance set for user 1
+19    Gbar.Q of user 0
+20    count divider on cnt of user 1; lane forms SK_1 * rc1 of user 1; P of user 1
+21    phiref of user 0
+22    distance completed
+23    span divider on d of user 1
+24    share of user 1
+25    M of user 1
+26    nbar2 of user 1
+27    psi_c of user 1
+29    dphi of user 1
+30    Gbar.I of user 1
+31    Gbar.Q of user 1
+32    phiref of user 1, written at the end of step 34 (the last step)
+====  ========================================================================================================
+
+The last step stays at 34, so the fit ends 35 clocks after the last gain entry, as in the frozen design. The
+feeder registers the first cancellation group's fit values at the earliest five clocks after that last write,
+when the last segment waits three clocks for the gain datapath at one or two lanes, and eight clocks after it
+when it does not. At three lanes it is eight to ten clocks. These gaps were measured on an instrumented copy of the
+frozen RTL in every bench run at LANES = 1, 2 and 3, and they leave four clocks unused. The path that sets step 34
+is user 1's offset: its half counts take the divider at steps 12 and 16, so its offset reciprocal is ready at step
+29.
+
+Registers that change
+.....................
+
+Only the estimator's fit datapath changes. The register map, the report words, the latency and T_TURN = 60 are
+unchanged.
+
+=======================================  ====================================================================
+registers                                change
+=======================================  ====================================================================
+``wide_i``, ``wide_q`` (46 bits each)    removed with W, and the part counters of its products (9 bits)
+CORDIC ``shift`` (5 bits)                removed, as is the normalising shift itself
+CORDIC ``x``, ``y``                      24 bits each, from 23
+second CORDIC (68 bits)                  added, for half 1
+``angle_difference``, ``centre_base``    added, 16 bits each: a and the angle that psi_c starts from
+``magnitude_sum``                        added, 23 bits: S
+``held_reciprocal``                      added, 17 bits: rc of user 0, needed after the divider moves on
+``scaled_value``, ``share_value``,       added, 23, 17 and 17 bits: P, share and M
+``magnitude_value``
+``centre_index``                         added, 10 bits: the sine table index of psi_c
+multiplier result kinds                  4 bits each in three stages, from 3
+schedule controls                        four 1-bit controls added for the CORDIC starts and results and the
+                                         held reciprocal
+=======================================  ====================================================================
+
+That adds 211 flops and removes 106, 110 in all with the widened ones.
+
+What the ECO leaves
+...................
+
+The offset fit still wraps when the turn between the halves' centres passes half a turn, which is about 6.2e-4
+turns a symbol on a full burst, so 1e-3 stays outside the range. Removing the wrap needs quarter sums, whose
+neighbouring centres turn by half as much. That doubles the fit sums of each user's pass (two more sets of count,
+index sum and gain sum, about 134 flops a user) and needs four vectorings a user. On the two CORDICs of this ECO
+the eight vectorings alone would take 36 clocks, past step 34. With four CORDICs the angles would be ready at steps
+9 and 18 as here, but the centroid phase would then need the offset reciprocal first, because the centroid lies
+between the outer quarters' centres at a fraction of their distance. On one count divider, user 1's last result
+would then be written at about step 38, which is the last step that the measured gaps allow. This estimate comes
+from the same scheduling rules and was not built. The ECO stops at the halves, because they keep the pass, its sums
+and the user module exactly as they are and end at step 34.
 
 Regenerator
 -----------
