@@ -2,6 +2,7 @@
 """Bit-exact reference model of the Kangri-MUD detector."""
 
 import argparse
+import cmath
 import math
 import sys
 
@@ -41,6 +42,11 @@ def sat18(x):
     return clip(x, -131071, 131071)
 
 
+def wrap16(x):
+    x &= 0xFFFF
+    return x - (1 << 16) if x & 0x8000 else x
+
+
 def wrap24(x):
     x &= 0xFFFFFF
     return x - (1 << 24) if x & 0x800000 else x
@@ -62,6 +68,16 @@ COS = [round_away(16384 * math.cos(2 * math.pi * i / 1024)) for i in range(1024)
 SIN = [round_away(16384 * math.sin(2 * math.pi * i / 1024)) for i in range(1024)]
 TANH_TABLE = [round_away(1024 * math.tanh(level / 16)) for level in range(-128, 128)]
 ATAN = [round_away(65536 * math.atan(2.0 ** -i) / (2 * math.pi)) for i in range(16)]
+
+# gain of 16 CORDIC steps, and the centroid fit's amplitude correction for a turn of i / 128 across a half
+CORDIC_GAIN = math.prod(math.sqrt(1.0 + 2.0 ** (-2 * i)) for i in range(16))
+
+
+def sinc(turns):
+    return 1.0 if turns == 0 else math.sin(math.pi * turns) / (math.pi * turns)
+
+
+RESTORE = [round_away(2 ** 17 / (CORDIC_GAIN * sinc(i / 128))) for i in range(65)]
 
 
 def tanh_entry(level):
@@ -273,6 +289,20 @@ def cordic(w):
     return signed(z, 16)
 
 
+def vector(v):
+    """Magnitude (times the CORDIC gain) and angle in 2^16 a turn of a half's gain sum, by the same 16 steps
+    as cordic() without its scaling."""
+    x, y, z = v[0], v[1], 0
+    if x < 0:
+        x, y, z = -x, -y, 32768
+    for i in range(16):
+        if y >= 0:
+            x, y, z = x + (y >> i), y - (x >> i), z + ATAN[i]
+        else:
+            x, y, z = x - (y >> i), y + (x >> i), z - ATAN[i]
+    return x, signed(z, 16)
+
+
 class Fit:
     def __init__(self, gbar=(0, 0), dphi=0, phiref=0, count=0):
         self.gbar = gbar
@@ -284,8 +314,8 @@ class Fit:
         return "Fit(gbar=%r, dphi=%d, phiref=%d, count=%d)" % (self.gbar, self.dphi, self.phiref, self.count)
 
 
-def fit(gains):
-    """Burst fit from the segment gains of one user's pass (a list of (I, Q), RESERVED in I where unusable)."""
+def half_sums(gains):
+    """Usable count, gain sum and index sum of each burst half."""
     segments = len(gains)
     counts = [0, 0]
     sums = [[0, 0], [0, 0]]
@@ -298,6 +328,21 @@ def fit(gains):
         sums[h][0] += g[0]
         sums[h][1] += g[1]
         index_sums[h] += k
+    return counts, sums, index_sums
+
+
+def centre_distance(counts, index_sums):
+    rc0 = (1 << 16) // counts[0]
+    rc1 = (1 << 16) // counts[1]
+    return (index_sums[1] * rc1 - index_sums[0] * rc0 + (1 << 11)) >> 12
+
+
+def fit(gains, centroid=False):
+    """Burst fit from the segment gains of one user's pass (a list of (I, Q), RESERVED in I where unusable).
+    centroid selects the fit of the estimator ECO, and the frozen fit of release 1.1 is the default."""
+    if centroid:
+        return centroid_fit(gains)
+    counts, sums, index_sums = half_sums(gains)
     count = counts[0] + counts[1]
     if count == 0:
         return Fit()
@@ -311,14 +356,53 @@ def fit(gains):
     # offset from the turn between the two halves
     dphi = 0
     if counts[0] >= 1 and counts[1] >= 1:
-        rc0 = (1 << 16) // counts[0]
-        rc1 = (1 << 16) // counts[1]
-        distance = (index_sums[1] * rc1 - index_sums[0] * rc0 + (1 << 11)) >> 12
+        distance = centre_distance(counts, index_sums)
         w_i = sums[1][0] * sums[0][0] + sums[1][1] * sums[0][1]
         w_q = sums[1][1] * sums[0][0] - sums[1][0] * sums[0][1]
         if distance >= 1:
             rs = (1 << 24) // distance
             dphi = wrap24((cordic((w_i, w_q)) * rs + (1 << 14)) >> 15)
+
+    nbar2 = ((16 * sum_k + 7 * count) * rc + (1 << 15)) >> 16
+    phiref = ((dphi * nbar2) >> 1) % (1 << 24)
+    return Fit(gbar, dphi, phiref, count)
+
+
+def centroid_fit(gains):
+    """The ECO's fit: each half's gain sum is vectored, the offset comes from the turn between the two angles,
+    and Gbar is the halves' magnitude, corrected for the turn inside each half, on the phase at the centroid."""
+    counts, sums, index_sums = half_sums(gains)
+    count = counts[0] + counts[1]
+    if count == 0:
+        return Fit()
+
+    sum_k = index_sums[0] + index_sums[1]
+    rc = (1 << 16) // count
+    magnitudes = [0, 0]
+    angles = [0, 0]
+    for h in (0, 1):
+        if counts[h] >= 1:
+            magnitudes[h], angles[h] = vector(sums[h])
+
+    # offset from the turn between the halves' angles
+    a = 0
+    dphi = 0
+    if counts[0] >= 1 and counts[1] >= 1:
+        a = wrap16(angles[1] - angles[0])
+        distance = centre_distance(counts, index_sums)
+        if distance >= 1:
+            rs = (1 << 24) // distance
+            dphi = wrap24((a * rs + (1 << 14)) >> 15)
+
+    # phase at the centroid, magnitude restored, and the gain on that phase
+    base = angles[0] if counts[0] >= 1 else angles[1]
+    share = counts[1] * rc
+    centre = wrap16(base + ((a * share + (1 << 15)) >> 16))
+    total = (magnitudes[0] + magnitudes[1]) >> 1
+    scaled = (total * RESTORE[(abs(a) + (1 << 8)) >> 9] + (1 << 16)) >> 17
+    magnitude = (scaled * rc + (1 << 14)) >> 15
+    idx = ((centre + (1 << 5)) >> 6) % 1024
+    gbar = (sat16((magnitude * COS[idx] + (1 << 13)) >> 14), sat16((magnitude * SIN[idx] + (1 << 13)) >> 14))
 
     nbar2 = ((16 * sum_k + 7 * count) * rc + (1 << 15)) >> 16
     phiref = ((dphi * nbar2) >> 1) % (1 << 24)
@@ -456,7 +540,7 @@ class BurstResult:
         return words
 
 
-def estimation_pass(samples, coefs, entries, length, min_energy):
+def estimation_pass(samples, coefs, entries, length, min_energy, centroid=False):
     segments = (length + SEGMENT - 1) // SEGMENT
     z_sums = [[[0, 0] for _ in range(segments)] for _ in (0, 1)]
     energies = [[0] * segments for _ in (0, 1)]
@@ -470,7 +554,7 @@ def estimation_pass(samples, coefs, entries, length, min_energy):
             z_sums[u][k][1] += z[1]
             energies[u][k] += q
     tracks = [[segment_gain(z_sums[u][k], energies[u][k], min_energy) for k in range(segments)] for u in (0, 1)]
-    return tracks, [fit(tracks[u]) for u in (0, 1)]
+    return tracks, [fit(tracks[u], centroid) for u in (0, 1)]
 
 
 def smoothed_gain(gains, k):
@@ -498,9 +582,9 @@ def pass_coefficients(tracks, fits, length):
     return coefs
 
 
-def run_burst(burst, config, withhold=None):
+def run_burst(burst, config, withhold=None, centroid=False):
     """All passes of one burst with the decoder stand-in. withhold is an iteration whose extrinsics never come,
-    so the burst times out after it."""
+    so the burst times out after it. centroid selects the ECO's fit."""
     result = BurstResult(burst)
     length = burst.length
     samples = burst.samples[:length]
@@ -516,7 +600,7 @@ def run_burst(burst, config, withhold=None):
         entries = [[soft_entry(n, iteration, config, pilots[u], memory[u]) for n in range(length)] for u in (0, 1)]
 
         coefs = zero if iteration == 0 else pass_coefficients(tracks, fits, length)
-        tracks, fits = estimation_pass(samples, coefs, entries, length, config.min_energy)
+        tracks, fits = estimation_pass(samples, coefs, entries, length, config.min_energy, centroid)
         result.tracks.append(tracks)
         result.fits.append(fits)
 
@@ -621,6 +705,9 @@ def selftest():
     expect("QPSK first-iteration weight", disturbance(512, gain_power((2048, 0)), 128), 2560)
     expect("seed 0 runs from 1", pilot_sequence(0, 4), pilot_sequence(1, 4))
     expect("cordic quarter turn", abs(cordic((0, 1 << 20)) - 16384) <= 16, True)
+    expect("RESTORE ends", (RESTORE[0], RESTORE[64]), (79594, 125026))
+    magnitude, angle = vector((0, 1 << 20))
+    expect("vector quarter turn", abs(angle - 16384) <= 16 and abs(magnitude - 1726753) <= 16, True)
 
     # noiseless single user, pilots only
     config = Config()
@@ -637,6 +724,27 @@ def selftest():
     expect("pilot offset", fitted.dphi, 0)
     signs = {(llrs[0][0] > 0, llrs[0][1] < 0) for n, llrs in enumerate(result.packets[0].llrs) if not config.is_pilot(n)}
     expect("LLR signs", signs, {(True, True)})
+
+    # noiseless full burst turning 5e-4 a symbol: only the pilots count in the first iteration
+    offset = 5e-4
+    pilots = pilot_sequence(0x1234, MAX_LENGTH)
+    turning = complex(1448, 1448)
+    samples = []
+    for n in range(MAX_LENGTH):
+        value = 0j
+        if config.is_pilot(n):
+            value = turning * complex(*pilots[n]) / 1024 * cmath.exp(2j * math.pi * offset * n)
+        samples.append((round_away(value.real), round_away(value.imag)))
+    burst = Burst(2, (QPSK, QPSK), 1, 64, (0x1234, 0x4321), samples)
+    positions = [n for n in range(MAX_LENGTH) if config.is_pilot(n)]
+    truth = turning * cmath.exp(2j * math.pi * offset * sum(positions) / len(positions))
+    errors = {}
+    for centroid in (False, True):
+        fitted = run_burst(burst, config, centroid=centroid).fits[0][0]
+        errors[centroid] = abs(complex(*fitted.gbar) - truth) / abs(turning)
+        expect("offset at 5e-4 (centroid %s)" % centroid, abs(fitted.dphi - 8389) <= 8, True)
+    expect("centroid Gbar within 2 %% at 5e-4 (%.4f)" % errors[True], errors[True] <= 0.02, True)
+    expect("frozen Gbar short at 5e-4 (%.4f)" % errors[False], errors[False] >= 0.5, True)
 
     # demapper against regenerator constellations
     for modulation in (QPSK, PSK8, QAM16):
@@ -661,6 +769,7 @@ def show_tables():
     print("TANH", " ".join(str(v) for v in TANH_TABLE))
     print("COS", " ".join(str(v) for v in COS))
     print("SIN", " ".join(str(v) for v in SIN))
+    print("RESTORE", " ".join(str(v) for v in RESTORE))
 
 
 def run_stream(arguments):
@@ -668,7 +777,7 @@ def run_stream(arguments):
     with open(arguments.stream) as handle:
         bursts = parse_stream(handle.readlines())
     for burst in bursts:
-        result = run_burst(burst, config)
+        result = run_burst(burst, config, centroid=arguments.centroid)
         for packet in result.packets:
             for beat in llr_beats(result, packet, arguments.lanes):
                 print("llr", llr_line(beat))
@@ -688,6 +797,7 @@ def main():
     run.add_argument("--pilot", default=hex(DEFAULT_PILOT))
     run.add_argument("--min-energy", default=hex(DEFAULT_MIN_ENERGY))
     run.add_argument("--timeout", default=hex(DEFAULT_TIMEOUT))
+    run.add_argument("--centroid", action="store_true", help="the fit of the estimator ECO")
 
     cordic_command = commands.add_parser("cordic", help="angle of W in 2^16 a turn")
     cordic_command.add_argument("w_i", type=int)
