@@ -139,7 +139,19 @@ CASES = [
         spec(0xD1, 1616, (QAM16, PSK8), 3, (0.0, -6.0), noise_db=-22.0),
         spec(0xD2, 1616, (QPSK, QAM16), 2, (0.0, -3.0)),
     ]),
+
+    # Users turning 5e-4 turns a symbol in opposite directions, where the frozen fit's plain average keeps about
+    # a fifth of a full burst's gain: full bursts in QPSK and 16QAM and a short burst. Only the ECO's bench
+    # runs this case.
+    dict(name="offsets", seed=1111, pilot=(32, 4), min_energy=0x7FE, timeout=0x10000, bursts=[
+        spec(0xE1, 1616, (QPSK, QPSK), 3, (0.0, -6.0), (5e-4, -5e-4)),
+        spec(0xE2, 1616, (QAM16, QAM16), 3, (0.0, -6.0), (-5e-4, 5e-4), noise_db=-25.0),
+        spec(0xE3, 300, (QAM16, QPSK), 3, (0.0, -6.0), (5e-4, -5e-4), noise_db=-25.0),
+    ]),
 ]
+
+# Expectations of each fit, by file-name suffix: the frozen fit of release 1.1 and the estimator ECO's
+FITS = (("", False), ("_eco", True))
 
 
 def build_burst(rng, config, entry):
@@ -174,37 +186,40 @@ def write_case(case):
         raise ValueError("%s: tags repeat" % case["name"])
 
     stream = []
-    results = []
+    bursts = []
     for entry in case["bursts"]:
         burst = build_burst(rng, config, entry)
         stream += [model.stream_line(beat) for beat in burst.stream()]
-        results.append(model.run_burst(burst, config, case.get("withhold", {}).get(entry["tag"])))
+        bursts.append((burst, case.get("withhold", {}).get(entry["tag"])))
 
-    report = []
-    for result in results:
-        report += ["%08x" % word for word in result.report()]
+    os.makedirs(folder, exist_ok=True)
+    write_lines(os.path.join(folder, "bursts.hex"), stream)
+    for suffix, centroid in FITS:
+        results = [model.run_burst(burst, config, withhold, centroid) for burst, withhold in bursts]
+        report = []
+        for result in results:
+            report += ["%08x" % word for word in result.report()]
+        write_lines(os.path.join(folder, "expected_rpt%s.hex" % suffix), report)
 
+        sizes = []
+        for lanes in (1, 2, 3):
+            lines = []
+            packets = 0
+            for result in results:
+                for packet in result.packets:
+                    lines += [model.llr_line(beat) for beat in model.llr_beats(result, packet, lanes)]
+                    packets += 1
+            os.makedirs(os.path.join(folder, "lanes%d" % lanes), exist_ok=True)
+            write_lines(os.path.join(folder, "lanes%d" % lanes, "llr%s.hex" % suffix), lines)
+            write_lines(os.path.join(folder, "lanes%d" % lanes, "count%s.hex" % suffix),
+                        ["%08x" % len(lines), "%08x" % packets])
+            sizes.append(len(lines))
+
+    # Both fits give the same bursts, passes and records, so setup.hex serves both
     parameters = list(case.get("parameters", []))
     setup = [len(stream), pilot, case["min_energy"], case["timeout"], len(results), len(report)] + parameters
     setup += [0] * (SETUP_LINES - len(setup))
-
-    os.makedirs(folder, exist_ok=True)
     write_lines(os.path.join(folder, "setup.hex"), ["%08x" % value for value in setup])
-    write_lines(os.path.join(folder, "bursts.hex"), stream)
-    write_lines(os.path.join(folder, "expected_rpt.hex"), report)
-
-    sizes = []
-    for lanes in (1, 2, 3):
-        lines = []
-        packets = 0
-        for result in results:
-            for packet in result.packets:
-                lines += [model.llr_line(beat) for beat in model.llr_beats(result, packet, lanes)]
-                packets += 1
-        os.makedirs(os.path.join(folder, "lanes%d" % lanes), exist_ok=True)
-        write_lines(os.path.join(folder, "lanes%d" % lanes, "llr.hex"), lines)
-        write_lines(os.path.join(folder, "lanes%d" % lanes, "count.hex"), ["%08x" % len(lines), "%08x" % packets])
-        sizes.append(len(lines))
 
     passes = sum(len(result.packets) for result in results)
     print("%-15s bursts %2d  sample words %6d  packets %3d  LLR beats %d/%d/%d (LANES 1/2/3)"
