@@ -4,6 +4,7 @@
 import argparse
 import cmath
 import math
+import random
 import sys
 
 MAX_LENGTH = 1616
@@ -77,7 +78,7 @@ def sinc(turns):
     return 1.0 if turns == 0 else math.sin(math.pi * turns) / (math.pi * turns)
 
 
-RESTORE = [round_away(2 ** 17 / (CORDIC_GAIN * sinc(i / 128))) for i in range(65)]
+RESTORE = [round_away(2 ** 17 / (CORDIC_GAIN * sinc(i / 128))) for i in range(81)]
 
 
 def tanh_entry(level):
@@ -368,9 +369,53 @@ def fit(gains, centroid=False):
     return Fit(gbar, dphi, phiref, count)
 
 
+def quarter_sums(gains):
+    """Usable count and gain sum of the two inner quarters, A with S <= 4k < 2S and B with 2S <= 4k < 3S."""
+    segments = len(gains)
+    counts = [0, 0]
+    sums = [[0, 0], [0, 0]]
+    for k, g in enumerate(gains):
+        if g[0] == RESERVED:
+            continue
+        if segments <= 4 * k < 2 * segments:
+            q = 0
+        elif 2 * segments <= 4 * k < 3 * segments:
+            q = 1
+        else:
+            continue
+        counts[q] += 1
+        sums[q][0] += g[0]
+        sums[q][1] += g[1]
+    return counts, sums
+
+
+def quarter_cross(sums):
+    """Sign source of the turn from quarter A to quarter B, on each part shifted right by 4 (18 bits)."""
+    a_i, a_q = sums[0][0] >> 4, sums[0][1] >> 4
+    b_i, b_q = sums[1][0] >> 4, sums[1][1] >> 4
+    return a_i * b_q - a_q * b_i
+
+
+def unwrap(a, quarter_counts, quarter_sums_):
+    """a past 0.375 turn takes the side that the inner quarters' turn gives, so it can reach 0.625 turn."""
+    if quarter_counts[0] < 1 or quarter_counts[1] < 1 or abs(a) < UNWRAP_LIMIT:
+        return a
+    cross = quarter_cross(quarter_sums_)
+    if a > 0 and cross < 0:
+        return a - (1 << 16)
+    if a < 0 and cross > 0:
+        return a + (1 << 16)
+    return a
+
+
+UNWRAP_LIMIT = 24576
+SMALL_TURN = 4096
+
+
 def centroid_fit(gains):
     """The ECO's fit: each half's gain sum is vectored, the offset comes from the turn between the two angles,
-    and Gbar is the halves' magnitude, corrected for the turn inside each half, on the phase at the centroid."""
+    unwrapped by the inner quarters, and Gbar is the halves' magnitude, corrected for the turn inside each half,
+    on the phase at the centroid. A small turn or halves far apart in magnitude keep the plain average."""
     counts, sums, index_sums = half_sums(gains)
     count = counts[0] + counts[1]
     if count == 0:
@@ -388,11 +433,26 @@ def centroid_fit(gains):
     a = 0
     dphi = 0
     if counts[0] >= 1 and counts[1] >= 1:
-        a = wrap16(angles[1] - angles[0])
+        quarter_counts, quarter_gains = quarter_sums(gains)
+        a = unwrap(wrap16(angles[1] - angles[0]), quarter_counts, quarter_gains)
         distance = centre_distance(counts, index_sums)
         if distance >= 1:
             rs = (1 << 24) // distance
             dphi = wrap24((a * rs + (1 << 14)) >> 15)
+
+    nbar2 = ((16 * sum_k + 7 * count) * rc + (1 << 15)) >> 16
+    phiref = ((dphi * nbar2) >> 1) % (1 << 24)
+
+    # plain average where the halves' angles or magnitudes say little
+    small = abs(a) < SMALL_TURN
+    apart = (counts[0] >= 1 and counts[1] >= 1
+             and (2 * magnitudes[0] * counts[1] < magnitudes[1] * counts[0]
+                  or 2 * magnitudes[1] * counts[0] < magnitudes[0] * counts[1]))
+    if small or apart:
+        sum_i = sums[0][0] + sums[1][0]
+        sum_q = sums[0][1] + sums[1][1]
+        gbar = (sat16((sum_i * rc + (1 << 15)) >> 16), sat16((sum_q * rc + (1 << 15)) >> 16))
+        return Fit(gbar, dphi, phiref, count)
 
     # phase at the centroid, magnitude restored, and the gain on that phase
     base = angles[0] if counts[0] >= 1 else angles[1]
@@ -400,12 +460,9 @@ def centroid_fit(gains):
     centre = wrap16(base + ((a * share + (1 << 15)) >> 16))
     total = (magnitudes[0] + magnitudes[1]) >> 1
     scaled = (total * RESTORE[(abs(a) + (1 << 8)) >> 9] + (1 << 16)) >> 17
-    magnitude = (scaled * rc + (1 << 14)) >> 15
+    magnitude = min(32767, (scaled * rc + (1 << 14)) >> 15)
     idx = ((centre + (1 << 5)) >> 6) % 1024
     gbar = (sat16((magnitude * COS[idx] + (1 << 13)) >> 14), sat16((magnitude * SIN[idx] + (1 << 13)) >> 14))
-
-    nbar2 = ((16 * sum_k + 7 * count) * rc + (1 << 15)) >> 16
-    phiref = ((dphi * nbar2) >> 1) % (1 << 24)
     return Fit(gbar, dphi, phiref, count)
 
 
@@ -690,6 +747,28 @@ def parse_stream(lines):
 
 # self-test
 
+def weak_user_burst(seed, config):
+    """One-iteration QPSK burst, user 0 at 0 dB and +5e-4 turns a symbol, user 1 at -10 dB and -5e-4, noise
+    at -15 dB, drawn from Python's own generator so that it needs no other package."""
+    draw = random.Random(seed)
+    noise = 10 ** -1.5
+    gains = [cmath.exp(2j * math.pi * draw.random()), 10 ** -0.5 * cmath.exp(2j * math.pi * draw.random())]
+    offsets = (5e-4, -5e-4)
+    seeds = (0x1234, 0x4321)
+    pilots = [pilot_sequence(s, MAX_LENGTH) for s in seeds]
+    samples = []
+    for n in range(MAX_LENGTH):
+        value = complex(draw.gauss(0, math.sqrt(noise / 2)), draw.gauss(0, math.sqrt(noise / 2)))
+        for u in (0, 1):
+            if config.is_pilot(n):
+                symbol = complex(*pilots[u][n]) / 1024
+            else:
+                symbol = complex(draw.choice((-1, 1)), draw.choice((-1, 1))) / math.sqrt(2)
+            value += gains[u] * symbol * cmath.exp(2j * math.pi * offsets[u] * n)
+        samples.append((round_away(2048 * value.real), round_away(2048 * value.imag)))
+    return Burst(1, (QPSK, QPSK), 1, round_away(noise * 2048), seeds, samples)
+
+
 def selftest():
     failures = []
 
@@ -705,7 +784,7 @@ def selftest():
     expect("QPSK first-iteration weight", disturbance(512, gain_power((2048, 0)), 128), 2560)
     expect("seed 0 runs from 1", pilot_sequence(0, 4), pilot_sequence(1, 4))
     expect("cordic quarter turn", abs(cordic((0, 1 << 20)) - 16384) <= 16, True)
-    expect("RESTORE ends", (RESTORE[0], RESTORE[64]), (79594, 125026))
+    expect("RESTORE ends", (RESTORE[0], RESTORE[64], RESTORE[80]), (79594, 125026, 169159))
     magnitude, angle = vector((0, 1 << 20))
     expect("vector quarter turn", abs(angle - 16384) <= 16 and abs(magnitude - 1726753) <= 16, True)
 
@@ -745,6 +824,37 @@ def selftest():
         expect("offset at 5e-4 (centroid %s)" % centroid, abs(fitted.dphi - 8389) <= 8, True)
     expect("centroid Gbar within 2 %% at 5e-4 (%.4f)" % errors[True], errors[True] <= 0.02, True)
     expect("frozen Gbar short at 5e-4 (%.4f)" % errors[False], errors[False] >= 0.5, True)
+
+    # weak user at -10 dB and -5e-4 whose halves turn past half a turn in the first iteration
+    burst = weak_user_burst(13, config)
+    gains = run_burst(burst, config, centroid=True).tracks[0][1]
+    counts, sums, _ = half_sums(gains)
+    turn = wrap16(vector(sums[1])[1] - vector(sums[0])[1])
+    unwrapped = fit(gains, centroid=True)
+    expect("weak user's halves wrap (%d)" % turn, turn >= UNWRAP_LIMIT, True)
+    expect("frozen offset wraps (%d)" % fit(gains).dphi, fit(gains).dphi > 0, True)
+    expect("unwrapped offset (%d)" % unwrapped.dphi, abs(unwrapped.dphi + 8389) <= 3000, True)
+
+    # guards: a small turn, and halves whose magnitudes are far apart, keep the plain average
+    def turning_gains(magnitudes, turn):
+        segments = len(magnitudes)
+        return [(sat16(round_away(r * math.cos(2 * math.pi * turn * k / segments))),
+                 sat16(round_away(r * math.sin(2 * math.pi * turn * k / segments)))) for k, r in enumerate(magnitudes)]
+
+    even = [2000] * 200
+    for turn, plain in ((0.06, True), (0.07, False)):
+        gains = turning_gains(even, 2 * turn)
+        expect("small guard at %g turn" % turn, fit(gains, centroid=True).gbar == fit(gains).gbar, plain)
+    for weak, plain in ((900, True), (1100, False)):
+        gains = turning_gains([2000] * 100 + [weak] * 100, 0.6)
+        expect("apart guard at %d of 2000" % weak, fit(gains, centroid=True).gbar == fit(gains).gbar, plain)
+
+    # a gain beyond 32767 keeps its phase
+    gains = turning_gains([40000] * 200, 0.6)
+    gbar = fit(gains, centroid=True).gbar
+    centre = cmath.exp(2j * math.pi * 0.3 * 199 / 200)
+    expect("clipped M size (%r)" % (gbar,), abs(abs(complex(*gbar)) - 32767) <= 8, True)
+    expect("clipped M phase (%r)" % (gbar,), abs(cmath.phase(complex(*gbar) / centre)) <= 0.02, True)
 
     # demapper against regenerator constellations
     for modulation in (QPSK, PSK8, QAM16):
