@@ -287,40 +287,54 @@ run record.
 Burst gain after the ECO
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-The functional ECO changes only the fit after the last segment gain. The estimation pass keeps exactly the sums
-that it keeps today (cnt_h, SK_h, SG_h.I and SG_h.Q for each user and half), so the segment gains, the tracks, the
-user sums and every port stay as they are. The fit vectors each half's gain sum into a magnitude X_h and an angle
-psi_h. The offset comes from the turn between the two angles, as the frozen fit takes it from the angle of W. Gbar
-is then built from the halves' magnitudes, divided by the count and corrected for the turn inside each half, and
-placed on the phase at the centroid of the usable segments. That centroid is the point that phiref already assumes,
-so the coefficients and everything after the fit are unchanged.
+The functional ECO changes the fit after the last segment gain and adds two sums to each user's pass. Besides
+cnt_h, SK_h and SG_h of each half, the estimation pass sums the usable gains of the two inner quarters: quarter A
+holds segment k where S <= 4k < 2S and quarter B where 2S <= 4k < 3S, so A is the inner half of half 0 and B the
+inner half of half 1. QA and QB are those sums, and cnt_A and cnt_B their counts. The segment gains, the tracks
+and every port stay as they are.
+
+The fit vectors each half's gain sum into a magnitude X_h and an angle psi_h, and the turn a between the two
+angles gives the offset, as the frozen fit takes it from the angle of W. Gbar is then the halves' magnitude,
+divided by the count and corrected for the turn inside each half, on the phase at the centroid of the usable
+segments. That centroid is the point that phiref already assumes, so the coefficients and everything after the
+fit are unchanged.
 
 .. code-block:: text
 
-   cnt = cnt_0 + cnt_1;  SK = SK_0 + SK_1
+   cnt = cnt_0 + cnt_1;  SG = SG_0 + SG_1;  SK = SK_0 + SK_1
    if cnt == 0:  Gbar = (0, 0);  dphi = 0;  phiref = 0
    else:
        rc = floor(2**16 / cnt)
        X_h, psi_h = vector(SG_h)  if cnt_h >= 1  else  (0, 0)        # for h = 0 and 1
        a = 0;  dphi = 0
        if cnt_0 >= 1 and cnt_1 >= 1:
-           a   = wrap16(psi_1 - psi_0)                  # turn between the halves' centres, 2^16 a turn
+           a = wrap16(psi_1 - psi_0)                    # turn between the halves' centres, 2^16 a turn
+           if cnt_A >= 1 and cnt_B >= 1 and |a| >= 24576:
+               cross = (QA.I >> 4) * (QB.Q >> 4) - (QA.Q >> 4) * (QB.I >> 4)
+               if a > 0 and cross < 0:  a = a - 65536
+               if a < 0 and cross > 0:  a = a + 65536
            rc0 = floor(2**16 / cnt_0);  rc1 = floor(2**16 / cnt_1)
            d   = (SK_1 * rc1 - SK_0 * rc0 + 2**11) >> 12
            if d >= 1:
                rs   = floor(2**24 / d)
                dphi = wrap24((a * rs + 2**14) >> 15)
-       base   = psi_0  if cnt_0 >= 1  else  psi_1
-       share  = cnt_1 * rc                              # half 1's part of the usable segments, 2^16 = all
-       psi_c  = wrap16(base + ((a * share + 2**15) >> 16))     # phase at the centroid
-       S      = (X_0 + X_1) >> 1
-       P      = (S * RESTORE[(|a| + 2**8) >> 9] + 2**16) >> 17
-       M      = (P * rc + 2**14) >> 15                 # magnitude of the gain at the centroid
-       idx    = ((psi_c + 2**5) >> 6) mod 1024
-       Gbar.I = sat16((M * COS[idx] + 2**13) >> 14)
-       Gbar.Q = sat16((M * SIN[idx] + 2**13) >> 14)
        nbar2  = ((16 * SK + 7 * cnt) * rc + 2**15) >> 16
        phiref = ((dphi * nbar2) >> 1) mod 2**24
+       small  = |a| < 4096
+       apart  = cnt_0 >= 1 and cnt_1 >= 1 and (2 * X_0 * cnt_1 < X_1 * cnt_0 or 2 * X_1 * cnt_0 < X_0 * cnt_1)
+       if small or apart:                               # the frozen plain average
+           Gbar.I = sat16((SG.I * rc + 2**15) >> 16)
+           Gbar.Q = sat16((SG.Q * rc + 2**15) >> 16)
+       else:
+           base   = psi_0  if cnt_0 >= 1  else  psi_1
+           share  = cnt_1 * rc                          # half 1's part of the usable segments, 2^16 = all
+           psi_c  = wrap16(base + ((a * share + 2**15) >> 16))     # phase at the centroid
+           S      = (X_0 + X_1) >> 1
+           P      = (S * RESTORE[(|a| + 2**8) >> 9] + 2**16) >> 17
+           M      = min(32767, (P * rc + 2**14) >> 15)  # magnitude of the gain at the centroid
+           idx    = ((psi_c + 2**5) >> 6) mod 1024
+           Gbar.I = sat16((M * COS[idx] + 2**13) >> 14)
+           Gbar.Q = sat16((M * SIN[idx] + 2**13) >> 14)
 
    vector(v):                                           # the steps of cordic() without its scaling
        x = v.I;  y = v.Q;  z = 0
@@ -330,52 +344,90 @@ so the coefficients and everything after the fit are unchanged.
            else:       x, y, z = x - (y >> i), y + (x >> i), z - ATAN[i]
        return x, z wrapped to -32768 to 32767
 
-``wrap16`` takes the value modulo 2^16 into -2^15 to 2^15 - 1. The magnitude X_h is the CORDIC's x, about
-K = 1.6468 times the length of SG_h, where K is the product of sqrt(1 + 2^-2i) for i = 0 to 15. d, rs, dphi,
-nbar2 and phiref are formed exactly as in the frozen fit, with a in place of cordic(W). The centroid phase is
-psi_0 plus the fraction cnt_1 / cnt of the turn a, formed from exact integer products with one rounding. With
-one half only, a is 0 and psi_c is that half's angle.
+``wrap16`` takes the value modulo 2^16 into -2^15 to 2^15 - 1, and ``>>`` floors, also for the quarter sums. The
+magnitude X_h is the CORDIC's x, about K = 1.6468 times the length of SG_h, where K is the product of
+sqrt(1 + 2^-2i) for i = 0 to 15. d, rs, dphi, nbar2 and phiref are formed exactly as in the frozen fit, with a in
+place of cordic(W). The centroid phase is psi_0 plus the fraction cnt_1 / cnt of the turn a, formed from exact
+integer products with one rounding. With one half only, a is 0 and the small-turn rule gives the plain average.
 
-The segments of each half spread over about the distance d between the halves' centres, so their gains turn by
-about a inside a half, and each half's sum is short by sinc(a) = sin(pi a) / (pi a), with a in turns. The table
-undoes that loss and the CORDIC gain together:
+Unwrap
+......
 
-* ``RESTORE[i] = round(2**17 / (K * sinc(i / 128)))`` for i = 0 to 64, with sinc(0) = 1 (79594 at i = 0,
-  106154 at 52 and 125026 at 64).
+The angle difference of the halves is only known modulo one turn. A weak user's noisy half angles can put a true
+turn of just over half a turn on the other side, and dphi and Gbar's phase are then inverted. The inner quarters'
+centres lie about half the halves' distance apart, so their turn b is about a / 2 and stays well inside half a
+turn. When |a| is at least 0.375 turn, we take the sign of b from the cross product of QA and QB and move a by one
+turn where the signs disagree. a then lies between -40960 and 40960 (0.625 turn) and needs 17 bits. A cross of 0
+leaves a as it is. The quarter sums are shifted right by 4 before the products, so that each operand fits 18
+bits. Only the sign is used, and the model forms the same truncated products.
 
-Taking a to the nearest 1/128 turn costs at most 0.8 % of M, at half a turn. The RTL stores the table in any
-form as long as every entry is equal.
+Guards
+......
+
+At small turns the half angles carry little information and their noise makes Gbar worse than the plain average,
+so below 1/16 turn (|a| < 4096) the fit keeps the frozen plain average. The same holds when the halves' mean
+magnitudes differ by more than a factor of two (X_h / cnt_h against the other half's), which happens for a weak
+user or a nearly empty half, and when one half sum is (0, 0) with usable segments, whose angle means nothing.
+dphi and phiref are always formed from a, guarded or not.
+
+RESTORE and the clip
+....................
+
+Each half's segments spread over about the distance d between the halves' centres, so their gains turn by about a
+inside a half, and each half's sum is short by sinc(a) = sin(pi a) / (pi a), with a in turns. The table undoes
+that loss and the CORDIC gain together:
+
+* ``RESTORE[i] = round(2**17 / (K * sinc(i / 128)))`` for i = 0 to 80, with sinc(0) = 1 (79594 at i = 0, 106154
+  at 52, 125026 at 64 and 169159 at 80).
+
+Taking a to the nearest 1/128 turn costs at most 1.1 % of M, at 0.625 turn. The RTL stores the table in any form as
+long as every entry is equal. A gain near full scale can be up to 46341 in size (both parts at 32767), so M can
+pass 32767. M is clipped there, so that Gbar keeps its phase where saturating each part on its own would turn it.
 
 For example, the model's self-test burst at 5e-4 turns a symbol (N = 1616, pilots only, true gain (1448, 1448),
 that is 2048 at 45 degrees) gives cnt_0 = 26 and cnt_1 = 25, X_0 = 65798 at psi_0 = 21354 and X_1 = 64852 at
-psi_1 = -17452. Then a = 26730 (0.408 turn), share = 25 * 1285 = 32125, psi_c = -31079, S = 65325,
-RESTORE[52] = 106154, P = 52906, M = 2075 and Gbar = (-2049, -330). The true gain at the pilots' mean position
-(symbol 801.5) is (-2021, -330), and the frozen fit gives (-438, -72).
+psi_1 = -17452. Then a = 26730 (0.408 turn), above the unwrap threshold, and the quarters agree, so a stays.
+share = 25 * 1285 = 32125, psi_c = -31079, S = 65325, RESTORE[52] = 106154, P = 52906, M = 2075 and
+Gbar = (-2049, -330). The true gain at the pilots' mean position (symbol 801.5) is (-2021, -330), and the frozen
+fit gives (-438, -72).
 
 Widths
 ......
 
-The bounds follow from a half holding at most 101 usable segments (S <= 202) and every usable gain part lying in
--32767 to 32767. Products are formed on the fit multiplier (24-bit signed by 18-bit signed, 42-bit product).
+The bounds follow from a half holding at most 101 usable segments and an inner quarter at most 51 (S <= 202), and
+every usable gain part lying in -32767 to 32767. Products are formed on the fit multiplier, which is widened to
+24-bit signed by 19-bit signed (43-bit product) for RESTORE entries above 2^17.
 
 ===================  ===============  =======================================================================
 value                width            bound
 ===================  ===============  =======================================================================
 SG_h.I, SG_h.Q       23 signed        at most 101 * 32767 = 3,309,467 in size
+QA, QB parts         22 signed        at most 51 * 32767 = 1,671,117 in size
+quarter operands     18 signed        a part shifted right by 4, at most 104,445 in size
+cross products       36 signed        each below 1.1e10 in size, compared rather than subtracted
 X_h                  23 unsigned      at most 7,707,321 (both parts of SG_h at 3,309,467), and so are x and
                                       the size of y at every CORDIC step, held in 24 signed bits
+X_h * cnt_h'         30 unsigned      at most 7,707,321 * 101, and twice that fits 31 bits
+a                    17 signed        -40960 to 40960 after the unwrap, |a| in 17 bits unsigned
 X_0 + X_1            24 unsigned      at most 15,414,642
-S                    23 unsigned      at most 7,707,321, so it fits the multiplier's 24-bit signed operand
-RESTORE[i]           17 unsigned      79594 to 125026
-S * RESTORE          40 unsigned      at most 9.64e11
-P                    23 unsigned      at most 7,351,803
+S                    23 unsigned      at most 7,707,321
+RESTORE[i]           18 unsigned      79594 to 169159
+S * RESTORE          41 unsigned      at most 1.31e12
+P                    23 unsigned      held at 2^23 - 1 where it would be larger, see below
 share                17 unsigned      at most cnt * floor(2^16 / cnt) <= 65536
-a * share            32 signed        at most 2^31 in size
-psi_c                16               modulo 2^16; only ((psi_c + 32) >> 6) mod 1024 is kept
-P * rc               32 unsigned      below 72,800 * 2^15 < 2^32
-M                    17 unsigned      below 46341 * K * 125026 / 2^17 = 72,792 plus rounding
-M * COS, M * SIN     32 signed        below 72,800 * 16384 < 2^31
+a * share            33 signed        at most 40960 * 65536 in size, only the low 16 bits of the rounded
+                                      result are kept
+psi_c                16               modulo 2^16, only ((psi_c + 32) >> 6) mod 1024 is kept
+P * rc               40 unsigned      below 2^23 * 2^16
+M                    15 unsigned      at most 32767
+M * COS, M * SIN     32 signed        at most 32767 * 16384 in size
+SG * rc              41 signed        as in the frozen fit
 ===================  ===============  =======================================================================
+
+P can reach 9.95e6 (S at its bound and RESTORE[80]), which is past the 24-bit signed operand. The RTL holds it at
+2^23 - 1 instead. This changes no output, because any P from 2^22 on gives M = 32767 (rc is at least 324). The RTL
+also takes COS and SIN times four and rounds the centroid gain by 2^16, so that both forms of Gbar share one
+rounding and saturation. (4 * M * COS + 2^15) >> 16 equals (M * COS + 2^13) >> 14 exactly.
 
 Schedule
 ........
@@ -383,37 +435,45 @@ Schedule
 The fit runs on the frozen fit's resources: the count divider, the span divider, gain lane 0 for the distance
 products and the fit multiplier, whose W products are gone. A second CORDIC is added, so that each half has its
 own, and the CORDIC gives its x as the magnitude and loses its normalising shift, since a half sum already fits
-its width. A start loads the folded vector, eight clocks make two steps each, and the results can be read from
-the ninth clock after the start until the clock in which the next start loads. A second sine table gives COS and
-SIN at idx.
+its width. A CORDIC start loads the folded vector, eight clocks make two steps each, and the results can be read
+from the ninth clock after the start until the clock in which the next start loads. The second sine table is
+combinational: COS and SIN of centre_index reach the multiplier's operand register in the same clock, so a Gbar
+product can start in the step after centre_index is written.
 
-Step 0 is the clock after user 1's last gain entry. A product named at step s takes its operands at the end of s
-and writes its rounded result at the end of s + 2, so it can be used from step s + 3. A count reciprocal can be
-used from the fourth step after its start and an offset reciprocal from the sixth, each until the end of the
-divider's next start.
+Step 0 is the clock after user 1's last gain entry, when every sum of the pass is final. A product named at step s
+takes its operands at the end of s and writes its rounded result at the end of s + 2, so it can be used from step
+s + 3. A count reciprocal can be used from the fourth step after its start and an offset reciprocal from the sixth,
+each until the end of the divider's next start. The distance is one register: it is set to 2048 - SK_0 * rc0 from
+lane 0's product, which is then completed by adding SK_1 * rc1, and d is its bits 31 to 12.
 
 ====  ========================================================================================================
 step  actions
 ====  ========================================================================================================
-0     CORDICs start on user 0's half sums; count divider on cnt_0 of user 0
+0     CORDICs start on user 0's half sums; count divider on cnt_0 of user 0; first cross product of user 0
+      (QA.I * QB.Q)
+1     second cross product of user 0 (QA.Q * QB.I)
+2     first cross product of user 1
+3     second cross product of user 1; user 0's cross sign set at the end of the step
 4     count divider on cnt_1 of user 0; lane forms SK_0 * rc0 of user 0
-6     distance set to 2048 - SK_0 * rc0
+5     user 1's cross sign set
+6     distance set for user 0
 8     count divider on cnt of user 0; lane forms SK_1 * rc1 of user 0
-9     user 0's CORDIC results taken (a, base, S); CORDICs start on user 1's half sums
-10    distance completed; P of user 0
-11    span divider on d of user 0
+9     user 0's CORDIC results taken (a unwrapped, base, X_0, X_1, the small-turn guard); CORDICs start on
+      user 1's half sums
+10    distance completed for user 0; P of user 0
+11    span divider on d of user 0; X_0 * cnt_1 of user 0
 12    count divider on cnt_0 of user 1; user 0's rc held; share of user 0
 13    M of user 0
-14    nbar2 of user 0
+14    X_1 * cnt_0 of user 0, whose result at the end of step 16 sets user 0's guard on halves apart
 15    psi_c of user 0
-16    count divider on cnt_1 of user 1; lane forms SK_0 * rc0 of user 1
+16    count divider on cnt_1 of user 1; lane forms SK_0 * rc0 of user 1; nbar2 of user 0
 17    dphi of user 0
 18    Gbar.I of user 0; user 1's CORDIC results taken; distance set for user 1
 19    Gbar.Q of user 0
 20    count divider on cnt of user 1; lane forms SK_1 * rc1 of user 1; P of user 1
 21    phiref of user 0
-22    distance completed
-23    span divider on d of user 1
+22    distance completed for user 1; X_0 * cnt_1 of user 1
+23    span divider on d of user 1; X_1 * cnt_0 of user 1
 24    share of user 1
 25    M of user 1
 26    nbar2 of user 1
@@ -424,19 +484,19 @@ step  actions
 32    phiref of user 1, written at the end of step 34 (the last step)
 ====  ========================================================================================================
 
-The last step stays at 34, so the fit ends 35 clocks after the last gain entry, as in the frozen design. The
-feeder registers the first cancellation group's fit values at the earliest five clocks after that last write,
-when the last segment waits three clocks for the gain datapath at one or two lanes, and eight clocks after it
-when it does not. At three lanes it is eight to ten clocks. These gaps were measured on an instrumented copy of the
-frozen RTL in every bench run at LANES = 1, 2 and 3, and they leave four clocks unused. The path that sets step 34
-is user 1's offset: its half counts take the divider at steps 12 and 16, so its offset reciprocal is ready at step
-29.
+The Gbar products of a guarded user take SG and rc in place of M and COS or SIN. The last step stays at 34, so the
+fit ends 35 clocks after the last gain entry, as in the frozen design. The feeder registers the first
+cancellation group's fit values at the earliest five clocks after that last write, when the last segment waits
+three clocks for the gain datapath at one or two lanes, and eight clocks after it when it does not. At three lanes
+it is eight to ten clocks. These gaps were measured on an instrumented copy of the frozen RTL in every bench run at
+LANES = 1, 2 and 3, and they leave four clocks unused. The path that sets step 34 is user 1's offset: its half
+counts take the divider at steps 12 and 16, so its offset reciprocal is ready at step 29.
 
 Registers that change
 .....................
 
-Only the estimator's fit datapath changes. The register map, the report words, the latency and T_TURN = 60 are
-unchanged.
+Only the estimator's pass sums and fit datapath change. The register map, the report words, the latency, the
+iteration's clocks and T_TURN = 60 are unchanged.
 
 =======================================  ====================================================================
 registers                                change
@@ -445,32 +505,36 @@ registers                                change
 CORDIC ``shift`` (5 bits)                removed, as is the normalising shift itself
 CORDIC ``x``, ``y``                      24 bits each, from 23
 second CORDIC (68 bits)                  added, for half 1
-``angle_difference``, ``centre_base``    added, 16 bits each: a and the angle that psi_c starts from
-``magnitude_sum``                        added, 23 bits: S
+quarter sums and flags, per user         added, 4 x 22 bits and two flags that a quarter holds a usable
+                                         segment (90 bits a user, 180 in all), because only cnt_A >= 1 and
+                                         cnt_B >= 1 are used
+``cross_first``, ``balance_first``       added, 36 and 30 bits: the first product of the cross and of the
+                                         magnitude balance
+quarter turn signs, guards               added, 2 bits a user for the cross sign and 1 for the guard (6)
+``angle_difference``, ``centre_base``    added, 17 and 16 bits: a and the angle that psi_c starts from
+``magnitude_0``, ``magnitude_1``         added, 23 bits each: X_0 and X_1, from which S is formed at the
+                                         multiplier's operand
 ``held_reciprocal``                      added, 17 bits: rc of user 0, needed after the divider moves on
-``scaled_value``, ``share_value``,       added, 23, 17 and 17 bits: P, share and M
+``scaled_value``, ``share_value``,       added, 23, 17 and 15 bits: P, share and M
 ``magnitude_value``
 ``centre_index``                         added, 10 bits: the sine table index of psi_c
-multiplier result kinds                  4 bits each in three stages, from 3
+fit multiplier                           b operand 19 bits and product 43, from 18 and 42
+multiplier result kinds                  4 bits each in three stages, from 3, and operand selects 4 bits each
+                                         from 3
 schedule controls                        four 1-bit controls added for the CORDIC starts and results and the
                                          held reciprocal
 =======================================  ====================================================================
 
-That adds 211 flops and removes 106, 110 in all with the widened ones.
+That adds 487 flops and removes 106, 388 in all with the widened ones.
 
 What the ECO leaves
 ...................
 
-The offset fit still wraps when the turn between the halves' centres passes half a turn, which is about 6.2e-4
-turns a symbol on a full burst, so 1e-3 stays outside the range. Removing the wrap needs quarter sums, whose
-neighbouring centres turn by half as much. That doubles the fit sums of each user's pass (two more sets of count,
-index sum and gain sum, about 134 flops a user) and needs four vectorings a user. On the two CORDICs of this ECO
-the eight vectorings alone would take 36 clocks, past step 34. With four CORDICs the angles would be ready at steps
-9 and 18 as here, but the centroid phase would then need the offset reciprocal first, because the centroid lies
-between the outer quarters' centres at a fraction of their distance. On one count divider, user 1's last result
-would then be written at about step 38, which is the last step that the measured gaps allow. This estimate comes
-from the same scheduling rules and was not built. The ECO stops at the halves, because they keep the pass, its sums
-and the user module exactly as they are and end at step 34.
+The ECO's offset range is taken from the run record of its offset study. It stops at 5e-4 turns a symbol. At 1e-3
+the gains turn by about 0.8 turn inside a half, so sinc(0.8) = 0.23 and the segments of a half nearly cancel in
+its sum. The half angles are then mostly noise, and the unwrap threshold cannot see the wrap. A fit from the
+quarters' or eighths' own angles would be needed, with four or eight vectorings a user and their sums kept in the
+pass, a larger change than this ECO.
 
 Regenerator
 -----------
@@ -564,8 +628,8 @@ presented:
 
 At two lanes and N = 1616, G = 808 and an iteration takes 1685 clocks, against the limit of 1700. One lane takes
 3301, half the rate, which the requirements accept for one lane. The turnaround covers the drain of the lanes (8 clocks to the estimator), the last segment gain
-(3), the fit (about 40 for the reciprocals, the distance, the offset division and the products, with the 16-step
-CORDIC beside them) and the coefficient look-ahead (three track words and the smoothing), with a little margin.
+(3), the fit (35 clocks from the last gain entry to the last result, for the reciprocals, the distance, the
+offset division and the products, with the CORDIC beside them) and the coefficient look-ahead (three track words and the smoothing), with a little margin.
 
 Memories
 --------
