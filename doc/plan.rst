@@ -280,9 +280,11 @@ ratios of the bench cases and in all three modulations (run record Estimator off
 weaker user loses up to 0.043 (QPSK at 0 and -4 dB, 0.115 to 0.158). At 5e-4 the weaker user fails at every power
 ratio and a user alone loses bits in 8PSK and 16QAM, and at 1e-3 the offset fit wraps. The figures hold for full
 bursts only, since shorter ones were not run. Widening the range needs a fit that turns the halves' gain sums back
-to the centroid before adding them, an RTL change after the freeze (review item R29, open). That fit is the
-estimator's functional ECO (Burst gain after the ECO), and the offset range with the ECO will be taken from its own
-run record.
+to the centroid before adding them, an RTL change after the freeze (review item R29). That fit is the
+estimator's functional ECO (Burst gain after the ECO). The ECO'd levels are specified for offsets of up to 5e-4
+turns a symbol, from the same criterion on the same draws and on a second seed (run record Estimator ECO offset
+range, 30 bursts a point on each seed): the largest rise at 5e-4 is 0.016 over both seeds, and 0.026 on the second
+seed alone, for the weaker QPSK user at -10 dB, whose offset fit is the limit.
 
 Burst gain after the ECO
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -530,11 +532,11 @@ That adds 487 flops and removes 106, 388 in all with the widened ones.
 What the ECO leaves
 ...................
 
-The ECO's offset range is taken from the run record of its offset study. It stops at 5e-4 turns a symbol. At 1e-3
-the gains turn by about 0.8 turn inside a half, so sinc(0.8) = 0.23 and the segments of a half nearly cancel in
-its sum. The half angles are then mostly noise, and the unwrap threshold cannot see the wrap. A fit from the
-quarters' or eighths' own angles would be needed, with four or eight vectorings a user and their sums kept in the
-pass, a larger change than this ECO.
+The ECO's offset range is taken from the run record of its offset study (Estimator ECO offset range). It stops at
+5e-4 turns a symbol. At 1e-3 the gains turn by about 0.8 turn inside a half, so sinc(0.8) = 0.23 and the segments
+of a half nearly cancel in its sum. The turn between the halves reads as about -0.2 turn, below the unwrap's
+threshold, and the fit aliases to about -2.2e-4. A fit from the quarters' or eighths' own angles would be needed,
+with four or eight vectorings a user and their sums kept in the pass, a larger change than this ECO.
 
 Regenerator
 -----------
