@@ -6,7 +6,11 @@ through it and reported the faults it could show. The table keeps each failing c
 changed (or why nothing was), and the test or run that covers it. R25 to R28 come from a second reading of the
 plan and the requirements, in which nothing was run. R29 to R35 come from a third review, after the estimator,
 turnaround, lane count and floorplan changed, which read only the requirements and the plan. R36 to R40 are findings from a
-reading of the routed design and its records after both levels first passed the whole sign-off run.
+reading of the routed design and its records after both levels first passed the whole sign-off run. R43 to R50
+come from a review of the estimator ECO's first plan (Burst gain after the ECO), which read only the requirements
+and the specification with that section and worked its cases through the reference model: the largest offset on
+the shortest burst, the wrap, a first iteration on pilots alone, saturation of the turned sums, a reset in
+mid-burst and a configuration change between bursts. The second version of that section answers them.
 Bench runs are those of the top-level testbench (``make bench``), named by
 their ``+test`` value.
 
@@ -161,8 +165,8 @@ their ``+test`` value.
    * - R29
      - serious
      - N = 1616, offset 4.6e-4 turns a symbol: Gbar is the plain average of gains that turn along the burst, so its magnitude is 0.30 of the true gain; in the first iteration most segments take Gbar, 16QAM inner bits take the wrong sign without noise, and 70 % of the other user stays
-     - none yet: the fit should rotate partial gain sums back to the centroid before adding them; the RTL is frozen, so this is a later functional ECO. The specification limits offsets to 1e-4 turns a symbol (Estimator, Offset range). In the reference model, at the bench's power ratios and in all three modulations, no user's bit error rate after three iterations rises by more than 0.02 at 1e-4; at 2e-4 the weaker user loses up to 0.043, at 5e-4 it fails at every power ratio, and at 1e-3 the offset fit wraps
-     - open; runs/estimator_range (full bursts, 30 a point, offsets 0 to 1e-3); the README states the range
+     - release 1.1 limits offsets to 1e-4 turns a symbol (Estimator, Offset range): at 2e-4 the weaker user loses up to 0.043, at 5e-4 it fails at every power ratio, and at 1e-3 the offset fit wraps. The estimator's functional ECO (Burst gain after the ECO) vectors the halves' gain sums, takes Gbar from their magnitude restored for the turn inside a half on the phase at the centroid, and unwraps the turn from the inner quarters. With it the largest rise at 5e-4 is 0.016 over two seeds of 30 bursts a point (0.026 on the second seed alone, weak QPSK user at -10 dB, whose offset fit is the limit), and no zero-offset figure lies above the frozen one's interval. At 1e-3 the fit still aliases, so the ECO'd range is 5e-4
+     - closed in the model and the patched RTL by runs/estimator_eco_range (frozen and ECO fits on the same draws, seeds 29 and 31) and the ECO bench's offsets run; open on the layout until the ECO'd levels pass sign-off; runs/estimator_range for release 1.1
    * - R30
      - serious as written
      - one lane, five-tap smoothing: reading a track two segments ahead leaves G[k+2] missing when segment k's gain is formed
@@ -229,3 +233,48 @@ their ``+test`` value.
      - the hand-off views of release 1.1 were timed on the plain extraction at both corners, while sign-off scales its capacitance by 1.12 at slow and 0.88 at fast, so the slow timing model gave output ports up to 0.30 ns more setup slack than sign-off (``ahb_hrdata[0]``), and the fast model up to 0.07 ns more hold slack
      - the views stage writes a SPEF for each corner with the factors that the ECO stage uses, and times each model with its own; the layout is unchanged
      - runs/views_readback (model within 0.008 ns of the block, whose worst slacks now equal the flow's own)
+   * - R43
+     - serious
+     - ECO plan, first version: at 5e-4 a -10 dB user's measured turn between the halves passes half a turn in some bursts (about 6 in 100 first-iteration fits of QPSK), so a wraps and Gbar and the offset come out inverted
+     - the pass also sums the two inner quarters, and a turn past 0.375 turn takes the side that the quarters' cross product gives, so a reaches 0.625 turn (RESTORE to index 80)
+     - model self-test (a wrapped -10 dB burst that the unwrap turns back); ECO bench run offsets (bursts 0xE6 and 0xE9, whose fits take the unwrap, and a copy of the RTL without the unwrap fails it); runs/estimator_eco_range (5e-4 without the unwrap: 0.018 and 0.038, with it 0.016 and 0.026)
+   * - R44
+     - moderate
+     - at zero and small offsets the half angles of a weak user or a near-empty half are noisy, so Gbar from them is worse than the plain average; an all-zero half sum has no angle
+     - Gbar falls back to the frozen plain average when abs(a) is below 1/16 turn (one empty half included) or when the halves' magnitudes per segment differ by more than a factor of two (a zero half included)
+     - model self-test (each guard and a case on the other side of each limit); of the 328 fits of the ECO bench's cases 231 take the small guard and 13 the apart guard, and a copy of the RTL without the apart guard fails runs lengths and offsets; runs/estimator_eco_range (zero offset: no figure above the frozen interval)
+   * - R45
+     - moderate
+     - RESTORE assumes that a half's usable segments spread evenly; with usable segments clustered at one end of a half the restore over-corrects by up to 1.57 times
+     - none: the pilots are periodic, so in the first iteration a half's usable segments spread evenly, and in later ones data segments fill it; the apart guard catches a half that is nearly empty. Clusters from fades or a MIN_ENERGY near the signal level were not studied
+     - listed; runs/estimator_eco_range covers periodic pilots only
+   * - R46
+     - minor
+     - the distance of the halves' centres and nbar2 take each segment's centre at 8k + 3.5, also for the last, shorter segment
+     - none: inherited unchanged from the frozen fit, and the same in model and RTL
+     - every bench run compares the LLRs and reports that follow from the fit with the model
+   * - R47
+     - minor
+     - without the normalising shift the CORDIC's angle of a small half sum is coarse
+     - the small guard takes the plain average for turns below 1/16 turn; the half sums of a usable user are far above the CORDIC's resolution
+     - model self-test; runs/estimator_eco_range (zero offset)
+   * - R48
+     - minor
+     - a = -32768 is reachable, and the width of abs(a) was not given
+     - the specification gives a as 17 bits signed after the unwrap and abs(a) up to 40960
+     - specification, widths table; ECO bench run offsets
+   * - R49
+     - minor
+     - a large gain can saturate each part of Gbar on its own, which turns its phase
+     - M is clipped to 32767 before the sine table, so the phase is kept
+     - model self-test (M clip); ECO bench run offsets (burst 0xE9, a 24 dB user whose M is clipped; a copy of the RTL without the clip fails it)
+   * - R50
+     - minor
+     - the schedule's rows "distance set" and "distance completed" and the second sine table's latency were not defined, and the cycle budget still said about 40 clocks
+     - the specification's second version defines every row, gives the sine table no latency, and the budget as 35 clocks
+     - specification; every ECO bench run at one, two and three lanes keeps the frozen iteration clocks and latency
+   * - R51
+     - moderate
+     - ECO, second version, found on the bench's burst 0xE6 (QPSK user at -10 dB under a 0 dB user, -5e-4 turns a symbol, picked so that its halves wrap): the second pass reads the turn as +0.370 turn, just below the unwrap's threshold of 0.375 turn, so that pass's offset takes the wrong sign, and the last pass makes 22.9 % errors against 5.1 % at zero offset
+     - none in this ECO: a lower threshold would unwrap true turns near 0.3 turn on a noisy quarter cross product. The range is stated for the criterion's mean over random bursts, which the study meets at 5e-4 (0.016 over 60 bursts a point); single weak-user bursts near the threshold can fail
+     - listed; ECO bench run offsets prints the burst's counts (rise 179 per mille, kept out of the pooled figure because the burst was picked); runs/estimator_eco_range
