@@ -22,7 +22,8 @@ def spec(tag, length, modulations, iterations, powers_db=(0.0, -3.0), offsets=(4
          **options):
     """One burst: user powers in dB, offsets in turns a symbol, complex noise variance in dB. Options: phases
     (radians, drawn when absent), seeds (pilot seeds, drawn when absent), noise_field (header N0 instead of the
-    true variance), extra (samples beyond 1616), gains (complex gains instead of powers and phases)."""
+    true variance), extra (samples beyond 1616), gains (complex gains instead of powers and phases), draw (the
+    seed of the burst's own generator, where the case's would move it whenever a burst is added before it)."""
     burst = dict(tag=tag, length=length, modulations=modulations, iterations=iterations, powers_db=powers_db,
                  offsets=offsets, noise_db=noise_db)
     burst.update(options)
@@ -35,6 +36,10 @@ def spec(tag, length, modulations, iterations, powers_db=(0.0, -3.0), offsets=(4
 #   extrinsics  6 tag of the burst whose extrinsics stop, 7 the iteration whose extrinsics are withheld (the
 #               burst then times out with that many plus one iterations done), 8 a tag that no burst uses
 #   resets      6 bursts sent after each reset, 7 resets in the run
+#
+# A case with twins=True follows every burst with the same draw at zero offset, tagged tag | 0x10, and writes
+# the bits that both sent to bits.hex. A user at -60 dB or below is absent and is left out of the bench's figure.
+ABSENT_DB = -60.0
 CASES = [
     # Full bursts back to back with sparse pilots (8 in 64), 12 iterations in all, so that two bursts
     # iterate while the third fills and the fourth waits for a slot.
@@ -143,10 +148,23 @@ CASES = [
     # Users turning 5e-4 turns a symbol in opposite directions, where the frozen fit's plain average keeps about
     # a fifth of a full burst's gain: full bursts in QPSK and 16QAM and a short burst. Only the ECO's bench
     # runs this case.
-    dict(name="offsets", seed=1111, pilot=(32, 4), min_energy=0x7FE, timeout=0x10000, bursts=[
+    #
+    # Every burst is followed by its zero-offset twin, and the bench counts the bit errors of both. 0xE4 to 0xE9
+    # each make the model's fit take one rule, and the draws of 0xE5 to 0xE9 were picked for it: the burst of one
+    # symbol (all pilot, no usable segment), the shortest one with a usable segment in each half on pilots alone
+    # (36), a weak user whose halves wrap and are unwrapped (RESTORE read past index 64), an absent user whose
+    # halves are apart, a single iteration on pilots alone, and a user at 24 dB whose segment gains reach full
+    # scale and whose M is clipped. Because they were picked, these six are no fair sample of bursts.
+    dict(name="offsets", seed=1111, pilot=(32, 4), min_energy=0x7FE, timeout=0x10000, twins=True, bursts=[
         spec(0xE1, 1616, (QPSK, QPSK), 3, (0.0, -6.0), (5e-4, -5e-4)),
         spec(0xE2, 1616, (QAM16, QAM16), 3, (0.0, -6.0), (-5e-4, 5e-4), noise_db=-25.0),
         spec(0xE3, 300, (QAM16, QPSK), 3, (0.0, -6.0), (5e-4, -5e-4), noise_db=-25.0),
+        spec(0xE4, 1, (QPSK, QPSK), 1, (0.0, -6.0), (5e-4, -5e-4)),
+        spec(0xE5, 36, (QPSK, QAM16), 3, (0.0, -6.0), (5e-4, -5e-4), draw=1105),
+        spec(0xE6, 1616, (QPSK, QPSK), 3, (0.0, -10.0), (5e-4, -5e-4), draw=1104),
+        spec(0xE7, 400, (QPSK, QAM16), 2, (0.0, -80.0), (5e-4, -5e-4), noise_db=-20.0, draw=1202),
+        spec(0xE8, 1616, (PSK8, QPSK), 1, (0.0, -6.0), (5e-4, -5e-4), noise_db=-20.0, draw=1106),
+        spec(0xE9, 1616, (QPSK, QPSK), 2, (24.0, -6.0), (5e-4, -5e-4), noise_db=0.0, draw=1301),
     ]),
 ]
 
@@ -163,10 +181,86 @@ def build_burst(rng, config, entry):
     links = [channel.Link(g, offset, modulation)
              for g, offset, modulation in zip(gains, entry["offsets"], entry["modulations"])]
     noise = 10.0 ** (entry["noise_db"] / 10.0)
-    burst, _ = channel.make_burst(rng, entry["tag"], entry["length"], links, noise, config, entry["iterations"],
-                                  seeds=entry.get("seeds"), noise_field=entry.get("noise_field"),
-                                  extra=entry.get("extra", 0))
-    return burst
+    return channel.make_burst(rng, entry["tag"], entry["length"], links, noise, config, entry["iterations"],
+                              seeds=entry.get("seeds"), noise_field=entry.get("noise_field"),
+                              extra=entry.get("extra", 0))
+
+
+def drawn_bursts(rng, config, entry, twins):
+    """The burst, and its zero-offset twin from the same draw where the case has twins, with the sent bits."""
+    if "draw" in entry:
+        rng = np.random.default_rng(entry["draw"])
+    if not twins:
+        return [build_burst(rng, config, entry)]
+    start = rng.bit_generator.state
+    drawn = [build_burst(rng, config, entry)]
+    after = rng.bit_generator.state
+    rng.bit_generator.state = start
+    twin = dict(entry, tag=entry["tag"] | 0x10, offsets=(0.0, 0.0))
+    drawn.append(build_burst(rng, config, twin))
+    if rng.bit_generator.state != after:
+        raise ValueError("tag %#x: the twin took another draw" % entry["tag"])
+    return drawn
+
+
+def bit_lines(burst, sent, twin_tag, entry):
+    """The burst's line of bits.hex ({1, data symbols, users judged, tag, twin's tag}) and a line per data
+    symbol, user 1's bits in 7:4 and user 0's in 3:0."""
+    data = len(sent[0])
+    judged = sum(1 << u for u, power in enumerate(entry["powers_db"]) if power > ABSENT_DB)
+    lines = ["%08x" % ((1 << 31) | (data << 20) | (judged << 16) | (burst.tag << 8) | twin_tag)]
+    for index in range(data):
+        value = 0
+        for u in (0, 1):
+            for b, bit in enumerate(sent[u][index]):
+                value |= int(bit) << (4 * u + b)
+        lines.append("%08x" % value)
+    return lines
+
+
+# Rules of the ECO's fit that one user's pass takes, from the model's own steps
+PATHS = ("centroid gain", "unwrap", "RESTORE past 64", "small guard", "apart guard", "M clip", "one half empty",
+         "no usable segment", "gain at full scale")
+
+
+def fit_paths(gains):
+    counts, sums, _ = model.half_sums(gains)
+    count = counts[0] + counts[1]
+    if count == 0:
+        return {"no usable segment"}
+    paths = set()
+    if any(g[0] != model.RESERVED and 32767 in (abs(g[0]), abs(g[1])) for g in gains):
+        paths.add("gain at full scale")
+    magnitudes = [0, 0]
+    angles = [0, 0]
+    for h in (0, 1):
+        if counts[h] >= 1:
+            magnitudes[h], angles[h] = model.vector(sums[h])
+    a = 0
+    apart = False
+    if counts[0] >= 1 and counts[1] >= 1:
+        wrapped = model.wrap16(angles[1] - angles[0])
+        a = model.unwrap(wrapped, *model.quarter_sums(gains))
+        if a != wrapped:
+            paths.add("unwrap")
+        apart = (2 * magnitudes[0] * counts[1] < magnitudes[1] * counts[0]
+                 or 2 * magnitudes[1] * counts[0] < magnitudes[0] * counts[1])
+        if apart:
+            paths.add("apart guard")
+    else:
+        paths.add("one half empty")
+    if abs(a) < model.SMALL_TURN:
+        paths.add("small guard")
+    if abs(a) >= model.SMALL_TURN and not apart:
+        paths.add("centroid gain")
+        index = (abs(a) + (1 << 8)) >> 9
+        if index > 64:
+            paths.add("RESTORE past 64")
+        rc = (1 << 16) // count
+        scaled = ((magnitudes[0] + magnitudes[1]) >> 1) * model.RESTORE[index]
+        if ((((scaled + (1 << 16)) >> 17) * rc + (1 << 14)) >> 15) > 32767:
+            paths.add("M clip")
+    return paths
 
 
 def write_lines(path, lines):
@@ -185,17 +279,33 @@ def write_case(case):
     if len(set(tags)) != len(tags):
         raise ValueError("%s: tags repeat" % case["name"])
 
+    twins = case.get("twins", False)
     stream = []
     bursts = []
+    bits = []
     for entry in case["bursts"]:
-        burst = build_burst(rng, config, entry)
-        stream += [model.stream_line(beat) for beat in burst.stream()]
-        bursts.append((burst, case.get("withhold", {}).get(entry["tag"])))
+        drawn = drawn_bursts(rng, config, entry, twins)
+        for burst, sent in drawn:
+            stream += [model.stream_line(beat) for beat in burst.stream()]
+            bursts.append((burst, case.get("withhold", {}).get(burst.tag)))
+            if twins:
+                bits += bit_lines(burst, sent, drawn[-1][0].tag, entry)
 
     os.makedirs(folder, exist_ok=True)
     write_lines(os.path.join(folder, "bursts.hex"), stream)
+    if twins:
+        write_lines(os.path.join(folder, "bits.hex"), bits)
     for suffix, centroid in FITS:
         results = [model.run_burst(burst, config, withhold, centroid) for burst, withhold in bursts]
+        if centroid:
+            taken = dict.fromkeys(PATHS, 0)
+            fits = 0
+            for result in results:
+                for tracks in result.tracks:
+                    for gains in tracks:
+                        fits += 1
+                        for name in fit_paths(gains):
+                            taken[name] += 1
         report = []
         for result in results:
             report += ["%08x" % word for word in result.report()]
@@ -224,6 +334,8 @@ def write_case(case):
     passes = sum(len(result.packets) for result in results)
     print("%-15s bursts %2d  sample words %6d  packets %3d  LLR beats %d/%d/%d (LANES 1/2/3)"
           % (case["name"], len(results), len(stream), passes, sizes[0], sizes[1], sizes[2]))
+    print("%-15s ECO fits %3d: %s" % (case["name"], fits, ", ".join("%s %d" % (name, taken[name])
+                                                                    for name in PATHS)))
 
 
 def main():
