@@ -4,6 +4,7 @@ BUILD           ?= build
 include tests/bench.mk
 include tests/scan.mk
 include tests/proofs.mk
+include tests/eco_bench.mk
 
 # Layout flow
 include tools/tools.mk
