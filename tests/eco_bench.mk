@@ -32,3 +32,29 @@ eco-lanes: $(foreach lanes,1 2 3,$(ECO_BENCH_DIR)/lanes$(lanes)/sources.f)
 	$(call eco_bench_runs,1)
 	$(call eco_bench_runs,2)
 	$(call eco_bench_runs,3)
+
+# User 1's track write never refused (mutant 108) on the patched RTL: the frozen proof's harness and invariants
+# on the patched units, which also need the second sine table. ECO_PROOF_TASKS=user0 runs the task that must fail.
+ECO_PROOF_DIR   := $(ECO_DIR)/proofs/track_grant_proof
+ECO_PROOF_TASKS ?= lanes1 lanes2 lanes3
+ECO_PROOF_UNITS := slot_manager feeder estimator estimator_user cordic divider reciprocal recip_table sine_table \
+                   clock_gate
+
+.PHONY: eco-proof-track-grant
+eco-proof-track-grant: $(ECO_DIR)/rtl/files.f
+	@rm -rf $(ECO_PROOF_DIR) && mkdir -p $(ECO_PROOF_DIR)
+	for unit in $(ECO_PROOF_UNITS); do cp $(ECO_DIR)/rtl/kmud_$$unit.v $(ECO_PROOF_DIR)/$$unit.v || exit 1; done
+	@for user in 0 1; do \
+	  grep -qxF "    assign track_wr_grant[$$user] = ~(track_rd_en[$$user] & (track_rd_set == track_wr_set));" $(ECO_DIR)/rtl/kangri_mud.v \
+	  && grep -qxF "    assign track_wr_grant[$$user] = ~(track_rd_en[$$user] & (track_rd_set == track_wr_set));" tests/proofs/track_grant.v \
+	  || { echo "FAIL  eco proof track_grant: the grants in the patched top and in the proof differ"; exit 1; }; done
+	cp tests/proofs/track_grant.v tests/proofs/track_grant_induction.v tests/proofs/track_grant_probes.ys \
+	   tests/proofs/gate_enable.v tests/proofs/gate_enable_map.v $(ECO_PROOF_DIR)/
+	sed -e 's/^read_verilog -formal recip_table.v /read_verilog -formal recip_table.v sine_table.v /' \
+	    -e 's/^recip_table.v$$/recip_table.v\nsine_table.v/' tests/proofs/track_grant_proof.sby > $(ECO_PROOF_DIR)/track_grant_proof.sby
+	@test $$(grep -c 'sine_table.v' $(ECO_PROOF_DIR)/track_grant_proof.sby) -eq 2 \
+	  || { echo "FAIL  eco proof track_grant: the sine table was not added to the proof's files"; exit 1; }
+	@start=$$(date +%s); cd $(ECO_PROOF_DIR) && sby -j 1 -f track_grant_proof.sby $(ECO_PROOF_TASKS) > sby.log 2>&1 \
+	  && test $$(grep -c 'DONE (PASS, rc=0)' sby.log) -eq $(words $(ECO_PROOF_TASKS)) \
+	  || { grep -E 'DONE|failed' sby.log | tail -n 5; echo "FAIL  eco proof track_grant"; exit 1; }; \
+	  echo "pass  eco proof track_grant ($(ECO_PROOF_TASKS)), $$(( $$(date +%s) - start )) s"
