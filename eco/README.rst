@@ -18,8 +18,9 @@ file                   what it changes
                        ``rtl/kmud_cordic.v`` (a magnitude output, the input narrowed to a half sum's 23 bits, no
                        normalising shift). ``rtl/files.f`` is unchanged, because no module is added.
 ``bench.patch``        ``tb/kangri_mud_tb.sv``: every run checks the ECO's expectations (``llr_eco.hex``,
-                       ``count_eco.hex`` and ``expected_rpt_eco.hex`` of its case) and the ``offsets`` run is
-                       added, which sends the bursts of that case one at a time.
+                       ``count_eco.hex`` and ``expected_rpt_eco.hex`` of its case), and the ``offsets`` run is
+                       added, which sends each burst of that case and its zero-offset twin one at a time and
+                       counts their bit errors against ``bits.hex``.
 =====================  =====================================================================================
 
 Both patches are unified diffs with paths from the project root. They apply to a folder that holds copies of
@@ -28,29 +29,76 @@ Both patches are unified diffs with paths from the project root. They apply to a
     patch -p1 -d FOLDER < eco/estimator.patch
     patch -p1 -d FOLDER < eco/bench.patch
 
-The bench still runs from the project root, where it reads ``tests/cases/``. The case generator writes the
-frozen and the ECO's expectations side by side in every case folder, and ``make cases-check`` compares both
-sets. The latency, the iteration's clocks, the ports, the register map and the fit's last step (34) are those of
-the frozen design.
+The RESTORE entries in ``kmud_estimator.v`` were written from the model's table. The bench still runs from the
+project root, where it reads ``tests/cases/``. The case generator writes the frozen and the ECO's expectations
+side by side in every case folder, and ``make cases-check`` compares both sets. The latency, the iteration's
+clocks, the ports, the register map and the fit's last step (34) are those of the frozen design.
 
 Bench runs
 ----------
 
-The ECO's bench has these runs, the frozen bench's and ``offsets``::
+The ECO's bench has the frozen bench's eleven runs and ``offsets``, twelve in all::
 
     workload modulations lengths backpressure pilots offsets powers extrinsics resets slots regen_pressure registers
 
-They are run at each lane count from copies of the patched top with another ``LANES`` default, as
-``tests/bench.mk`` does for the frozen RTL.
+``make eco-lanes`` runs all twelve at ``LANES`` = 1, 2 and 3 on the patched copies in ``build/eco``, each lane
+count from a copy of the patched top with another ``LANES`` default, and judges every run as ``tests/bench.mk``
+judges the frozen ones. The copies are made by hand for now::
+
+    mkdir -p build/eco && cp -r rtl tb build/eco/
+    for p in eco/*.patch; do patch -p1 -d build/eco < $p; done
+    sed 's#^rtl/#build/eco/rtl/#' rtl/files.f > build/eco/rtl/files.f
+
+The ``offsets`` run sends the nine bursts of its case and their twins one at a time, 18 in all, each burst
+followed by its twin, which is the same draw at zero offset. Every LLR beat and report word is checked against the ECO's expectations, as in every
+other run. In the last pass of each burst the bench also takes the sign of every LLR of a judged user as its hard
+decision (a zero LLR counts as bit 0) and counts the errors against ``bits.hex``. It then prints a line of counts
+for each burst and its twin, and one figure::
+
+    FIGURE offset_rise_permille N
+
+N is the largest rise of a judged user's error rate at the offset over the rate of the same user in the twin, in
+bits per thousand and rounded up, or 0 if no rate rose. The sign-off command records it as
+bench_offset_rise_permille, whose goal is at most 20, the rise of 0.02 that the specification's Offset range takes
+as its criterion. The run fails when ``bits.hex`` is missing or malformed, or when a last pass sends more or fewer
+data symbols than it lists. A copy of ``bits.hex`` short of one line was seen to fail the run.
 
 Results
 -------
 
-The runs were made by hand in a build folder, on copies patched as above, with the bench's own compile set and
-simulator options (``tools/``) and the simulator's exit and last line judged as ``tests/bench.mk`` judges them.
+All figures in this section come from ``make eco-lanes`` on the cases of commit dd7e320 and the bench patch of
+commit 89fb5e5, on the patched and on the frozen RTL, and from the sign-off run below.
 
-All 36 runs pass on the patched RTL at ``LANES`` = 1, 2 and 3. The same bench on the frozen RTL at one lane fails
-11 of its 12 runs:
+All 36 runs pass on the patched RTL at ``LANES`` = 1, 2 and 3. The error counts that the bench prints are the same
+at every lane count, and equal those of the reference model's hard decisions on the same bursts:
+
+=====  ========================  ======================  ======================  =========================
+burst  users                     user 0 errors, twin     user 1 errors, twin     rise (per mille)
+=====  ========================  ======================  ======================  =========================
+0xE1   QPSK 0 dB, QPSK -6 dB     32, 21 of 2824          181, 129 of 2824        4, 19
+0xE2   16QAM 0 dB, 16QAM -6 dB   995, 1049 of 5648       2232, 2197 of 5648      0, 7
+0xE3   16QAM, QPSK, 300 symbols  225, 269 of 1040        229, 236 of 520         0, 0
+0xE4   one symbol, a pilot       no data                 no data                 not judged
+0xE5   QPSK, 16QAM, 36 symbols   1, 2 of 56              31, 35 of 112           0, 0
+0xE6   QPSK 0 dB, QPSK -10 dB    3, 1 of 2824            647, 143 of 2824        1, **179**
+0xE7   QPSK, 16QAM at -80 dB     0, 0 of 696             absent                  0, not judged
+0xE8   8PSK, QPSK, 1 iteration   571, 613 of 4236        1060, 1090 of 2824      0, 0
+0xE9   QPSK 24 dB, QPSK -6 dB    0, 0 of 2824            1181, 1235 of 2824      0, 0
+=====  ========================  ======================  ======================  =========================
+
+The figure is therefore 179, which misses its goal of 20. The miss is user 1 of 0xE6, a QPSK user at -10 dB
+under a 0 dB user, whose draw was picked so that its halves wrap. An offset of -5e-4 turns a symbol turns its
+halves by about -0.40 turn. In the model the fit reads -0.516, +0.370 and -0.605 turn in the three passes. In the
+second pass the wrapped turn lies below the unwrap's threshold of 0.375 turn, so the offset takes the wrong sign,
+and in the other two the unwrap gives the right sign but a turn about 0.1 and 0.2 turn too large. The last pass then
+makes 22.9 % errors against 5.1 % in the twin. The specification already names this user's offset fit as the
+limit of the ECO's range. The other bursts rise by 19 per mille at most (user 1 of 0xE1). The bursts 0xE5 to 0xE9
+were picked for the fit's rules, so they are no fair sample, and one burst a setting gives no rate that the
+specification's criterion, taken over 30 bursts a point, could be held to.
+
+On the frozen RTL with the ECO's bench, 33 of the 36 runs fail. Only ``regen_pressure`` passes, at every lane
+count, because none of its segments is usable in any pass and its two sets of expectations are equal. The first
+failing lines at one lane are:
 
 ==============  ==============================================================================================
 run             first failing line on the frozen RTL
@@ -68,17 +116,66 @@ slots           report of tag 193 word 3 is 00000626, expected 0000061e
 registers       LLR beat 15 of tag 145 iteration 1 differs: symbol 15 (slot 0) user 1 LLR 0 is 5, expected 6
 ==============  ==============================================================================================
 
-``regen_pressure`` passes on both, because none of its segments is usable in any pass (one pilot in 16 stays
-below its MIN_ENERGY), so both fits give zero and its ECO expectations equal the frozen ones. A copy of the
-patched RTL whose guard on halves apart never fires fails ``lengths`` and ``offsets`` at one lane and passes the
-other eight runs that were made (``regen_pressure`` and ``registers`` were not run on it).
+At two and three lanes every run fails on the same symbol or report word, with the beat number of that lane
+count. The frozen ``offsets`` run stops at its first differing beat, so it prints no figure. The reference model's
+frozen fit on the same bursts, run by hand, would give 453 per mille (user 1 of 0xE6) and 311 on 0xE1.
 
-Over the 262 fits of all cases, 10 have no usable segment, 13 have one usable half, 193 keep the plain average
-through the small-turn guard (the 13 with one usable half among them) and 4 more through the guard on halves
-apart, and 55 take the centroid path. Ten turns pass 0.375 turn with both inner quarters usable, and the
-quarters agree with every one of them, so no case moves a by a turn. No case clips M or reads RESTORE beyond index 64.
+Every rule of the ECO's fit is now taken by some case that the bench runs (the counts are in the cases' README).
+Three copies of the patched RTL, each with one rule taken out, were run in ``offsets`` and ``workload`` at one
+lane. Each fails ``offsets`` and passes ``workload``. An earlier copy whose guard on halves apart never fires had
+failed ``lengths`` and the three-burst ``offsets`` case of that time.
 
-The RESTORE entries in ``kmud_estimator.v`` were written from the model's table.
+==============================================  ===========================================================
+change to the patched estimator                 first failing line of ``offsets``
+==============================================  ===========================================================
+the unwrap never fires                          LLR beat 8 of tag 230 iteration 0 differs
+M is not clipped                                LLR beat 8 of tag 233 iteration 0 differs
+RESTORE read with index bit 6 cleared           LLR beat 8 of tag 230 iteration 0 differs
+==============================================  ===========================================================
+
+Sign-off checks
+---------------
+
+The sign-off command's bench, coverage and mutant checks were run on the patched RTL with ``eco/design.json``,
+from a configuration in the build folder that copies ``signoff/kangri_mud.toml`` with that design and the goal
+above::
+
+    signoff run build/eco_function.toml --only bench,coverage,mutants -j 4 --out build/signoff/eco_function
+
+========  =======  ===========================================================================================
+check     verdict  figures
+========  =======  ===========================================================================================
+bench     PASS     16 of 16 items, the 12 runs in 3.4 s of simulation together; bench_iteration_cycles 3301,
+                   bench_lanes 1, bench_llr_latency_cycles 11, bench_offset_rise_permille 179
+coverage  PASS     lines 96.5 % (2103 of 2180), branches 92.6 % (945 of 1021)
+mutants   PASS     29 of 30 over all modules (the bar is 26), 18 of 20 in control logic (the bar is 14)
+========  =======  ===========================================================================================
+
+The goals were not judged, because ``--only`` leaves that check out. bench_offset_rise_permille would fail there.
+
+Seven of the 50 mutants fall in the estimator, its user module and the CORDIC, among them the fit schedule's step
+22 (10) and the vector take, new with the ECO (104). The ``modulations`` run catches all seven. Three survive:
+
+* 15, the span divider's countdown with its condition inverted. The countdown then stops at its start value, so the
+  quotient goes on shifting after it is final. The fit's multiplier takes the quotient in the one clock in which
+  it is final in both (the schedule starts the divider at step 11 and selects the quotient at step 17 for user 0,
+  at 23 and 29 for user 1), and no other logic reads it. That rests on reading the RTL and on the twelve runs, in
+  which a later read would have taken a shifted quotient into every fit with an offset. It is not proved.
+* 92, the slot manager's age order written in every clock. Neither the slot manager nor the intake is changed by
+  the ECO, so the proof ``older_order`` of the frozen RTL holds for it.
+* 108, user 1's track write grant stuck at 1. The frozen proof ``track_grant`` instantiates the estimator and its
+  user module, which the ECO changes. ``make eco-proof-track-grant`` runs the same harness and invariants on the
+  patched units, with the second sine table added, and proves by k-induction at ``LANES`` = 1, 2 and 3 that user
+  1's track write is never refused (381 s). So 108 changes no output in the patched RTL either. With the
+  assertion put on user 0 (task ``user0``) the induction step fails at ``track_grant.v`` line 281. The solver's
+  pipe then broke while the trace was written, so that task ends as an error rather than a fail, and the rule
+  fails either way.
+
+In the patched RTL, coverage leaves one new branch unreached: the hold of P at 2^23 - 1 in ``kmud_estimator.v``
+(P never passes 23 bits in any case). The clip of M is reached.
+
+Synthesis estimates
+-------------------
 
 The estimator alone was synthesized at one lane, frozen, version 1 and version 2, by the same short script in a
 build folder (the slow library, an 8 ns clock with 0.25 ns uncertainty and no input or output budgets). These are
@@ -99,12 +196,12 @@ slack is -61.0 ns, against -62.4 ns frozen and -89.4 ns for version 1.
 Not done
 --------
 
-* The bench reaches neither the unwrap's move of a by one turn, nor the clip of M, nor RESTORE beyond index 64,
-  because no case holds such a fit. These RTL paths were written from the model and linted, but no simulation
-  compared them with it. The model's self-test burst at seed 13 (a wrapped weak user) would cover the unwrap as a
-  bench case. The case generator is changed elsewhere, so that case is not added here.
+* bench_offset_rise_permille is 179 against its goal of 20 (user 1 of 0xE6, above).
+* Survivor 15 rests on an argument from the schedule, not on a proof.
+* No case holds P at 2^23 - 1, so that branch of the fit was not simulated.
+* The ECO has no sign-off configuration of its own in ``signoff/`` yet, with a ``[frozen]`` table and its own
+  targets. The run above used a copy in the build folder, and only its bench, coverage and mutant checks.
+* The patched RTL was not synthesized or laid out with the flow, so the timing of the new paths at 125 MHz after
+  placement and repair is not known. The synthesis estimates above only compare the estimators.
+* The proof ``cordic_reset`` instantiates the frozen estimator and CORDIC and was not adapted.
 * The offset study was not rerun on version 2 here. The range is taken from the run record of that study.
-* The patched RTL was not synthesized or laid out with the flow, so the timing of the new paths at 125 MHz
-  after placement and repair is not known. The estimates above only compare the estimators.
-* The proofs of ``tests/proofs`` instantiate the frozen estimator and CORDIC and were not adapted, and the
-  equivalence and sign-off configuration of the ECO are not part of these patches.
