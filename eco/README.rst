@@ -159,8 +159,9 @@ Seven of the 50 mutants fall in the estimator, its user module and the CORDIC, a
 * 15, the span divider's countdown with its condition inverted. The countdown then stops at its start value, so the
   quotient goes on shifting after it is final. The fit's multiplier takes the quotient in the one clock in which
   it is final in both (the schedule starts the divider at step 11 and selects the quotient at step 17 for user 0,
-  at 23 and 29 for user 1), and no other logic reads it. That rests on reading the RTL and on the twelve runs, in
-  which a later read would have taken a shifted quotient into every fit with an offset. It is not proved.
+  at 23 and 29 for user 1), and no other logic reads it. That rests on reading the RTL and on the runs. A copy of
+  the patched RTL with this mutant in the span divider alone passes all 36 runs of ``make eco-lanes``, in which a
+  later read would have taken a shifted quotient into every fit with an offset. It is not proved.
 * 92, the slot manager's age order written in every clock. Neither the slot manager nor the intake is changed by
   the ECO, so the proof ``older_order`` of the frozen RTL holds for it.
 * 108, user 1's track write grant stuck at 1. The frozen proof ``track_grant`` instantiates the estimator and its
