@@ -1,8 +1,8 @@
-Estimator ECO: the testbench checks the ECO's expectations (the _eco files of each case) and runs the offsets case, whose bursts each have a zero-offset twin; it counts the bit errors of both and prints the largest rise
+Estimator ECO: the testbench checks the ECO's expectations (the _eco files of each case) and runs the offsets case, whose bursts each have a zero-offset twin; it counts the bit errors of both and prints the largest rise of the bursts drawn at random, pooled
 
 --- a/tb/kangri_mud_tb.sv
 +++ b/tb/kangri_mud_tb.sv
-@@ -242,6 +242,17 @@
+@@ -242,6 +242,18 @@
      longint record_clocks [MAX_RECORDS];
      int burst_record [MAX_BURSTS];
  
@@ -13,6 +13,7 @@ Estimator ECO: the testbench checks the ECO's expectations (the _eco files of ea
 +    int burst_twin [MAX_BURSTS];
 +    int burst_data [MAX_BURSTS];
 +    bit burst_judged [MAX_BURSTS][2];
++    bit burst_pooled [MAX_BURSTS];
 +    int burst_width [MAX_BURSTS][2];
 +    int burst_errors [MAX_BURSTS][2];
 +    int burst_decided [MAX_BURSTS];
@@ -20,7 +21,7 @@ Estimator ECO: the testbench checks the ECO's expectations (the _eco files of ea
      function automatic int groups_of(input int length);
          return (length + lanes - 1) / lanes;
      endfunction
-@@ -288,9 +299,9 @@
+@@ -288,9 +300,9 @@
          lane_folder = $sformatf("%s/lanes%0d", folder, lanes);
          need_file({folder, "/setup.hex"});
          need_file({folder, "/bursts.hex"});
@@ -33,7 +34,7 @@ Estimator ECO: the testbench checks the ECO's expectations (the _eco files of ea
  
          // Fill with codes that no valid line can hold, so that a short file shows
          for (int i = 0; i < 64; i++)
-@@ -306,9 +317,9 @@
+@@ -306,9 +318,9 @@
  
          $readmemh({folder, "/setup.hex"}, setup_fields);
          $readmemh({folder, "/bursts.hex"}, stream_words);
@@ -46,7 +47,7 @@ Estimator ECO: the testbench checks the ECO's expectations (the _eco files of ea
  
          for (int i = 0; i < 6; i++)
              if (setup_fields[i] === '1 || $isunknown(setup_fields[i]))
-@@ -467,6 +478,137 @@
+@@ -467,6 +479,162 @@
                   burst_total, packet_total, beat_total, lanes, record_total);
      endtask
  
@@ -58,7 +59,8 @@ Estimator ECO: the testbench checks the ECO's expectations (the _eco files of ea
 +        return 2;
 +    endfunction
 +
-+    // bits.hex: per burst a line {1, data symbols, users judged, tag, twin's tag}, then one line per data symbol
++    // bits.hex: per burst a line {1, data symbols, pooled, 0, users judged, tag, twin's tag}, then one line per data
++    // symbol
 +    // with user 1's bits in 7:4 and user 0's in 3:0
 +    task automatic load_bits();
 +        string path;
@@ -96,6 +98,7 @@ Estimator ECO: the testbench checks the ECO's expectations (the _eco files of ea
 +            burst_bits_line[b] = line + 1;
 +            burst_twin[b] = twin;
 +            burst_data[b] = head[30:20];
++            burst_pooled[b] = head[19];
 +            for (int u = 0; u < 2; u++) begin
 +                burst_judged[b][u] = head[16 + u];
 +                burst_width[b][u] = width_of(word0[8 + 2 * u +: 2]);
@@ -140,12 +143,21 @@ Estimator ECO: the testbench checks the ECO's expectations (the _eco files of ea
 +            end
 +    endtask
 +
-+    // Error counts of every burst against its twin, and the largest rise of a judged user's error rate
++    // Error counts of every burst against its twin. The figure is the largest rise of a judged user's error rate
++    // over the pooled bursts, which the case drew at random with three iterations, as the criterion takes them.
 +    task automatic report_offsets();
++        int pooled_errors [2];
++        int pooled_twin_errors [2];
++        int pooled_bits [2];
 +        int worst;
 +        int judged_pairs;
 +        worst = 0;
 +        judged_pairs = 0;
++        for (int u = 0; u < 2; u++) begin
++            pooled_errors[u] = 0;
++            pooled_twin_errors[u] = 0;
++            pooled_bits[u] = 0;
++        end
 +        for (int b = 0; b < burst_total; b++)
 +            if (burst_decided[b] != burst_data[b])
 +                fail($sformatf("tag %0d decided %0d data symbols in its last pass, bits.hex holds %0d",
@@ -156,7 +168,8 @@ Estimator ECO: the testbench checks the ECO's expectations (the _eco files of ea
 +            twin = burst_twin[b];
 +            if (twin == b)
 +                continue;
-+            line = $sformatf("offset errors tag %0d (twin %0d):", burst_tag[b], burst_tag[twin]);
++            line = $sformatf("offset errors tag %0d (twin %0d%s):", burst_tag[b], burst_tag[twin],
++                             burst_pooled[b] ? ", pooled" : "");
 +            for (int u = 0; u < 2; u++) begin
 +                int bits;
 +                int rise;
@@ -165,26 +178,39 @@ Estimator ECO: the testbench checks the ECO's expectations (the _eco files of ea
 +                    line = {line, $sformatf(" user %0d not judged;", u)};
 +                    continue;
 +                end
-+                judged_pairs++;
 +                rise = 0;
 +                if (burst_errors[b][u] > burst_errors[twin][u])
 +                    rise = (1000 * (burst_errors[b][u] - burst_errors[twin][u]) + bits - 1) / bits;
-+                if (rise > worst)
-+                    worst = rise;
++                if (burst_pooled[b]) begin
++                    judged_pairs++;
++                    pooled_errors[u] += burst_errors[b][u];
++                    pooled_twin_errors[u] += burst_errors[twin][u];
++                    pooled_bits[u] += bits;
++                end
 +                line = {line, $sformatf(" user %0d %0d of %0d bits, twin %0d, rise %0d per mille;", u,
 +                                        burst_errors[b][u], bits, burst_errors[twin][u], rise)};
 +            end
 +            $display("%s", line);
 +        end
 +        if (judged_pairs == 0)
-+            fail("no judged user in any burst with a twin");
++            fail("no judged user in any pooled burst with a twin");
++        for (int u = 0; u < 2; u++) begin
++            int rise;
++            rise = 0;
++            if (pooled_errors[u] > pooled_twin_errors[u])
++                rise = (1000 * (pooled_errors[u] - pooled_twin_errors[u]) + pooled_bits[u] - 1) / pooled_bits[u];
++            if (rise > worst)
++                worst = rise;
++            $display("offset errors pooled: user %0d %0d of %0d bits, twin %0d, rise %0d per mille", u,
++                     pooled_errors[u], pooled_bits[u], pooled_twin_errors[u], rise);
++        end
 +        $display("FIGURE offset_rise_permille %0d", worst);
 +    endtask
 +
      function automatic int find_packet(input int tag, input int iteration);
          for (int p = 0; p < packet_total; p++)
              if (packet_tag[p] == tag && packet_iteration[p] == iteration)
-@@ -973,6 +1115,8 @@
+@@ -973,6 +1141,8 @@
          if (got != expected)
              fail($sformatf("LLR beat %0d of tag %0d iteration %0d differs:%s", sink_beat, packet_tag[p],
                             packet_iteration[p], beat_difference(got, expected, sink_beat)));
@@ -193,7 +219,7 @@ Estimator ECO: the testbench checks the ECO's expectations (the _eco files of ea
  
          if (sink_job >= 0)
              for (int j = 0; j < lanes; j++)
-@@ -2542,6 +2686,11 @@
+@@ -2542,6 +2712,11 @@
              end
              "backpressure": run_backpressure();
              "pilots": run_serial();

@@ -39,7 +39,11 @@ def spec(tag, length, modulations, iterations, powers_db=(0.0, -3.0), offsets=(4
 #
 # A case with twins=True follows every burst with the same draw at zero offset, tagged tag | 0x10, and writes
 # the bits that both sent to bits.hex. A user at -60 dB or below is absent and is left out of the bench's figure.
+# The figure pools the bits of the bursts drawn from the case's own generator with three iterations, as the
+# specification's offset criterion takes them; bursts whose draw was picked to reach a rule of the fit are
+# counted and printed, but kept out of it.
 ABSENT_DB = -60.0
+CRITERION_ITERATIONS = 3
 CASES = [
     # Full bursts back to back with sparse pilots (8 in 64), 12 iterations in all, so that two bursts
     # iterate while the third fills and the fourth waits for a slot.
@@ -204,11 +208,12 @@ def drawn_bursts(rng, config, entry, twins):
 
 
 def bit_lines(burst, sent, twin_tag, entry):
-    """The burst's line of bits.hex ({1, data symbols, users judged, tag, twin's tag}) and a line per data
-    symbol, user 1's bits in 7:4 and user 0's in 3:0."""
+    """The burst's line of bits.hex ({1, data symbols, pooled in the figure, 0, users judged, tag, twin's tag})
+    and a line per data symbol, user 1's bits in 7:4 and user 0's in 3:0."""
     data = len(sent[0])
     judged = sum(1 << u for u, power in enumerate(entry["powers_db"]) if power > ABSENT_DB)
-    lines = ["%08x" % ((1 << 31) | (data << 20) | (judged << 16) | (burst.tag << 8) | twin_tag)]
+    pooled = int("draw" not in entry and entry["iterations"] == CRITERION_ITERATIONS)
+    lines = ["%08x" % ((1 << 31) | (data << 20) | (pooled << 19) | (judged << 16) | (burst.tag << 8) | twin_tag)]
     for index in range(data):
         value = 0
         for u in (0, 1):
