@@ -39,7 +39,7 @@ SCRIPT_route        := flow/route.tcl
 SCRIPT_eco          := flow/eco.tcl flow/corners.tcl flow/spef_scale.py
 SCRIPT_$(REVB)_floorplan := flow/floorplan_revb.tcl flow/outline.tcl
 
-.PHONY: FORCE all synth floorplan pdn scan_swap global_place ties scan_stitch place cts global_route route eco early-def check-layout gds
+.PHONY: FORCE all synth floorplan pdn scan_swap global_place ties scan_stitch place cts global_route route timing-eco early-def check-layout gds
 all: gds
 
 # Synthesis
@@ -107,7 +107,9 @@ place: $(foreach level,$(LEVELS),$(level).place)
 cts: $(foreach level,$(LEVELS),$(level).cts)
 global_route: $(foreach level,$(LEVELS),$(level).global_route)
 route: $(foreach level,$(LEVELS),$(level).route)
-eco: $(foreach level,$(LEVELS),$(level).eco)
+# The last stage, the timing ECO on the routed database. Its alias was eco, which now builds the functional
+# ECO of eco/eco.mk; the stage, its files and its stamps keep the name eco.
+timing-eco: $(foreach level,$(LEVELS),$(level).eco)
 
 # Placed DEF for the early sign-off run and the pictures, and the final one after the ECO that sign-off reads
 $(BUILD)/%/placed.def: $(BUILD)/%/place.odb flow/write_def.tcl
@@ -237,7 +239,7 @@ cell-classes: $(foreach level,$(LEVELS),$(foreach stage,$(STAGES_$(level)),$(CEL
 
 # CI of the flow: both levels side by side as far as the flow goes, then every check; make -k runs them all
 flow-ci:
-	$(MAKE) -j2 eco
+	$(MAKE) -j2 timing-eco
 	$(MAKE) -k check-layout flow-check clock-report early equiv gds pictures
 
 FORCE:
@@ -290,3 +292,6 @@ views-check.$(1):
 endef
 $(foreach level,$(LEVELS),$(eval $(call readback_rules,$(level))))
 views-check: $(foreach level,$(LEVELS),views-check.$(level))
+
+# Functional ECO of the frozen levels
+include eco/eco.mk
