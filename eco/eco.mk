@@ -88,6 +88,16 @@ SCAN_CHAINS_$(REVB)_eco = $(BUILD)/$(REVB)_eco/chains.txt
 eco-scan-shift:
 	$(MAKE) $(addprefix scan-shift.,$(ECO_LEVELS)) SCAN_LEVELS="$(ECO_LEVELS)"
 
+# Pictures of the ECO'd levels as placed by the stage, from the DEF that it writes before routing, so that a
+# run stopped at global route has one too
+PLATFORM_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef
+.PHONY: eco-pictures
+eco-pictures:
+	@for level in $(LEVELS); do \
+	  python3 flow/picture_eco.py --frozen $(BUILD)/$$level/final.def --eco $(BUILD)/$${level}_eco/eco_placed.def \
+	    --lef $(PLATFORM_LEF)/sg13g2_stdcell.lef $(foreach lef,$(MACRO_LEFS),--lef $(lef)) runs/$${level}_eco_placed.png || exit 1; \
+	done
+
 # Both ECO'd levels with their hand-off files; the frozen flow's last stage is timing-eco
 .PHONY: eco eco-check
 eco: $(foreach level,$(ECO_LEVELS),$(BUILD)/$(level)/final.gds $(BUILD)/$(level)/final.v \

@@ -1,0 +1,687 @@
+source flow/settings.tcl
+set ::clock_tree_built 1
+open_stage $::env(FLOW_INPUT) {slow fast}
+# No crowd padding: the frozen ECO's last hold cells stand in it, since that stage padded the crowds before
+# adding them, and the placement check would fail on them
+set build $::env(FLOW_BUILD)
+set block [ord::get_db_block]
+set db [ord::get_db]
+set started [clock seconds]
+source flow/scan.tcl
+source flow/corners.tcl
+source flow/eco_rounds.tcl
+source $::env(FLOW_CONES)
+
+# The new logic may be as deep as a carry chain between registers
+interp recursionlimit {} 20000
+
+proc elapsed {} { expr {[clock seconds] - $::started} }
+
+# The frozen level on its own extraction
+read_parasitics $::env(FLOW_SPEF)
+report_timing_state "frozen level, extracted"
+set frozen_states [cell_states]
+
+remove_fillers
+set report $build/eco_congestion.rpt
+global_route -allow_congestion -congestion_report_file $report
+puts "overflow of the frozen level: [overflow_of $report]"
+set edit_states [cell_states]
+global_route -start_incremental
+
+# New cells and nets
+set added {}
+proc new_cell {master name} {
+  if {[$::block findInst $name] ne "NULL"} { error "eco: $name is in the database already" }
+  set cell [$::db findMaster $master]
+  if {$cell eq "NULL"} { error "eco: no master $master" }
+  set inst [odb::dbInst_create $::block $cell $name]
+  lappend ::added $inst
+  return $inst
+}
+
+proc new_net {name} {
+  if {[$::block findNet $name] ne "NULL"} { error "eco: net $name is in the database already" }
+  odb::dbNet_create $::block $name
+}
+
+# Each tied pin gets a tie cell of its own, which is placed beside it
+set ties 0
+proc tie_pin {iterm value} {
+  set tie [new_cell [expr {$value ? "sg13g2_tiehi" : "sg13g2_tielo"}] eco_tie_[incr ::ties]]
+  set net [new_net eco_tie_${::ties}_out]
+  foreach pin [$tie getITerms] { if {[$pin isOutputSignal]} { $pin connect $net } }
+  $iterm connect $net
+}
+
+# Gates of the patched netlist by the net that each drives
+set gate_of [dict create]
+foreach gate $eco_gates {
+  lassign $gate name master pins
+  set cell [$db findMaster $master]
+  foreach {pin net} $pins {
+    if {[[$cell findMTerm $pin] getIoType] eq "OUTPUT"} { dict set gate_of $net $gate }
+  }
+}
+
+# The input buffer of a port, where the port has one
+proc port_net {name} {
+  set bterm [$::block findBTerm $name]
+  if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} { error "eco: no port $name" }
+  set loads [loads_of [$bterm getNet]]
+  if {[llength $loads] == 1 && [string match sg13g2_buf_* [[[lindex $loads 0] getInst] getMaster] getName]]} {
+    return [driven_net [[lindex $loads 0] getInst]]
+  }
+  return [$bterm getNet]
+}
+
+# A net of the patched netlist as a net of the database: a register's output, a port, a net of the frozen
+# netlist that the database still holds with its driver, or else a gate built anew with its inputs
+set resolved [dict create]
+set reused 0
+proc database_net {name} {
+  if {[dict exists $::resolved $name]} { return [dict get $::resolved $name] }
+  set alias [expr {[dict exists $::eco_alias $name] ? [dict get $::eco_alias $name] : {}}]
+  set net NULL
+  switch -- [lindex $alias 0] {
+    const {
+      return $alias
+    }
+    pin - new {
+      set inst [$::block findInst [lindex $alias 1]]
+      if {$inst eq "NULL"} { error "eco: no instance [lindex $alias 1] for net $name" }
+      set net [[$inst findITerm [lindex $alias 2]] getNet]
+      if {$net eq "NULL"} { error "eco: [lindex $alias 1] has no net on [lindex $alias 2]" }
+    }
+    port {
+      set net [port_net [lindex $alias 1]]
+    }
+    net {
+      set found [$::block findNet [lindex $alias 1]]
+      if {$found ne "NULL" && [driver_of $found] ne "NULL"} {
+        set net $found
+        incr ::reused
+      }
+    }
+  }
+  if {$net eq "NULL"} { set net [build_gate $name] }
+  dict set ::resolved $name $net
+  return $net
+}
+
+proc build_gate {name} {
+  if {![dict exists $::gate_of $name]} { error "eco: net $name has no driver in the patched netlist" }
+  lassign [dict get $::gate_of $name] gate master pins
+  set inst [new_cell $master eco_$gate]
+  set inputs {}
+  foreach {pin net} $pins {
+    set iterm [$inst findITerm $pin]
+    if {[$iterm isOutputSignal]} {
+      set made [new_net eco_$net]
+      $iterm connect $made
+      dict set ::resolved $net $made
+    } else {
+      lappend inputs $iterm $net
+    }
+  }
+  foreach {iterm net} $inputs { connect_pin $iterm $net }
+  return [dict get $::resolved $name]
+}
+
+proc connect_pin {iterm name} {
+  set net [database_net $name]
+  if {[lindex $net 0] eq "const"} {
+    tie_pin $iterm [lindex $net 1]
+  } else {
+    $iterm connect $net
+  }
+}
+
+set eco_alias [dict create]
+foreach alias $eco_aliases { dict set eco_alias [lindex $alias 0] [lindex $alias 1] }
+
+# Registers that keep their place but change name or kind
+foreach pair $eco_renamed {
+  lassign $pair old new
+  set inst [$block findInst $old]
+  if {$inst eq "NULL"} { error "eco: no register $old to rename" }
+  $inst rename $new
+}
+set scan_of [dict create {*}$scan_twins]
+foreach pair $eco_remastered {
+  lassign $pair name master
+  if {![dict exists $scan_of $master]} { error "eco: $master has no scan twin" }
+  [$block findInst $name] swapMaster [$db findMaster [dict get $scan_of $master]]
+}
+
+# New registers are scan flops. Their outputs come first, since the new logic may read them.
+set new_registers {}
+foreach register $eco_registers {
+  lassign $register name master pins shared
+  if {![dict exists $scan_of $master]} { error "eco: $master has no scan twin" }
+  set inst [new_cell [dict get $scan_of $master] $name]
+  foreach {pin net} $pins {
+    set iterm [$inst findITerm $pin]
+    if {[$iterm isOutputSignal]} {
+      set made [new_net $net]
+      $iterm connect $made
+      dict set resolved $net $made
+    }
+  }
+  lappend new_registers $inst
+}
+
+# Inputs whose cones changed take the new logic; their old nets are swept below
+set sweep_nets {}
+foreach endpoint $eco_endpoints {
+  lassign $endpoint name pin net
+  if {$name eq "port"} {
+    set driver [driver_of [[$block findBTerm $pin] getNet]]
+    if {$driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+      error "eco: output $pin has no port buffer"
+    }
+    set iterm [[$driver getInst] findITerm A]
+  } else {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} { error "eco: no instance $name" }
+    set iterm [$inst findITerm $pin]
+  }
+  if {[$iterm getNet] ne "NULL"} { lappend sweep_nets [[$iterm getNet] getName] }
+  $iterm disconnect
+  connect_pin $iterm $net
+}
+foreach register $eco_registers {
+  lassign $register name master pins shared
+  set inst [$block findInst $name]
+  foreach {pin net} $pins {
+    set iterm [$inst findITerm $pin]
+    if {[$iterm isOutputSignal] || [dict exists $shared $pin]} continue
+    connect_pin $iterm $net
+  }
+}
+
+# Scan chains as traced from scan_in: each chain's flops and lockup latch in order, also behind the buffers,
+# delay cells and inverters that repair put on them
+proc next_link {net depth} {
+  foreach iterm [$net getITerms] {
+    set pin [[$iterm getMTerm] getName]
+    set master [[[$iterm getInst] getMaster] getName]
+    if {$pin eq "SCD" || ($pin eq "D" && $master eq $::lockup_master)} { return $iterm }
+  }
+  if {$depth > 40} { return NULL }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [regexp {^sg13g2_(buf|dlygate|inv)} [[[$iterm getInst] getMaster] getName]]} {
+      set output [driven_net [$iterm getInst]]
+      if {$output ne "NULL" && [set found [next_link $output [expr {$depth + 1}]]] ne "NULL"} { return $found }
+    }
+  }
+  return NULL
+}
+
+proc trace_chains {} {
+  set chains {}
+  for {set chain 0} {$chain < $::scan_chains} {incr chain} {
+    set net [[$::block findBTerm "scan_in\[$chain\]"] getNet]
+    set cells {}
+    while {$net ne "NULL" && [set link [next_link $net 0]] ne "NULL"} {
+      lappend cells [$link getInst]
+      set net [[[$link getInst] findITerm Q] getNet]
+    }
+    dict set chains $chain $cells
+  }
+  return $chains
+}
+
+# A removed register leaves its chain: what its output drove on the chain moves to its scan input's net. Its
+# other loads were inputs whose cones changed, and have left it already.
+set removed_registers {}
+foreach name $eco_removed {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} { error "eco: no register $name to remove" }
+  set scan_net [[$inst findITerm SCD] getNet]
+  set output [[$inst findITerm Q] getNet]
+  foreach iterm [$output getITerms] {
+    if {[$iterm getInst] eq $inst} continue
+    $iterm disconnect
+    $iterm connect $scan_net
+  }
+  foreach bterm [$output getBTerms] {
+    $bterm disconnect
+    $bterm connect $scan_net
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} { lappend sweep_nets [[$iterm getNet] getName] }
+  }
+  lappend removed_registers $name
+  odb::dbInst_destroy $inst
+}
+
+# Cells left without load go, back through their inputs. Registers, clock gates and latches stay; antenna
+# diodes go with their net. Tie cells are dont_touch from the flow's tie stage and go too, while any other
+# dont_touch cell stays.
+proc sweepable {inst} {
+  set master [$inst getMaster]
+  if {[$master isBlock]} { return 0 }
+  if {[$inst isDoNotTouch] && ![string match sg13g2_tie* [$master getName]]} { return 0 }
+  foreach pin {CLK GATE GATE_N} { if {[$master findMTerm $pin] ne "NULL"} { return 0 } }
+  return 1
+}
+
+set swept {}
+proc sweep {names} {
+  while {[llength $names]} {
+    set names [lassign $names name]
+    set net [$::block findNet $name]
+    if {$net eq "NULL" || [$net isSpecial] || [llength [$net getBTerms]]} continue
+    set loads [lmap iterm [loads_of $net] {
+      expr {[[[$iterm getInst] getMaster] getName] eq $::antenna_diode ? [continue] : $iterm}
+    }]
+    if {[llength $loads]} continue
+    set driver [driver_of $net]
+    if {$driver ne "NULL"} {
+      set inst [$driver getInst]
+      if {![sweepable $inst]} continue
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { lappend names [[$iterm getNet] getName] }
+      }
+      lappend ::swept [$inst getName]
+      $inst setDoNotTouch 0
+      odb::dbInst_destroy $inst
+    }
+    foreach iterm [$net getITerms] {
+      [$iterm getInst] setDoNotTouch 0
+      odb::dbInst_destroy [$iterm getInst]
+    }
+    $net setDoNotTouch 0
+    odb::dbNet_destroy $net
+  }
+}
+sweep $sweep_nets
+
+# First places: each new cell at the centre of the placed pins that it shares a signal net with, repeated
+# for cells that only meet new ones. Clock, reset and scan pins and nets of more than 20 pins don't pull.
+proc seed_places {insts} {
+  set pending $insts
+  for {set pass 0} {$pass < 100 && [llength $pending]} {incr pass} {
+    set next {}
+    foreach inst $pending {
+      set xs {}
+      set ys {}
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [[$iterm getMTerm] getName] in {CLK SCE SCD RESET_B}} continue
+        if {[llength [$net getITerms]] > 20} continue
+        foreach other [$net getITerms] {
+          if {[$other getInst] eq $inst || [[$other getInst] getPlacementStatus] eq "NONE"} continue
+          lassign [$other getAvgXY] found x y
+          if {$found} {
+            lappend xs $x
+            lappend ys $y
+          }
+        }
+      }
+      if {![llength $xs]} {
+        lappend next $inst
+        continue
+      }
+      set master [$inst getMaster]
+      $inst setLocation [expr {[tcl::mathop::+ {*}$xs] / [llength $xs] - [$master getWidth] / 2}] \
+        [expr {[tcl::mathop::+ {*}$ys] / [llength $ys] - [$master getHeight] / 2}]
+      $inst setPlacementStatus PLACED
+    }
+    set pending $next
+  }
+  if {[llength $pending]} { error "eco: no place found for [llength $pending] new cells ([[lindex $pending 0] getName])" }
+}
+seed_places $added
+
+# Clock, reset and scan enable of a new flop from the nearest net of the registers that share them, on a net
+# that still has room under the kit's fanout limit of 8, which binds the clock tree's leaves too. Where every
+# such net is full, a copy of one net's buffer is put beside the flop on the net above it, which has the
+# same depth in the tree.
+proc net_place {net} {
+  set driver [driver_of $net]
+  if {$driver eq "NULL"} { return [location [[lindex [$net getITerms] 0] getInst]] }
+  location [$driver getInst]
+}
+
+proc nearest_net {nets x y} {
+  set best NULL
+  foreach net $nets {
+    if {[llength [loads_of $net]] >= $::clock_fanout} continue
+    lassign [net_place $net] nx ny
+    set distance [expr {abs($nx - $x) + abs($ny - $y)}]
+    if {$best eq "NULL" || $distance < $closest} {
+      set best $net
+      set closest $distance
+    }
+  }
+  return $best
+}
+
+set branches 0
+proc net_with_room {nets x y {depth 0}} {
+  set net [nearest_net $nets $x $y]
+  if {$net ne "NULL" || $depth > 6} { return $net }
+  set uppers {}
+  set buffers [dict create]
+  foreach net $nets {
+    set driver [driver_of $net]
+    if {$driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} continue
+    set upper [[[$driver getInst] findITerm A] getNet]
+    lappend uppers $upper
+    dict set buffers $upper [[$driver getInst] getMaster]
+  }
+  set upper [net_with_room [lsort -unique $uppers] $x $y [expr {$depth + 1}]]
+  if {$upper eq "NULL"} { return NULL }
+  set master [expr {[dict exists $buffers $upper] ? [dict get $buffers $upper] : [[[driver_of [lindex $nets 0]] getInst] getMaster]}]
+  set buffer [new_cell [$master getName] eco_branch_[incr ::branches]]
+  set branch [new_net eco_branch_${::branches}_out]
+  $branch setSigType [$upper getSigType]
+  [$buffer findITerm A] connect $upper
+  [$buffer findITerm X] connect $branch
+  $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+  $buffer setPlacementStatus PLACED
+  return $branch
+}
+
+proc share_pin {inst pin peers} {
+  set nets {}
+  foreach name $peers {
+    set other [$::block findInst $name]
+    if {$other ne "NULL" && [set net [[$other findITerm $pin] getNet]] ne "NULL"} { lappend nets $net }
+  }
+  set key [list $pin [lsort -unique [lmap net $nets { $net getName }]]]
+  if {[dict exists $::branch_nets $key]} { lappend nets {*}[lmap name [dict get $::branch_nets $key] { $::block findNet $name }] }
+  lassign [location $inst] x y
+  set net [net_with_room [lsort -unique $nets] $x $y]
+  if {$net eq "NULL"} { error "eco: no net with room to share $pin of [$inst getName]" }
+  if {[string match eco_branch_* [$net getName]]} { dict lappend ::branch_nets $key [$net getName] }
+  [$inst findITerm $pin] connect $net
+}
+
+set branch_nets [dict create]
+set scan_flops [lmap cell [$block getInsts] { expr {[$cell findITerm SCE] ne "NULL" && [lsearch -exact $new_registers $cell] < 0 ? [$cell getName] : [continue]} }]
+set scan_enable_nets [lsort -unique [lmap name $scan_flops { [[[$block findInst $name] findITerm SCE] getNet] getName }]]
+proc join_trees {} {
+  foreach register $::eco_registers {
+    lassign $register name master pins shared
+    set inst [$::block findInst $name]
+    foreach {pin peers} $shared { share_pin $inst $pin $peers }
+    lassign [location $inst] x y
+    set net [net_with_room [lmap name $::scan_enable_nets { $::block findNet $name }] $x $y]
+    if {$net eq "NULL"} { error "eco: no scan enable net with room for $name" }
+    if {[string match eco_branch_* [$net getName]]} { lappend ::scan_enable_nets [$net getName] }
+    [$inst findITerm SCE] connect $net
+  }
+}
+join_trees
+puts "eco: $branches buffers added to the clock, reset and scan enable trees for the new flops"
+
+# New scan flops join the shortest chain, each just ahead of the nearest flop of that chain on its own
+# clock, so that the chains stay balanced within one flop and the lockup latch keeps its place. A flop of
+# the new flop's own unit is taken where the chain has one, so that no other unit's scan input changes.
+proc flop_count {cells} { llength [lsearch -all -inline -not -exact [lmap cell $cells { [$cell getMaster] getName }] $::lockup_master] }
+set chains [trace_chains]
+foreach name [lsort [lmap inst $new_registers { $inst getName }]] {
+  set inst [$block findInst $name]
+  set clock [clock_port [$inst findITerm CLK]]
+  set best {}
+  dict for {chain cells} $chains {
+    if {$best eq "" || [flop_count $cells] < [flop_count [dict get $chains $best]]} { set best $chain }
+  }
+  lassign [location $inst] x y
+  set unit [lindex [split $name .] 0].*
+  set peers [lmap cell [dict get $chains $best] {
+    expr {[$cell findITerm SCD] ne "NULL" && [clock_port [$cell findITerm CLK]] eq $clock ? $cell : [continue]}
+  }]
+  set own [lmap cell $peers { expr {[string match $unit [$cell getName]] ? $cell : [continue]} }]
+  set anchor NULL
+  foreach cell [expr {[llength $own] ? $own : $peers}] {
+    lassign [location $cell] ox oy
+    set distance [expr {abs($ox - $x) + abs($oy - $y)}]
+    if {$anchor eq "NULL" || $distance < $closest} {
+      set anchor $cell
+      set closest $distance
+    }
+  }
+  if {$anchor eq "NULL"} { error "eco: chain $best holds no flop on the clock of $name" }
+  set scan_in [$anchor findITerm SCD]
+  set scan_net [$scan_in getNet]
+  $scan_in disconnect
+  $scan_in connect [[$inst findITerm Q] getNet]
+  [$inst findITerm SCD] connect $scan_net
+  set cells [dict get $chains $best]
+  dict set chains $best [linsert $cells [lsearch -exact $cells $anchor] $inst]
+}
+set register_file [open $build/eco_new_registers.txt w]
+foreach inst $new_registers { puts $register_file [$inst getName] }
+close $register_file
+puts "eco: [llength $new_registers] new flops stitched, chains of [join [lsort -unique [lmap {chain cells} $chains { flop_count $cells }]] /] flops"
+global_connect
+
+puts [format "eco: %d cells added (%d ties), %d nets of the frozen netlist reused, %d cells swept, %d registers added, %d removed (%d s)" \
+  [llength $added] $ties $reused [llength $swept] [llength $new_registers] [llength $removed_registers] [elapsed]]
+
+# Cells of the frozen level are held from here on, so that repair sizes and buffers the new logic alone.
+# Repair of the whole level on the global routes had resized over 7,000 of them and doubled the overflow.
+set held {}
+foreach inst [$block getInsts] {
+  if {[dict exists $frozen_states [$inst getName]] && ![$inst isDoNotTouch]} {
+    $inst setDoNotTouch 1
+    lappend held [$inst getName]
+  }
+}
+
+# Placement moves the new cells alone
+set seeds [dict create]
+foreach inst $added { dict set seeds [$inst getName] [location $inst] }
+join_fences
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst isFixed] || [$inst getPlacementStatus] in {NONE LOCKED} || [dict exists $seeds [$inst getName]]} continue
+  $inst setPlacementStatus LOCKED
+  lappend locked $inst
+}
+set locked_places [lmap inst $locked { $inst getLocation }]
+
+# The new cells spread from their first places over the free sites around them before legalisation. The
+# density counts the locked cells, which fill the estimator's rows about as full as the level's
+# utilization, so the new cells get eco_room above it. Packed to 0.92, the new logic overflowed the global
+# routes, and the legaliser alone had scattered it up to 424 um. The timing-driven placement is kept from
+# sizing and buffering: that step had stopped the placer, and it is left to the repairs below.
+set eco_room 0.05
+set cell_area 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![string match sg13g2_fill* [$master getName]]} {
+    set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight]}]
+  }
+}
+set core [$block getCoreArea]
+set eco_density [format %.2f [expr {$cell_area / ([$core dx] * double([$core dy])) + $eco_room}]]
+puts "eco: placement density $eco_density"
+global_placement -incremental -timing_driven -routability_driven -keep_resize_below_overflow 0 -density $eco_density
+detailed_placement
+foreach inst $locked place $locked_places {
+  if {[$inst getLocation] ne $place} { error "eco: locked cell [$inst getName] moved in placement" }
+  $inst setPlacementStatus PLACED
+}
+check_placement
+set moves [lmap inst $added {
+  lassign [dict get $seeds [$inst getName]] x y
+  lassign [location $inst] nx ny
+  db_microns [expr {abs($nx - $x) + abs($ny - $y)}]
+}]
+puts [format "eco: new cells legalised at most %.1f um from their first places, %.1f um on average" \
+  [tcl::mathfunc::max 0 {*}$moves] [expr {[llength $moves] ? [tcl::mathop::+ {*}$moves] / [llength $moves] : 0}]]
+
+# Clock, reset and scan enable of the new flops again from their places after placement, which had moved
+# them some 200 um from their first places. Joined by their first places, the new flops had slowed a reset
+# buffer chain of the frozen level by 0.9 ns. Branch buffers left without loads go.
+foreach register $eco_registers {
+  lassign $register name master pins shared
+  set inst [$block findInst $name]
+  foreach pin [concat [dict keys $shared] SCE] { [$inst findITerm $pin] disconnect }
+}
+set emptied 1
+while {$emptied} {
+  set emptied 0
+  foreach inst [$block getInsts] {
+    if {![string match eco_branch_* [$inst getName]]} continue
+    set output [driven_net $inst]
+    if {[llength [loads_of $output]]} continue
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+    set emptied 1
+  }
+}
+set branch_nets [dict map {key nets} $branch_nets { lmap net $nets { expr {[$block findNet $net] eq "NULL" ? [continue] : $net} } }]
+set scan_enable_nets [lmap name $scan_enable_nets { expr {[$block findNet $name] eq "NULL" ? [continue] : $name} }]
+set old_branches $branches
+join_trees
+puts "eco: new flops joined to the clock, reset and scan enable trees again from their places, [expr {$branches - $old_branches}] more branch buffers"
+
+# First repair of the new logic on estimated wires, ahead of its routes: synthesis sized its gates for short
+# wires, and the registers that it feeds lie up to a millimetre apart
+set placed_states [cell_states]
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+join_fences
+legalize_changed $placed_states
+puts "eco: [llength [changed_cells $placed_states [cell_states]]] cells new or changed by the first repair"
+write_def $build/eco_placed.def
+
+# Routing of the touched nets
+set touched [changed_nets $edit_states [cell_states]]
+puts "eco: [llength $touched] nets touched, [destroy_wires $touched] wires destroyed"
+set old_markers [marker_ids]
+global_route -end_incremental -congestion_report_file $report
+report_own_overflow "the function change" $report $old_markers
+puts "overflow [overflow_of $report] (function change, as the report stands)"
+
+# Second repair on the global routes, as the frozen flow repairs at its global route stage
+estimate_parasitics -global_routing
+set routed_states [cell_states]
+global_route -start_incremental
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+join_fences
+legalize_changed $routed_states
+set touched [changed_nets $routed_states [cell_states]]
+puts "eco: [llength [changed_cells $routed_states [cell_states]]] cells new or changed on the global routes, [llength $touched] nets touched, [destroy_wires $touched] wires destroyed"
+set old_markers [marker_ids]
+global_route -end_incremental -congestion_report_file $report
+report_own_overflow "the repair on global routes" $report $old_markers
+puts "overflow [overflow_of $report] (function change repaired, as the report stands)"
+
+# Timing of the new logic on the global routes, judged before detailed routing
+estimate_parasitics -global_routing
+proc new_logic_slack {insts kind} {
+  set worst ""
+  foreach inst $insts {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] ne "SIGNAL"} continue
+      set slack [get_property [get_pins [$inst getName]/[[$iterm getMTerm] getName]] $kind]
+      if {[string is double -strict $slack] && ($worst eq "" || $slack < $worst)} { set worst $slack }
+    }
+  }
+  return $worst
+}
+set new_cells [lmap inst [$block getInsts] { expr {[dict exists $frozen_states [$inst getName]] ? [continue] : $inst} }]
+set new_setup [new_logic_slack $new_cells slack_max]
+set new_hold [new_logic_slack $new_cells slack_min]
+puts "eco: new logic setup slack $new_setup ns, hold slack $new_hold ns (global routes)"
+report_checks -path_delay max -group_path_count 20 -format end > $build/eco_judge_setup.rpt
+report_checks -path_delay max -fields {fanout capacitance slew} -digits 3 >> $build/eco_judge_setup.rpt
+# The rounds of repair after routing have mended up to some 0.3 ns; a new path that misses by more on its
+# global routes needs another place or logic, and detailed routing would be spent on it
+set eco_judge_setup -0.5
+if {$new_setup ne "" && $new_setup < $eco_judge_setup} {
+  error "eco: the new logic misses setup by $new_setup ns on its global routes, beyond what the repair rounds mend"
+}
+
+detailed_route -output_drc $build/eco_drc.rpt -verbose 1
+extract_and_read $build/eco_round.spef
+set missed [report_timing_state "function change, extracted"]
+puts "eco: function change routed ([elapsed] s)"
+
+repair_rounds 4 $missed $report $build
+
+set violations 0
+if {[file exists $build/eco_drc.rpt]} {
+  set violations [regexp -all -line {^violation type:} [read [open $build/eco_drc.rpt]]]
+}
+puts "router drc $violations violations"
+
+# Fill cells alone, as at routing
+filler_placement $fill_cells
+global_connect
+check_placement
+check_antennas -report_file $build/eco_antennas.rpt
+
+foreach name $held {
+  set inst [$block findInst $name]
+  if {$inst ne "NULL"} { $inst setDoNotTouch 0 }
+}
+
+# Database before extraction, which drops the router's patches
+save_stage eco
+
+extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
+write_spef $build/final.spef
+read_parasitics $build/final.spef
+report_cells
+report_timing_state "eco, extracted"
+report_checks -path_delay max -group_path_count 5 -format end > $build/eco_setup.rpt
+report_checks -path_delay min -group_path_count 5 -format end > $build/eco_hold.rpt
+report_check_types -max_slew -max_capacitance -violators > $build/eco_limits.rpt
+
+# Chains for the scan shift, as scan_stitch.tcl writes them
+set chain_file [open $build/chains.txt w]
+set lengths {}
+dict for {chain cells} [trace_chains] {
+  set flops [lmap cell $cells { expr {[[$cell getMaster] getName] eq $lockup_master ? [continue] : [$cell getName]} }]
+  puts $chain_file [concat $chain [llength $flops] $flops]
+  lappend lengths [llength $flops]
+}
+close $chain_file
+puts "chains: $lengths"
+
+# Against the frozen level, with every added, removed, resized and moved cell listed by name. Added cells
+# that are flops or clock buffers are marked, since they change the clock tree.
+set final [cell_states]
+set counts {added 0 removed 0 resized 0 moved 0}
+set change_file [open $build/eco_changes.txt w]
+dict for {name state} $final {
+  set master [lindex $state 1]
+  if {[string match sg13g2_fill* $master]} continue
+  if {![dict exists $frozen_states $name]} {
+    dict incr counts added
+    set inst [$block findInst $name]
+    set clocked [expr {[$inst findITerm CLK] ne "NULL" || [string match eco_branch_* $name]}]
+    puts $change_file "[expr {$clocked ? {added_clocked} : {added}}] $name"
+    continue
+  }
+  set old [dict get $frozen_states $name]
+  if {[lindex $old 1] ne $master} {
+    dict incr counts resized
+    puts $change_file "resized $name"
+  }
+  if {[lindex $old 2] ne [lindex $state 2]} {
+    dict incr counts moved
+    puts $change_file "moved $name"
+  }
+}
+dict for {name state} $frozen_states {
+  if {![string match sg13g2_fill* [lindex $state 1]] && ![dict exists $final $name]} {
+    dict incr counts removed
+    puts $change_file "removed $name"
+  }
+}
+close $change_file
+puts [format "eco figures: %d cells added, %d removed, %d resized, %d moved, %d nets rerouted, %d s" \
+  [dict get $counts added] [dict get $counts removed] [dict get $counts resized] [dict get $counts moved] \
+  [dict size $rerouted] [elapsed]]
