@@ -246,15 +246,18 @@ flow-ci:
 FORCE:
 
 # Continuous integration, the README's test command: the model, the cases, the bench in the simulator at one to
-# three lanes and the short four-state run, the proofs of three mutants, the sign-off command's function checks with
-# coverage, and the flow as far as it goes with its own checks
+# three lanes on the frozen and on the ECO's patched RTL, the short four-state run, the proofs of three mutants, the
+# sign-off command's function checks with coverage for the frozen and the ECO'd design, and the frozen flow as far
+# as it goes with its own checks. The ECO's layout stage is not in CI yet, since it does not finish.
 .PHONY: ci signoff-ci
-signoff-ci:
+signoff-ci: eco-sources
 	signoff run signoff/$(BASE).toml --only lock,design,bench,coverage,mutants -j 6 --out $(BUILD)/signoff/ci
 	signoff run signoff/$(REVB).toml --only lock --out $(BUILD)/signoff/ci-revb
+	signoff run signoff/$(BASE)_eco.toml --only lock,design,bench,coverage,mutants -j 6 --out $(BUILD)/signoff/ci-eco
+	signoff run signoff/$(REVB)_eco.toml --only lock --out $(BUILD)/signoff/ci-revb-eco
 
 ci:
-	$(MAKE) -k model cases-check lanes xcheck proofs signoff-ci flow-ci scan-shift
+	$(MAKE) -k model cases-check lanes eco-lanes xcheck proofs signoff-ci flow-ci scan-shift
 
 # Whole sign-off of both levels from a clean checkout: every level to GDS, the sign-off command on each in turn,
 # and the project's own checks. It runs outside CI (about three hours). SIGNOFF_OPTIONS passes more, such as
