@@ -465,9 +465,10 @@ puts [format "eco: %d cells added (%d ties), %d nets of the frozen netlist reuse
 
 # Cells of the frozen level are held from here on, so that repair sizes and buffers the new logic alone.
 # Repair of the whole level on the global routes had resized over 7,000 of them and doubled the overflow.
+# Macros stay free, since a buffer at an SRAM pin is inserted before its load.
 set held {}
 foreach inst [$block getInsts] {
-  if {[dict exists $frozen_states [$inst getName]] && ![$inst isDoNotTouch]} {
+  if {[dict exists $frozen_states [$inst getName]] && ![$inst isDoNotTouch] && ![[$inst getMaster] isBlock]} {
     $inst setDoNotTouch 1
     lappend held [$inst getName]
   }
@@ -486,20 +487,13 @@ foreach inst [$block getInsts] {
 set locked_places [lmap inst $locked { $inst getLocation }]
 
 # The new cells spread from their first places over the free sites around them before legalisation. The
-# density counts the locked cells, which fill the estimator's rows about as full as the level's
-# utilization, so the new cells get eco_room above it. Packed to 0.92, the new logic overflowed the global
-# routes, and the legaliser alone had scattered it up to 424 um. The timing-driven placement is kept from
-# sizing and buffering: that step had stopped the placer, and it is left to the repairs below.
-set eco_room 0.05
-set cell_area 0
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {![string match sg13g2_fill* [$master getName]]} {
-    set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight]}]
-  }
-}
-set core [$block getCoreArea]
-set eco_density [format %.2f [expr {$cell_area / ([$core dx] * double([$core dy])) + $eco_room}]]
+# density counts the locked cells, which fill the estimator's rows to 60 % and more. Packed to 0.92, the new
+# logic overflowed the global routes, and the legaliser alone had scattered it up to 424 um. Both levels
+# take the same target, since their rows have the same tracks: at 0.70 the base's new logic overflowed 735
+# tracks, and revision B's at 0.75 (its utilization with the same room) 7,025. The timing-driven
+# placement is kept from sizing and buffering: that step had stopped the placer, and it is left to the
+# repairs below.
+set eco_density 0.70
 puts "eco: placement density $eco_density"
 global_placement -incremental -timing_driven -routability_driven -keep_resize_below_overflow 0 -density $eco_density
 detailed_placement
