@@ -20,11 +20,25 @@ output ports up to 0.30 ns more setup slack than the block has at sign-off's slo
 to 0.07 ns more hold slack. The views of this note are
 written with each corner's scaled extraction (record views_readback), and the chip should take those.
 
+Estimator ECO
+-------------
+
+A functional ECO of the estimator is under way on both revisions (specification, Burst gain after the ECO). It
+changes only the estimator's burst fit, which widens the frequency offset range from 1e-4 to 5e-4 turns a symbol
+on each user (record estimator_eco_range). Nothing changes at the ports: the pins, their order, the register map,
+the latency of 11 clocks and the iteration's 3,301 clocks at one lane stay as they are, and so do the outline,
+macros and power grid, since the ECO is made on each revision's routed database. The ECO'd revisions are to be
+built into ``build/kangri_mud_eco/`` and ``build/kangri_mud_revb_eco/`` by ``make eco``, with the same views as
+below. That stage does not finish yet (record function_eco), so there are no ECO'd views, and the chip should
+use the frozen revisions' views until an ECO'd revision passes its sign-off run. The timing model of an ECO'd
+revision will differ inside the block only; its port timing is to be compared with the frozen one's when it
+exists.
+
 Deliverables
 ------------
 
-Each revision is built into ``build/<level>/``, with ``<level>`` the revision's name. ``make eco`` builds both
-routed databases, ``make gds`` adds the DEF and GDS, and ``make views`` builds everything below for both revisions.
+Each revision is built into ``build/<level>/``, with ``<level>`` the revision's name. ``make timing-eco`` builds
+both routed databases, ``make gds`` adds the DEF and GDS, and ``make views`` builds everything below for both revisions.
 One revision alone is built by its own targets, for example ``make kangri_mud_revb.eco`` and
 ``make build/kangri_mud_revb/final.gds``. The view files sit in ``build/<level>/views/``.
 

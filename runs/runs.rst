@@ -409,7 +409,9 @@ Area is the standard-cell area without macros. Each row names the record that ex
 The model runs that changed the estimator (estimator_fit), and the sign-off command's function checks
 (function_checks: bench 15 of 15, mutants 29 of 30 and 15 of 20 in control, since then 30 of 30 and 16 of 20 with
 the bench of 6146e74 and 30 of 30 and 17 of 20 with that of 0b7cecc), and the project's own layout, flow and clock
-checks on both levels (own_checks), have records of their own.
+checks on both levels (own_checks), have records of their own. So do the estimator ECO's offset study
+(estimator_eco_range) and its layout stage, which does not finish yet on either level (function_eco: the base
+routed at -0.739 ns setup before repair, revision B stopped at global route at -1.96 ns and 7,025 tracks short).
 
 Pictures
 --------
