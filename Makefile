@@ -37,7 +37,7 @@ SCRIPT_place        := flow/place.tcl
 SCRIPT_cts          := flow/cts.tcl
 SCRIPT_global_route := flow/global_route.tcl
 SCRIPT_route        := flow/route.tcl
-SCRIPT_eco          := flow/eco.tcl flow/corners.tcl flow/spef_scale.py
+SCRIPT_eco          := flow/eco.tcl flow/eco_rounds.tcl flow/corners.tcl flow/spef_scale.py
 SCRIPT_$(REVB)_floorplan := flow/floorplan_revb.tcl flow/outline.tcl
 
 .PHONY: FORCE all synth floorplan pdn scan_swap global_place ties scan_stitch place cts global_route route timing-eco early-def check-layout gds

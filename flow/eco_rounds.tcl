@@ -1,5 +1,6 @@
-# Repair rounds on the routed database, for the functional ECO. The frozen flow's eco.tcl holds the same
-# procedures and loop for its own stage, and stays as it is, so that make still rebuilds release 1.1.
+# Procedures of the repair on a routed database, for the timing ECO of the frozen flow (eco.tcl) and the
+# functional ECO (function_eco.tcl). eco.tcl keeps its own round loop, whose log counts every unlocked cell;
+# repair_rounds counts only new and changed ones and records the rerouted nets.
 
 # Each instance as its nets, master, place and fence, to find what a step changed
 proc cell_states {} {
@@ -163,4 +164,29 @@ proc changed_cells {before after} {
     if {![dict exists $before $name] || [dict get $before $name] ne $state} { lappend names $name }
   }
   return $names
+}
+
+# Router markers counted, then fill cells alone, as at routing
+proc finish_routed {build} {
+  set violations 0
+  if {[file exists $build/eco_drc.rpt]} {
+    set violations [regexp -all -line {^violation type:} [read [open $build/eco_drc.rpt]]]
+  }
+  puts "router drc $violations violations"
+  filler_placement $::fill_cells
+  global_connect
+  check_placement
+  check_antennas -report_file $build/eco_antennas.rpt
+}
+
+# Final extraction and reports, after the database is saved, since extraction drops the router's patches
+proc report_final {build} {
+  extract_parasitics -ext_model_file $::platform/IHP_rcx_patterns.rules
+  write_spef $build/final.spef
+  read_parasitics $build/final.spef
+  report_cells
+  report_timing_state "eco, extracted"
+  report_checks -path_delay max -group_path_count 5 -format end > $build/eco_setup.rpt
+  report_checks -path_delay min -group_path_count 5 -format end > $build/eco_hold.rpt
+  report_check_types -max_slew -max_capacitance -violators > $build/eco_limits.rpt
 }

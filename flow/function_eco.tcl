@@ -604,34 +604,15 @@ puts "eco: function change routed ([elapsed] s)"
 
 repair_rounds 4 $missed $report $build
 
-set violations 0
-if {[file exists $build/eco_drc.rpt]} {
-  set violations [regexp -all -line {^violation type:} [read [open $build/eco_drc.rpt]]]
-}
-puts "router drc $violations violations"
-
-# Fill cells alone, as at routing
-filler_placement $fill_cells
-global_connect
-check_placement
-check_antennas -report_file $build/eco_antennas.rpt
+finish_routed $build
 
 foreach name $held {
   set inst [$block findInst $name]
   if {$inst ne "NULL"} { $inst setDoNotTouch 0 }
 }
 
-# Database before extraction, which drops the router's patches
 save_stage eco
-
-extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
-write_spef $build/final.spef
-read_parasitics $build/final.spef
-report_cells
-report_timing_state "eco, extracted"
-report_checks -path_delay max -group_path_count 5 -format end > $build/eco_setup.rpt
-report_checks -path_delay min -group_path_count 5 -format end > $build/eco_hold.rpt
-report_check_types -max_slew -max_capacitance -violators > $build/eco_limits.rpt
+report_final $build
 
 # Chains for the scan shift, as scan_stitch.tcl writes them
 set chain_file [open $build/chains.txt w]
