@@ -3,7 +3,7 @@
 ECO_PATCHES ?= $(sort $(wildcard eco/*.patch))
 ECO_DIR := $(BUILD)/eco
 ECO_LEVELS := $(foreach level,$(LEVELS),$(level)_eco)
-ECO_SCRIPTS := flow/function_eco.tcl flow/eco_rounds.tcl flow/scan.tcl flow/corners.tcl flow/spef_scale.py
+ECO_SCRIPTS := flow/function_eco.tcl flow/eco_rounds.tcl flow/chains.tcl flow/scan.tcl flow/corners.tcl flow/spef_scale.py
 ECO_LIBERTY := $(STDCELL_SLOW_LIB) $(MACRO_SLOW_LIBS)
 
 # Patched copies. The patches take paths from the project root with one leading folder (a/rtl/...), as git

@@ -8,6 +8,7 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set started [clock seconds]
 source flow/scan.tcl
+source flow/chains.tcl
 source flow/corners.tcl
 source flow/eco_rounds.tcl
 source $::env(FLOW_CONES)
@@ -202,22 +203,6 @@ foreach register $eco_registers {
 
 # Scan chains as traced from scan_in: each chain's flops and lockup latch in order, also behind the buffers,
 # delay cells and inverters that repair put on them
-proc next_link {net depth} {
-  foreach iterm [$net getITerms] {
-    set pin [[$iterm getMTerm] getName]
-    set master [[[$iterm getInst] getMaster] getName]
-    if {$pin eq "SCD" || ($pin eq "D" && $master eq $::lockup_master)} { return $iterm }
-  }
-  if {$depth > 40} { return NULL }
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal] && [regexp {^sg13g2_(buf|dlygate|inv)} [[[$iterm getInst] getMaster] getName]]} {
-      set output [driven_net [$iterm getInst]]
-      if {$output ne "NULL" && [set found [next_link $output [expr {$depth + 1}]]] ne "NULL"} { return $found }
-    }
-  }
-  return NULL
-}
-
 proc trace_chains {} {
   set chains {}
   for {set chain 0} {$chain < $::scan_chains} {incr chain} {
