@@ -58,3 +58,30 @@ eco-proof-track-grant: $(ECO_DIR)/rtl/files.f
 	  && test $$(grep -c 'DONE (PASS, rc=0)' sby.log) -eq $(words $(ECO_PROOF_TASKS)) \
 	  || { grep -E 'DONE|failed' sby.log | tail -n 5; echo "FAIL  eco proof track_grant"; exit 1; }; \
 	  echo "pass  eco proof track_grant ($(ECO_PROOF_TASKS)), $$(( $$(date +%s) - start )) s"
+
+# Span divider's countdown with its condition inverted (survivor 15) on the patched RTL: the estimator beside a
+# divider made from the RTL's with that one condition inverted, which must change exactly that line. The
+# quotients are proved equal wherever the fit multiplier reads them, at LANES 1, 2 and 3, and a cover at two lanes
+# reaches such a read with the mutant's countdown held. ECO_SPAN_BODY names the statement under the inverted
+# condition. The rule was seen to fail with ECO_SPAN_BODY='remainder <= rest;', which inverts the quotient's
+# update instead, a mutant that changes the fit.
+ECO_SPAN_DIR   := $(ECO_DIR)/proofs/span_countdown
+ECO_SPAN_BODY  ?= remaining <= remaining - 5'd1;
+ECO_SPAN_UNITS := estimator estimator_user cordic divider reciprocal recip_table sine_table clock_gate
+
+.PHONY: eco-proof-span-countdown
+eco-proof-span-countdown: $(ECO_DIR)/rtl/files.f
+	@rm -rf $(ECO_SPAN_DIR) && mkdir -p $(ECO_SPAN_DIR)
+	for unit in $(ECO_SPAN_UNITS); do cp $(ECO_DIR)/rtl/kmud_$$unit.v $(ECO_SPAN_DIR)/$$unit.v || exit 1; done
+	sed -e 's/^module kmud_divider #(/module kmud_divider_mutant #(/' \
+	    -e "/else if (remaining != 5'd0) begin/{N;/\n *$(ECO_SPAN_BODY)/s/(remaining != 5'd0)/(!(remaining != 5'd0))/}" \
+	    $(ECO_DIR)/rtl/kmud_divider.v > $(ECO_SPAN_DIR)/divider_mutant.v
+	@test $$(diff $(ECO_DIR)/rtl/kmud_divider.v $(ECO_SPAN_DIR)/divider_mutant.v | grep -c '^>') -eq 2 \
+	  && grep -A1 -F "end else if (!(remaining != 5'd0)) begin" $(ECO_SPAN_DIR)/divider_mutant.v | tail -n 1 \
+	     | grep -qxF "            $(ECO_SPAN_BODY)" \
+	  || { echo "FAIL  eco proof span_countdown: the mutant divider was not made as expected"; exit 1; }
+	cp $(ECO_DIR)/tb/cells/sg13g2_slgcp_1.v tests/proofs/span_countdown.v tests/proofs/span_countdown.sby $(ECO_SPAN_DIR)/
+	@start=$$(date +%s); cd $(ECO_SPAN_DIR) && sby -j 1 -f span_countdown.sby > sby.log 2>&1 \
+	  && test $$(grep -c 'DONE (PASS, rc=0)' sby.log) -eq 4 \
+	  || { grep -E 'DONE|failed' sby.log | tail -n 5; echo "FAIL  eco proof span_countdown"; exit 1; }; \
+	  echo "pass  eco proof span_countdown (LANES 1, 2 and 3, and the cover), $$(( $$(date +%s) - start )) s"
