@@ -164,12 +164,12 @@ The goals were not judged, because ``--only`` leaves that check out. bench_offse
 Seven of the 50 mutants fall in the estimator, its user module and the CORDIC, among them the fit schedule's step
 22 (10) and the vector take, new with the ECO (104). The ``modulations`` run catches all seven. Three survive:
 
-* 15, the span divider's countdown with its condition inverted. The countdown then stops at its start value, so the
-  quotient goes on shifting after it is final. The fit's multiplier takes the quotient in the one clock in which
-  it is final in both (the schedule starts the divider at step 11 and selects the quotient at step 17 for user 0,
-  at 23 and 29 for user 1), and no other logic reads it. That rests on reading the RTL and on the runs. A copy of
-  the patched RTL with this mutant in the span divider alone passes all 36 runs of ``make eco-lanes``, in which a
-  later read would have taken a shifted quotient into every fit with an offset. It is not proved.
+* 15, the span divider's countdown with its condition inverted. The countdown then stays at its start value (or at
+  31 after a reset), so the quotient goes on shifting after it is final. The schedule starts the divider at step 11
+  and selects the quotient as the fit multiplier's A operand at step 17 for user 0, at 23 and 29 for user 1, in the
+  clock in which it becomes final. ``make eco-proof-span-countdown`` proves that the mutant changes no output at
+  ``LANES`` = 1, 2 and 3 (below). A copy of the patched RTL with this mutant in the span divider alone had also
+  passed all 36 runs of ``make eco-lanes``.
 * 92, the slot manager's age order written in every clock. Neither the slot manager nor the intake is changed by
   the ECO, so the proof ``older_order`` of the frozen RTL holds for it.
 * 108, user 1's track write grant stuck at 1. The frozen proof ``track_grant`` instantiates the estimator and its
@@ -179,6 +179,66 @@ Seven of the 50 mutants fall in the estimator, its user module and the CORDIC, a
   assertion put on user 0 (task ``user0``) the induction step fails at ``track_grant.v`` line 281. The solver's
   pipe then broke while the trace was written, so that task ends as an error rather than a fail, and the rule
   fails either way.
+
+Survivor 15 is not one of the frozen design's. The frozen sign-off runs list only 92, 101 and 108 as survivors
+(record signoff_runc), since the frozen fit reads the quotient three clocks after it is final (starts at steps 11
+and 20, reads at 20 and 29), when the mutant's quotient has shifted on. So the frozen RTL gets no such proof.
+
+Proof of survivor 15
+~~~~~~~~~~~~~~~~~~~~
+
+The harness ``span_countdown`` puts a divider made by sed from the patched RTL, with only the countdown's
+condition inverted, beside the estimator's own span divider. It runs on the estimator's gated clock, with the
+testbench's model of the clock gate cell, and takes the same start and divisor. The rule fails unless sed changed
+exactly the module name and that one condition, and yosys checks that the quotient has one reader, the multiplexer
+of the fit multiplier's A operand. Both clocks, the reset and every estimator input are free, with one assumption:
+no strobe comes during a fit. That is the estimator's own assertion, and the track grant proof on the patched
+units holds it as one of its invariants (``make eco-proof-track-grant`` passed again on them, in 323 s).
+
+k-induction at depth 4 proves that the two quotients are equal whenever the A operand's select is ``A_SPAN``,
+with these invariants:
+
+* While the original counts down, the mutant's countdown is not zero, and the two dividers' quotient, remainder
+  and held divisor are equal.
+* In a fit, the original's countdown is 17 minus the fit step at steps 12 to 16 and 29 minus it at steps 24 to
+  28, and the divider's start is set at steps 11 and 23 and nowhere else. At steps 17 and 29 the two dividers are
+  equal.
+* The select is ``A_SPAN`` only at fit steps 17 and 29, or after a reset that came at one of them, until the gated
+  clock next ticks.
+* The gate's latch is open while the estimator is busy, and a fit runs only while it is busy. The fit step plus
+  the clocks that the gain pipeline needs to drain stays at most 34, so the pipeline is empty when the fit ends
+  and no entry restarts a fit after it. Every clock of a fit thus reaches the divider.
+
+A cover task at two lanes reaches a read of the quotient in which the mutant holds its countdown at 5, 50 steps
+after a reset, so the assumptions leave such reads in.
+
+========  =====  ======================  ======
+task      LANES  result                  time
+========  =====  ======================  ======
+lanes1    1      proved                  4 s
+lanes2    2      proved                  4 s
+lanes3    3      proved                  8 s
+cover     2      reached at step 50      32 s
+========  =====  ======================  ======
+
+These times are from the tasks run one at a time. The rule runs all four with ``sby -j 1`` and took 51 to 71 s in
+three runs.
+
+The rule was seen to fail on a bad input. With the quotient's update condition inverted instead
+(``make eco-proof-span-countdown ECO_SPAN_BODY='remainder <= rest;'``), under which the fit reads only the
+quotient's first five bits, the induction step fails at all three lane counts, the cover is not reached, and the
+rule prints ``FAIL  eco proof span_countdown``. A bounded run of the same harness with that mutant, 80 steps at two
+lanes and outside the rule, gave a trace from a reset in which the two dividers part at the first clock after
+the start in a fit, where their remainders differ at step 42 (354 s). An ``ECO_SPAN_BODY`` that matches no
+condition stopped the rule at its check of the sed, and an estimator copy with a second reader of the quotient
+stopped sby at the reader count, each before the solver ran.
+
+The proof rests on these points. Registers without a reset power up equal in the two dividers, as they do when a
+mutant is compared with the RTL it came from. The clock gate is the testbench's cell model, and the asynchronous
+reset is read as sby's multiclock model has it. The script keeps the fit schedule's case as logic (``proc
+-norom``), because as a ROM its contents would be free state in the induction step, which then fails on
+schedules that the RTL does not have. That the multiplexer passes the quotient only where the select is ``A_SPAN``
+is read from the RTL, and the count of its readers is checked.
 
 In the patched RTL, coverage leaves one new branch unreached: the hold of P at 2^23 - 1 in ``kmud_estimator.v``
 (P never passes 23 bits in any case). The clip of M is reached.
@@ -212,7 +272,6 @@ Not done
   2), so the centroid path after a reset or a configuration change is exercised little.
 * No case targets a saturation point of the quarter sums or the cross product on their own; 0xE9 reaches full-scale
   gains and the M clip.
-* Survivor 15 rests on an argument from the schedule, not on a proof.
 * No case holds P at 2^23 - 1, so that branch of the fit was not simulated.
 * The sign-off configurations of the ECO'd levels are in ``signoff/`` (kangri_mud_eco.toml and
   kangri_mud_revb_eco.toml). Their function checks pass (lock, design, bench, coverage, mutants), and their layout
@@ -220,5 +279,8 @@ Not done
 * The ECO stage synthesizes the patched RTL with the flow and brings it into both routed levels, but does not
   finish (runs/function_eco.rst). Its worst path is the new CORDIC step, two 24-bit rotations a clock with variable
   shifts, about 37 logic levels and 8.5 ns of gate delay, which placement alone cannot recover.
-* The proof ``cordic_reset`` instantiates the frozen estimator and CORDIC and was not adapted.
+* The proof ``cordic_reset`` instantiates the frozen estimator and CORDIC and was not adapted. The ECO's mutant
+  run drew no mutant that takes a CORDIC's reset away, and its one CORDIC mutant, 16 (bit 0 of ``u_cordic_0``'s
+  phase inverted in the rotation's condition ``phase != 4'd0``), is caught in ``modulations``, so no CORDIC mutant
+  survives and the patched CORDIC's phase reset was not tested by a mutant.
 * The offset study of version 2 is the run record Estimator ECO offset range (runs/estimator_eco_range.rst).
