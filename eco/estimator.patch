@@ -28,7 +28,7 @@ Estimator ECO: the burst fit of the specification's Burst gain after the ECO, on
  );
  
      // round(65536 * atan(2^-i) / 2pi) for i = 0 to 15, entry 0 the least significant
-@@ -20,49 +21,27 @@
+@@ -20,49 +21,28 @@
      };
  
      reg        [3:0]  phase;
@@ -54,8 +54,14 @@ Estimator ECO: the burst fit of the specification's Burst gain after the ECO, on
 -
 -    wire [5:0] excess = bit_length - 6'd20;
 -    wire [4:0] start_shift = (bit_length > 6'd20) ? excess[4:0] : 5'd0;
++    reg        [2:0]  pair;
 +    reg signed [23:0] x;
 +    reg signed [23:0] y;
++
++    // Vector folded to the right half-plane
++    wire               left = vector_i[22];
++    wire signed [23:0] wide_i = vector_i;
++    wire signed [23:0] wide_q = vector_q;
  
 -    // Shifted vector, folded to the right half-plane
 -    wire signed [45:0] shifted_i = vector_i >>> shift;
@@ -63,14 +69,11 @@ Estimator ECO: the burst fit of the specification's Burst gain after the ECO, on
 -    wire signed [22:0] low_i = shifted_i[22:0];
 -    wire signed [22:0] low_q = shifted_q[22:0];
 -    wire               left = vector_i[45];
-+    // Vector folded to the right half-plane
-+    wire               left = vector_i[22];
-+    wire signed [23:0] wide_i = vector_i;
-+    wire signed [23:0] wide_q = vector_q;
- 
-     // Two rotations, i = 2 * pair and i + 1
+-
+-    // Two rotations, i = 2 * pair and i + 1
 -    wire [2:0]         pair = phase[2:0] - 3'd2;
-+    wire [2:0]         pair = phase[2:0] - 3'd1;
++    // Two rotations, i = 2 * pair and i + 1. The pair is counted in its own register, a clock ahead, so
++    // that the shifts do not wait for a decode of the phase.
      wire [3:0]         first_step = {pair, 1'b0};
      wire [3:0]         second_step = {pair, 1'b1};
 -    wire               first_down = ~y[22];
@@ -91,7 +94,7 @@ Estimator ECO: the burst fit of the specification's Burst gain after the ECO, on
                                                  first_y + (first_x >>> second_step);
      wire [15:0]        second_angle = {2'b00, ARCTANGENT[14 * second_step +: 14]};
      wire signed [15:0] second_z = second_down ? first_z + second_angle : first_z - second_angle;
-@@ -72,7 +51,7 @@
+@@ -72,7 +52,7 @@
              phase <= 4'd0;
          end else if (start) begin
              phase <= 4'd1;
@@ -100,7 +103,7 @@ Estimator ECO: the burst fit of the specification's Burst gain after the ECO, on
              phase <= 4'd0;
          end else if (phase != 4'd0) begin
              phase <= phase + 4'd1;
-@@ -81,11 +60,8 @@
+@@ -81,17 +61,19 @@
  
      always @(posedge clk) begin
          if (start) begin
@@ -109,12 +112,15 @@ Estimator ECO: the burst fit of the specification's Burst gain after the ECO, on
 -        if (phase == 4'd1) begin
 -            x <= left ? -low_i : low_i;
 -            y <= left ? -low_q : low_q;
++            pair <= 3'd0;
 +            x <= left ? -wide_i : wide_i;
 +            y <= left ? -wide_q : wide_q;
              angle <= left ? 16'sh8000 : 16'sh0000;
          end else if (phase != 4'd0) begin
++            pair <= pair + 3'd1;
              x <= second_x;
-@@ -94,4 +70,7 @@
+             y <= second_y;
+             angle <= second_z;
          end
      end
  
