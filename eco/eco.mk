@@ -3,7 +3,10 @@
 ECO_PATCHES ?= $(sort $(wildcard eco/*.patch))
 ECO_DIR := $(BUILD)/eco
 ECO_LEVELS := $(foreach level,$(LEVELS),$(level)_eco)
-ECO_SCRIPTS := flow/function_eco.tcl flow/eco_rounds.tcl flow/chains.tcl flow/scan.tcl flow/corners.tcl flow/spef_scale.py
+include tools/eco.mk
+
+ECO_SCRIPTS := flow/function_eco.tcl flow/eco_rounds.tcl flow/chains.tcl flow/scan.tcl flow/corners.tcl flow/spef_scale.py \
+               tools/eco.mk
 ECO_LIBERTY := $(STDCELL_SLOW_LIB) $(MACRO_SLOW_LIBS)
 
 # Patched copies. The patches take paths from the project root with one leading folder (a/rtl/...), as git
@@ -97,6 +100,17 @@ eco-pictures:
 	  python3 flow/picture_eco.py --frozen $(BUILD)/$$level/final.def --eco $(BUILD)/$${level}_eco/eco_placed.def \
 	    --lef $(PLATFORM_LEF)/sg13g2_stdcell.lef $(foreach lef,$(MACRO_LEFS),--lef $(lef)) runs/$${level}_eco_placed.png || exit 1; \
 	done
+
+# [frozen] exceptions of each ECO'd level's sign-off, from the cells that its stage lists as removed, moved, or
+# added as flops and clock buffers. The files are committed, so that the sign-off configurations read without a
+# build, and make writes them again whenever a stage changes its list.
+define eco_except_rules
+signoff/$(1)_frozen.toml: $(BUILD)/$(1)/eco.odb flow/frozen_except.py
+	python3 flow/frozen_except.py $(BUILD)/$(1)/eco_changes.txt $$@
+endef
+$(foreach level,$(ECO_LEVELS),$(eval $(call eco_except_rules,$(level))))
+.PHONY: frozen-except
+frozen-except: $(foreach level,$(ECO_LEVELS),signoff/$(level)_frozen.toml)
 
 # Both ECO'd levels with their hand-off files; the frozen flow's last stage is timing-eco
 .PHONY: eco eco-check

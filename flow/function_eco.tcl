@@ -370,11 +370,36 @@ proc net_with_room {nets x y {depth 0}} {
   return $branch
 }
 
+# New flops take their reset from a buffer of their own on the root of their peers' reset tree, the net
+# ahead of its buffers. Joined to the tree's leaves, they had slowed the frozen chain that resets u_regen's
+# write enables to -0.13 ns recovery, and to -1.04 ns where only leaves with slack to spare were taken.
+set reset_roots [dict create]
+proc reset_branch {net} {
+  while {[set driver [driver_of $net]] ne "NULL" && [string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  if {[dict exists $::reset_roots [$net getName]]} { return [dict get $::reset_roots [$net getName]] }
+  set buffer [new_cell sg13g2_buf_8 eco_reset_root_[dict size $::reset_roots]]
+  set branch [new_net [$buffer getName]_out]
+  $branch setSigType [$net getSigType]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $branch
+  set place [expr {$driver eq "NULL" ? [location [[lindex [$net getITerms] 0] getInst]] : [location [$driver getInst]]}]
+  $buffer setLocation {*}[lmap value $place { expr {int($value)} }]
+  $buffer setPlacementStatus PLACED
+  dict set ::reset_roots [$net getName] $branch
+  return $branch
+}
+
 proc share_pin {inst pin peers} {
   set nets {}
   foreach name $peers {
     set other [$::block findInst $name]
     if {$other ne "NULL" && [set net [[$other findITerm $pin] getNet]] ne "NULL"} { lappend nets $net }
+  }
+  if {$pin eq "RESET_B" && [llength $nets]} {
+    [$inst findITerm $pin] connect [reset_branch [lindex $nets 0]]
+    return
   }
   set key [list $pin [lsort -unique [lmap net $nets { $net getName }]]]
   if {[dict exists $::branch_nets $key]} { lappend nets {*}[lmap name [dict get $::branch_nets $key] { $::block findNet $name }] }
@@ -448,6 +473,183 @@ global_connect
 puts [format "eco: %d cells added (%d ties), %d nets of the frozen netlist reused, %d cells swept, %d registers added, %d removed (%d s)" \
   [llength $added] $ties $reused [llength $swept] [llength $new_registers] [llength $removed_registers] [elapsed]]
 
+# Each CORDIC gets a region of its own where the rows have room. Its two rotations a clock are the new
+# logic's longest paths, and spread among the estimator's locked cells they had reached over 500 um and
+# missed by 0.6 ns on the base and 1.9 ns on revision B. The region is the window nearest the CORDIC's
+# first places whose free sites take its cells at a fill of eco_region_fill, and the cells keep their
+# first places' arrangement, shrunk into it. Frozen cells, macros, blockages and the fences count as full.
+set eco_region_fill 0.65
+set grid_step 10.0
+proc occupancy_grid {} {
+  set core [$::block getCoreArea]
+  set ::grid_x0 [db_microns [$core xMin]]
+  set ::grid_y0 [db_microns [$core yMin]]
+  set ::grid_columns [expr {int(([db_microns [$core xMax]] - $::grid_x0) / $::grid_step)}]
+  set ::grid_rows [expr {int(([db_microns [$core yMax]] - $::grid_y0) / $::grid_step)}]
+  set ::grid_used [lrepeat [expr {$::grid_columns * $::grid_rows}] 0.0]
+  set ::grid_blocked [lrepeat [expr {$::grid_columns * $::grid_rows}] 0]
+  set boxes {}
+  foreach inst [$::block getInsts] {
+    if {[dict exists $::seeds [$inst getName]] || [$inst getPlacementStatus] eq "NONE"} continue
+    lappend boxes [$inst getBBox] 1.0
+  }
+  foreach blockage [$::block getBlockages] { lappend boxes [$blockage getBBox] 1.0 }
+  foreach region [$::block getRegions] { foreach box [$region getBoundaries] { lappend boxes $box full } }
+  foreach {box share} $boxes { fill_grid [db_microns [$box xMin]] [db_microns [$box yMin]] [db_microns [$box xMax]] [db_microns [$box yMax]] $share }
+}
+proc fill_grid {x0 y0 x1 y1 share} {
+  set step $::grid_step
+  set area_cell [expr {$step * $step}]
+  for {set column [expr {max(0, int(($x0 - $::grid_x0) / $step))}]} {$column < $::grid_columns && $::grid_x0 + $column * $step < $x1} {incr column} {
+    set left [expr {$::grid_x0 + $column * $step}]
+    set width [expr {min($x1, $left + $step) - max($x0, $left)}]
+    for {set row [expr {max(0, int(($y0 - $::grid_y0) / $step))}]} {$row < $::grid_rows && $::grid_y0 + $row * $step < $y1} {incr row} {
+      set bottom [expr {$::grid_y0 + $row * $step}]
+      set height [expr {min($y1, $bottom + $step) - max($y0, $bottom)}]
+      set index [expr {$row * $::grid_columns + $column}]
+      if {$share eq "full"} {
+        lset ::grid_used $index $area_cell
+        lset ::grid_blocked $index 1
+      } else {
+        lset ::grid_used $index [expr {min($area_cell, [lindex $::grid_used $index] + $width * $height)}]
+      }
+    }
+  }
+}
+
+# Free area and blocked grid cells of every window by summed-area tables, nearest window first. A window
+# takes no blocked cell, and its frozen cells fill at most eco_region_frozen of it, so that the estimator's
+# own rows stay for the rest of the new logic.
+set eco_region_frozen 0.3
+proc summed_table {values} {
+  set columns $::grid_columns
+  set table [lrepeat [expr {($columns + 1) * ($::grid_rows + 1)}] 0.0]
+  for {set row 0} {$row < $::grid_rows} {incr row} {
+    set line 0.0
+    for {set column 0} {$column < $columns} {incr column} {
+      set line [expr {$line + [lindex $values [expr {$row * $columns + $column}]]}]
+      lset table [expr {($row + 1) * ($columns + 1) + $column + 1}] \
+        [expr {[lindex $table [expr {$row * ($columns + 1) + $column + 1}]] + $line}]
+    }
+  }
+  return $table
+}
+proc window_sum {table column row span rows} {
+  set columns [expr {$::grid_columns + 1}]
+  set top [expr {($row + $rows) * $columns}]
+  set low [expr {$row * $columns}]
+  expr {[lindex $table [expr {$top + $column + $span}]] - [lindex $table [expr {$top + $column}]] \
+    - [lindex $table [expr {$low + $column + $span}]] + [lindex $table [expr {$low + $column}]]}
+}
+proc nearest_window {centre_x centre_y need} {
+  set step $::grid_step
+  set columns $::grid_columns
+  set cell_area [expr {$step * $step}]
+  set table [summed_table [lmap used $::grid_used { expr {$cell_area - $used} }]]
+  set blocked [summed_table $::grid_blocked]
+  set best {}
+  foreach height {120 160 200 240 280} {
+    set rows [expr {int($height / $step)}]
+    for {set width 120} {$width <= 480} {incr width 40} {
+      set span [expr {int($width / $step)}]
+      for {set row 0} {$row + $rows <= $::grid_rows} {incr row 2} {
+        for {set column 0} {$column + $span <= $columns} {incr column 2} {
+          set free [window_sum $table $column $row $span $rows]
+          if {$free < $need || $free < (1.0 - $::eco_region_frozen) * $width * $height} continue
+          if {[window_sum $blocked $column $row $span $rows] > 0} continue
+          set x [expr {$::grid_x0 + ($column + $span / 2.0) * $step}]
+          set y [expr {$::grid_y0 + ($row + $rows / 2.0) * $step}]
+          set cost [expr {hypot($x - $centre_x, $y - $centre_y) + $width + $height}]
+          if {$best eq "" || $cost < [lindex $best 0]} {
+            set best [list $cost [expr {$::grid_x0 + $column * $step}] [expr {$::grid_y0 + $row * $step}] \
+              [expr {$::grid_x0 + ($column + $span) * $step}] [expr {$::grid_y0 + ($row + $rows) * $step}]]
+          }
+        }
+      }
+    }
+  }
+  if {$best eq ""} { error "eco: no window with $need um2 free" }
+  lrange $best 1 end
+}
+
+# A CORDIC's cells: its registers and the new gates of their input cones
+proc cordic_cells {unit} {
+  set found [dict create]
+  set front {}
+  foreach inst $::added {
+    if {[string match "u_estimator.$unit.*" [$inst getName]]} {
+      dict set found [$inst getName] $inst
+      lappend front $inst
+    }
+  }
+  while {[llength $front]} {
+    set next {}
+    foreach inst $front {
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {[$iterm isOutputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+        if {[[$iterm getMTerm] getName] in {CLK SCE SCD RESET_B}} continue
+        set driver [driver_of $net]
+        if {$driver eq "NULL"} continue
+        set gate [$driver getInst]
+        if {[dict exists $found [$gate getName]] || ![dict exists $::seeds [$gate getName]] || [is_sequential $gate]} continue
+        dict set found [$gate getName] $gate
+        lappend next $gate
+      }
+    }
+    set front $next
+  }
+  dict values $found
+}
+proc is_sequential {inst} {
+  set master [$inst getMaster]
+  foreach pin {CLK GATE GATE_N} { if {[$master findMTerm $pin] ne "NULL"} { return 1 } }
+  return 0
+}
+
+set seeds [dict create]
+foreach inst $added { dict set seeds [$inst getName] [location $inst] }
+occupancy_grid
+foreach unit {u_cordic_0 u_cordic_1} {
+  set members [cordic_cells $unit]
+  set area 0.0
+  set xs {}
+  set ys {}
+  foreach inst $members {
+    set master [$inst getMaster]
+    set area [expr {$area + [db_microns [$master getWidth]] * [db_microns [$master getHeight]]}]
+    lassign [location $inst] x y
+    lappend xs [db_microns $x]
+    lappend ys [db_microns $y]
+  }
+  set centre_x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+  set centre_y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+  lassign [nearest_window $centre_x $centre_y [expr {$area / $eco_region_fill}]] x0 y0 x1 y1
+  fill_grid $x0 $y0 $x1 $y1 full
+  set row [lindex [$block getRows] 0]
+  set row_height [db_microns [[$row getSite] getHeight]]
+  set site_width [db_microns [[$row getSite] getWidth]]
+  set x0 [expr {$grid_x0 + ceil(($x0 - $grid_x0) / $site_width) * $site_width}]
+  set x1 [expr {$grid_x0 + floor(($x1 - $grid_x0) / $site_width) * $site_width}]
+  set y0 [expr {$grid_y0 + ceil(($y0 - $grid_y0) / $row_height) * $row_height}]
+  set y1 [expr {$grid_y0 + floor(($y1 - $grid_y0) / $row_height) * $row_height}]
+  set region [odb::dbRegion_create $block eco_$unit]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region [db_units $x0] [db_units $y0] [db_units $x1] [db_units $y1]
+  set group [odb::dbGroup_create $region eco_$unit]
+  set spread_x [expr {max(1.0, [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs])}]
+  set spread_y [expr {max(1.0, [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys])}]
+  set scale [expr {min(1.0, 0.8 * ($x1 - $x0) / $spread_x, 0.8 * ($y1 - $y0) / $spread_y)}]
+  foreach inst $members x $xs y $ys {
+    $group addInst $inst
+    set master [$inst getMaster]
+    $inst setLocation [db_units [expr {($x0 + $x1) / 2.0 + ($x - $centre_x) * $scale - [db_microns [$master getWidth]] / 2.0}]] \
+      [db_units [expr {($y0 + $y1) / 2.0 + ($y - $centre_y) * $scale - [db_microns [$master getHeight]] / 2.0}]]
+  }
+  puts [format "eco: %s, %d cells of %.0f um2 from about %.0f %.0f um into region %.0f %.0f %.0f %.0f" \
+    $unit [llength $members] $area $centre_x $centre_y $x0 $y0 $x1 $y1]
+}
+
 # Cells of the frozen level are held from here on, so that repair sizes and buffers the new logic alone.
 # Repair of the whole level on the global routes had resized over 7,000 of them and doubled the overflow.
 # Macros stay free, since a buffer at an SRAM pin is inserted before its load.
@@ -487,6 +689,15 @@ foreach inst $locked place $locked_places {
   $inst setPlacementStatus PLACED
 }
 check_placement
+
+# The regions go once the CORDICs are placed, since the legaliser keeps every other cell out of them, and
+# the repair buffers on the CORDICs' long input and output nets had found no room nearer than 1.2 mm
+foreach unit {u_cordic_0 u_cordic_1} {
+  set group [$block findGroup eco_$unit]
+  foreach inst [$group getInsts] { $group removeInst $inst }
+  odb::dbGroup_destroy $group
+  odb::dbRegion_destroy [$block findRegion eco_$unit]
+}
 set moves [lmap inst $added {
   lassign [dict get $seeds [$inst getName]] x y
   lassign [location $inst] nx ny
@@ -587,7 +798,9 @@ extract_and_read $build/eco_round.spef
 set missed [report_timing_state "function change, extracted"]
 puts "eco: function change routed ([elapsed] s)"
 
-repair_rounds 4 $missed $report $build
+# The layout tool's own pricing and effort for these rounds, where tools/eco.mk gives them
+if {[info exists ::env(LAYOUT_ECO_ROUND_SETTING)]} { {*}$::env(LAYOUT_ECO_ROUND_SETTING) }
+repair_rounds 5 $missed $report $build
 
 finish_routed $build
 

@@ -1,8 +1,8 @@
-include = "signoff/kangri_mud.limits.toml"
+include = ["signoff/kangri_mud.limits.toml", "signoff/kangri_mud_eco_frozen.toml"]
 design = "eco/design.json"
 patience = 3
 
-# The estimator's functional ECO on the routed database of release 1.1 (doc/plan.rst, Estimator)
+# The estimator's functional ECO on the routed database of release 1.1 (specification, Burst gain after the ECO)
 [files]
 synth = "build/eco/synth.v"
 def = "build/kangri_mud_eco/final.def"
@@ -11,8 +11,7 @@ gds = "build/kangri_mud_eco/final.gds"
 [frozen]
 start = "build/kangri_mud/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = []
-reason = "to be filled from the ECO's record"
+reason = "the cells that the ECO removed from its cones or moved in legalisation and repair, and the new flops and clock buffers that join the clock tree, which the included list names and its comments group; every other cell keeps its place and the tree its cells"
 
 # The ECO's target: after three iterations no user's bit error rate rises by more than 0.02 over its rate at zero
 # offset, measured by the offsets run on its bursts at 5e-4 turns a symbol and their draws at zero offset.
