@@ -259,14 +259,16 @@ signoff-ci: eco-sources
 ci:
 	$(MAKE) -k model cases-check lanes eco-lanes xcheck proofs signoff-ci flow-ci scan-shift
 
-# Whole sign-off of both levels from a clean checkout: every level to GDS, the sign-off command on each in turn,
-# and the project's own checks. It runs outside CI (about three hours). SIGNOFF_OPTIONS passes more, such as
-# --record or -j 8.
+# Whole sign-off of the four levels from a clean checkout: the frozen levels and their ECO'd copies to GDS and
+# views, the ECO'd levels' [frozen] exceptions written again, the project's own checks, and the sign-off command on
+# each level in turn. It runs outside CI (about five hours). SIGNOFF_OPTIONS passes more, such as --record or -j 8.
 .PHONY: signoff
-signoff: gds views
-	@status=0; $(MAKE) -k check-layout flow-check clock-report equiv scan-shift lanes xcheck || status=1; \
-	for level in $(LEVELS); do signoff run signoff/$$level.toml $(SIGNOFF_OPTIONS) --out $(BUILD)/signoff/$$level || status=1; done; \
-	exit $$status
+signoff: gds views eco frozen-except
+	@status=0; $(MAKE) -k check-layout flow-check clock-report equiv scan-shift lanes xcheck eco-lanes eco-check \
+	  pin-compare eco-pin-compare || status=1; \
+	for level in $(LEVELS) $(ECO_LEVELS); do \
+	  signoff run signoff/$$level.toml $(SIGNOFF_OPTIONS) --out $(BUILD)/signoff/$$level || status=1; \
+	done; exit $$status
 
 # Hand-off checks on the views as they stand, neither of which remakes a view or a database: revision B's pin
 # list against the base's, and each level's views read back in fresh sessions. VIEWS_<level> names another

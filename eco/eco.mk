@@ -37,13 +37,14 @@ $(ECO_DIR)/synth.v: $(ECO_DIR)/synth.stamp | $(ECO_DIR)/rtl/files.f
 	MACRO_LEFS="$(MACRO_LEFS)" $(run_synth) > $(ECO_DIR)/synth.log 2>&1 || { tail -20 $(ECO_DIR)/synth.log; exit 1; }
 	@grep -E '^(cells|registers|area|worst slack) ' $(ECO_DIR)/synth.log
 
-# The changed logic: each input of a register, macro or output port whose cone differs from the frozen netlist's
+# The changed logic: each input of a register, macro or output port whose cone differs from the frozen netlist's,
+# every one in the estimator that the patch changes
 $(ECO_DIR)/cones.stamp: $(ECO_DIR)/synth.v $(SYNTH_DIR)/synth.v FORCE
 	@flow/stamp.sh $@ -- $(filter %.v,$^) flow/eco_cones.py
 
 $(ECO_DIR)/cones.tcl: $(ECO_DIR)/cones.stamp
 	python3 flow/eco_cones.py $(foreach lib,$(ECO_LIBERTY),--liberty $(lib)) --frozen $(SYNTH_DIR)/synth.v \
-	  --patched $(ECO_DIR)/synth.v --tcl $@.tmp --report $(ECO_DIR)/cones.rpt
+	  --patched $(ECO_DIR)/synth.v --changed-unit u_estimator --tcl $@.tmp --report $(ECO_DIR)/cones.rpt
 	mv $@.tmp $@
 
 .PHONY: eco-synth eco-cones
@@ -120,3 +121,11 @@ eco: $(foreach level,$(ECO_LEVELS),$(BUILD)/$(level)/final.gds $(BUILD)/$(level)
 eco-check:
 	$(MAKE) -k $(foreach level,$(ECO_LEVELS),flow-check.$(level) equiv.$(level)) eco-scan-shift
 .SECONDARY: $(foreach level,$(ECO_LEVELS),$(BUILD)/$(level)/final.def)
+
+# Pin comparison of the ECO'd levels, as make pin-compare does for the frozen ones
+.PHONY: eco-pin-compare
+eco-pin-compare:
+	@mkdir -p $(BUILD)/pins
+	@python3 flow/pin_compare.py $(BUILD)/$(BASE)_eco/views/$(BASE)_eco_pins.csv $(BUILD)/$(BASE)_eco/views/$(BASE)_eco.lef \
+	  $(BUILD)/$(REVB)_eco/views/$(REVB)_eco_pins.csv $(BUILD)/$(REVB)_eco/views/$(REVB)_eco.lef \
+	  > $(BUILD)/pins/pin_compare_eco.txt; status=$$?; cat $(BUILD)/pins/pin_compare_eco.txt; exit $$status

@@ -365,6 +365,7 @@ def main():
     parser.add_argument('--patched', required=True)
     parser.add_argument('--tcl', required=True)
     parser.add_argument('--report', required=True)
+    parser.add_argument('--changed-unit', action='append', default=[])
     arguments = parser.parse_args()
 
     cells = read_liberty(arguments.liberty)
@@ -382,7 +383,11 @@ def main():
             unlike.append(point)
     open_pairs, patterns = differing(frozen, patched, [(old_points[point], new_points[point]) for point in unlike])
     open_pairs = set(open_pairs)
-    changed = [point for point in unlike if (old_points[point], new_points[point]) in open_pairs]
+    # In the units that the patch changes, every input whose cone differs in structure is rebuilt, since random
+    # patterns miss a change that only rare values show, and the gatesim of a layout that kept such inputs failed
+    def in_changed_unit(point):
+        return point[0] != 'port' and any(point[0].startswith(unit + '.') for unit in arguments.changed_unit)
+    changed = [point for point in unlike if (old_points[point], new_points[point]) in open_pairs or in_changed_unit(point)]
     old_registers = set(frozen.keys)
     new_registers = set(patched.keys)
     added = sorted(new_registers - old_registers)
@@ -396,8 +401,7 @@ def main():
             sys.exit('eco_cones: the clock of %s changed, which the ECO does not rebuild' % point[0])
 
     # Every net of the new logic, from the changed inputs and the new registers back to registers, ports and
-    # constants. A net whose signature the frozen netlist has gets that net's name as an alias, which the ECO
-    # stage takes where the routed database still has it.
+    # constants. A register output or port whose signature the frozen netlist has stands for itself.
     old_nets = {}
     for net in sorted(frozen.drivers):
         signature = frozen.signature(net)
@@ -406,31 +410,11 @@ def main():
             old_nets[signature] = ('pin', driver[0], driver[1])
         elif driver[0] == 'port':
             old_nets[signature] = ('port', net)
-        else:
-            old_nets.setdefault(signature, ('net', net))
-    # Nets of the frozen netlist by their values under random patterns, for nets of the new logic that equal
-    # one of them in function but not in structure. Values that are nearly constant match too easily and
-    # are left out. The equivalence check of the ECO'd netlist proves every such match.
-    rounds, width = 2, 4096
-    functions = {}
-    gate_nets = sorted(net for net, driver in frozen.drivers.items()
-                       if driver[0] != 'port' and not frozen.is_sequential(driver[0]))
-    frozen_values = [simulate(frozen, gate_nets, width, 100 + index, functions) for index in range(rounds)]
-    least = 32
-    by_value = {}
-    for net in gate_nets:
-        value = tuple(values[net] for values in frozen_values)
-        ones = sum(bin(part).count('1') for part in value)
-        if least <= ones <= rounds * width - least:
-            by_value.setdefault(value, net)
-    del frozen_values
     roots = [new_points[point] for point in changed]
     for key in added:
         inst = patched.instances[patched.keys[key]]
         roots.extend(net for pin, net in sorted(inst.pins.items())
                      if pin_direction(cells[inst.master], pin) == 'input')
-    patched_values = [simulate(patched, roots, width, 100 + index, functions) for index in range(rounds)]
-    matched = 0
     gates = {}
     aliases = {}
     seen = set()
@@ -460,11 +444,11 @@ def main():
             else:
                 aliases[net] = ('new', driver[0], driver[1])
             continue
+        # A gate's net of the frozen netlist is not taken over: the layout's repairs rebuilt logic under the
+        # same net names, so such a net need not carry its synthesized function in the routed database, and an
+        # ECO'd layout that took 372 of them by value and 469 by structure was not equivalent to its synthesis
         if signature in old_nets:
             aliases[net] = old_nets[signature]
-        elif tuple(values[net] for values in patched_values) in by_value:
-            aliases[net] = ('net', by_value[tuple(values[net] for values in patched_values)])
-            matched += 1
         inst = patched.instances[driver[0]]
         gates[inst.name] = inst
         for pin, child in inst.pins.items():
@@ -534,14 +518,13 @@ def main():
 
     # Report
     by_unit = collections.Counter(point[0].split('.')[0] if point[0] != 'port' else 'ports' for point in changed)
-    reused = sum(1 for net in aliases if aliases[net][0] == 'net')
     with open(arguments.report, 'w') as report:
-        print('cones: %d inputs of registers, macros and output ports compared, %d unlike in structure, %d of them differ'
-              ' in %d random patterns' % (len(old_points), len(unlike), len(changed), patterns), file=report)
+        print('cones: %d inputs of registers, macros and output ports compared, %d unlike in structure, %d of them changed'
+              ' (in %s, or differing in %d random patterns)' % (len(old_points), len(unlike), len(changed),
+              ', '.join(arguments.changed_unit) or 'no unit', patterns), file=report)
         print('cones: changed by unit: %s' % (', '.join('%s %d' % item for item in sorted(by_unit.items())) or 'none'), file=report)
         print('cones: %d registers added, %d removed, %d renamed, %d of another kind' % (len(added), len(removed), len(renamed), len(remastered)), file=report)
-        print('cones: %d gates in the new logic, %d of its nets found in the frozen netlist (%d of them by their values)'
-              % (len(gates), reused, matched), file=report)
+        print('cones: %d gates in the new logic' % len(gates), file=report)
         for point in changed:
             print('changed %s %s' % point, file=report)
         for key in added:

@@ -76,10 +76,9 @@ proc port_net {name} {
   return [$bterm getNet]
 }
 
-# A net of the patched netlist as a net of the database: a register's output, a port, a net of the frozen
-# netlist that the database still holds with its driver, or else a gate built anew with its inputs
+# A net of the patched netlist as a net of the database: a register's output, a port, or else a gate built
+# anew with its inputs
 set resolved [dict create]
-set reused 0
 proc database_net {name} {
   if {[dict exists $::resolved $name]} { return [dict get $::resolved $name] }
   set alias [expr {[dict exists $::eco_alias $name] ? [dict get $::eco_alias $name] : {}}]
@@ -96,13 +95,6 @@ proc database_net {name} {
     }
     port {
       set net [port_net [lindex $alias 1]]
-    }
-    net {
-      set found [$::block findNet [lindex $alias 1]]
-      if {$found ne "NULL" && [driver_of $found] ne "NULL"} {
-        set net $found
-        incr ::reused
-      }
     }
   }
   if {$net eq "NULL"} { set net [build_gate $name] }
@@ -391,6 +383,23 @@ proc reset_branch {net} {
   return $branch
 }
 
+# Every leaf net of the clock trees that the peers' leaves belong to, by the tree builder's names, also the
+# leaves whose flops the ECO removed. Without these the new CORDIC flops, placed where the frozen CORDIC's leaves
+# stand empty, were joined to leaves far off, and 84 clock pins reached 413 ps of slew at the typical corner.
+set leaves_by_tree [dict create]
+foreach net [$block getNets] {
+  if {[regexp {^clknet_leaf_\d+_(.+)$} [$net getName] -> tree]} { dict lappend leaves_by_tree $tree $net }
+}
+proc tree_leaves {nets} {
+  set found {}
+  foreach net $nets {
+    if {[regexp {^clknet_leaf_\d+_(.+)$} [$net getName] -> tree] && [dict exists $::leaves_by_tree $tree]} {
+      lappend found {*}[dict get $::leaves_by_tree $tree]
+    }
+  }
+  lsort -unique $found
+}
+
 proc share_pin {inst pin peers} {
   set nets {}
   foreach name $peers {
@@ -403,6 +412,7 @@ proc share_pin {inst pin peers} {
   }
   set key [list $pin [lsort -unique [lmap net $nets { $net getName }]]]
   if {[dict exists $::branch_nets $key]} { lappend nets {*}[lmap name [dict get $::branch_nets $key] { $::block findNet $name }] }
+  if {$pin eq "CLK"} { lappend nets {*}[tree_leaves $nets] }
   lassign [location $inst] x y
   set net [net_with_room [lsort -unique $nets] $x $y]
   if {$net eq "NULL"} { error "eco: no net with room to share $pin of [$inst getName]" }
@@ -470,8 +480,8 @@ close $register_file
 puts "eco: [llength $new_registers] new flops stitched, chains of [join [lsort -unique [lmap {chain cells} $chains { flop_count $cells }]] /] flops"
 global_connect
 
-puts [format "eco: %d cells added (%d ties), %d nets of the frozen netlist reused, %d cells swept, %d registers added, %d removed (%d s)" \
-  [llength $added] $ties $reused [llength $swept] [llength $new_registers] [llength $removed_registers] [elapsed]]
+puts [format "eco: %d cells added (%d ties), %d cells swept, %d registers added, %d removed (%d s)" \
+  [llength $added] $ties [llength $swept] [llength $new_registers] [llength $removed_registers] [elapsed]]
 
 # Each CORDIC gets a region of its own where the rows have room. Its two rotations a clock are the new
 # logic's longest paths, and spread among the estimator's locked cells they had reached over 500 um and
@@ -650,6 +660,34 @@ foreach unit {u_cordic_0 u_cordic_1} {
     $unit [llength $members] $area $centre_x $centre_y $x0 $y0 $x1 $y1]
 }
 
+# A cell that joined a channel fence for its loads but stands outside it leaves the fence: a new cell that
+# found no room in it, or a frozen one whose loads the ECO changed. Each join of the fences here is followed
+# by this, since join_fences takes every cell whose loads lie in one fence.
+proc unfence_outside {} {
+  set unfenced 0
+  foreach inst [$::block getInsts] {
+    set group [$inst getGroup]
+    if {$group eq "NULL" || [$group getRegion] eq "NULL"} continue
+    set cell [$inst getBBox]
+    set inside 0
+    foreach box [[$group getRegion] getBoundaries] {
+      if {[$box xMin] <= [$cell xMin] && [$cell xMax] <= [$box xMax] && [$box yMin] <= [$cell yMin] && [$cell yMax] <= [$box yMax]} {
+        set inside 1
+      }
+    }
+    if {!$inside && [$inst getPlacementStatus] ne "NONE"} {
+      $group removeInst $inst
+      incr unfenced
+    }
+  }
+  if {$unfenced} { puts "eco: $unfenced cells outside the fence that they joined, taken out of it" }
+}
+rename join_fences join_fences_only
+proc join_fences {} {
+  join_fences_only
+  unfence_outside
+}
+
 # Cells of the frozen level are held from here on, so that repair sizes and buffers the new logic alone.
 # Repair of the whole level on the global routes had resized over 7,000 of them and doubled the overflow.
 # Macros stay free, since a buffer at an SRAM pin is inserted before its load.
@@ -688,16 +726,39 @@ foreach inst $locked place $locked_places {
   if {[$inst getLocation] ne $place} { error "eco: locked cell [$inst getName] moved in placement" }
   $inst setPlacementStatus PLACED
 }
-check_placement
 
 # The regions go once the CORDICs are placed, since the legaliser keeps every other cell out of them, and
-# the repair buffers on the CORDICs' long input and output nets had found no room nearer than 1.2 mm
+# the repair buffers on the CORDICs' long input and output nets had found no room nearer than 1.2 mm. The
+# placement check comes after, since a few locked frozen cells stand inside a region.
 foreach unit {u_cordic_0 u_cordic_1} {
   set group [$block findGroup eco_$unit]
   foreach inst [$group getInsts] { $group removeInst $inst }
   odb::dbGroup_destroy $group
   odb::dbRegion_destroy [$block findRegion eco_$unit]
 }
+
+unfence_outside
+
+
+# and one that the legaliser left inside a fence joins it
+set fenced 0
+foreach inst $added {
+  if {[$inst getGroup] ne "NULL"} continue
+  set cell [$inst getBBox]
+  foreach region [$block getRegions] {
+    if {![llength [$region getGroups]]} continue
+    foreach box [$region getBoundaries] {
+      if {[$box xMin] < [$cell xMax] && [$cell xMin] < [$box xMax] && [$box yMin] < [$cell yMax] && [$cell yMin] < [$box yMax]} {
+        [lindex [$region getGroups] 0] addInst $inst
+        incr fenced
+        break
+      }
+    }
+    if {[$inst getGroup] ne "NULL"} break
+  }
+}
+puts "eco: $fenced new cells inside a fence that they had not joined, added to it"
+check_placement
 set moves [lmap inst $added {
   lassign [dict get $seeds [$inst getName]] x y
   lassign [location $inst] nx ny
