@@ -738,26 +738,6 @@ foreach unit {u_cordic_0 u_cordic_1} {
 }
 
 unfence_outside
-
-
-# and one that the legaliser left inside a fence joins it
-set fenced 0
-foreach inst $added {
-  if {[$inst getGroup] ne "NULL"} continue
-  set cell [$inst getBBox]
-  foreach region [$block getRegions] {
-    if {![llength [$region getGroups]]} continue
-    foreach box [$region getBoundaries] {
-      if {[$box xMin] < [$cell xMax] && [$cell xMin] < [$box xMax] && [$box yMin] < [$cell yMax] && [$cell yMin] < [$box yMax]} {
-        [lindex [$region getGroups] 0] addInst $inst
-        incr fenced
-        break
-      }
-    }
-    if {[$inst getGroup] ne "NULL"} break
-  }
-}
-puts "eco: $fenced new cells inside a fence that they had not joined, added to it"
 check_placement
 set moves [lmap inst $added {
   lassign [dict get $seeds [$inst getName]] x y
