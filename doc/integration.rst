@@ -27,12 +27,12 @@ A functional ECO of the estimator is under way on both revisions (specification,
 changes only the estimator's burst fit, which widens the frequency offset range from 1e-4 to 5e-4 turns a symbol
 on each user (record estimator_eco_range). Nothing changes at the ports: the pins, their order, the register map,
 the latency of 11 clocks and the iteration's 3,301 clocks at one lane stay as they are, and so do the outline,
-macros and power grid, since the ECO is made on each revision's routed database. The ECO'd revisions are to be
-built into ``build/kangri_mud_eco/`` and ``build/kangri_mud_revb_eco/`` by ``make eco``, with the same views as
-below. That stage does not finish yet (record function_eco), so there are no ECO'd views, and the chip should
-use the frozen revisions' views until an ECO'd revision passes its sign-off run. The timing model of an ECO'd
-revision will differ inside the block only; its port timing is to be compared with the frozen one's when it
-exists.
+macros and power grid, since the ECO is made on each revision's routed database. ``make eco`` builds the ECO'd
+revisions into ``build/kangri_mud_eco/`` and ``build/kangri_mud_revb_eco/`` with the same views as below, and
+``make eco-pin-compare`` finds no pin moved between the frozen and the ECO'd lists. Only the base builds so far,
+and it has not passed its sign-off run (record function_eco), so the chip should use the frozen revisions' views
+until an ECO'd revision does. The ECO'd timing models differ inside the block only; their port timing has not yet
+been compared with the frozen ones'.
 
 Deliverables
 ------------

@@ -274,11 +274,11 @@ Not done
   gains and the M clip.
 * No case holds P at 2^23 - 1, so that branch of the fit was not simulated.
 * The sign-off configurations of the ECO'd levels are in ``signoff/`` (kangri_mud_eco.toml and
-  kangri_mud_revb_eco.toml). Their function checks pass (lock, design, bench, coverage, mutants), and their layout
-  checks wait for the ECO stage to finish (runs/function_eco.rst).
-* The ECO stage synthesizes the patched RTL with the flow and brings it into both routed levels, but does not
-  finish (runs/function_eco.rst). Its worst path is the new CORDIC step, two 24-bit rotations a clock with variable
-  shifts, about 37 logic levels and 8.5 ns of gate delay, which placement alone cannot recover.
+  kangri_mud_revb_eco.toml), with [frozen] lists that ``make frozen-except`` writes. The ECO'd base builds to GDS
+  and passes the gate simulation, frozen and electrical checks of a partial sign-off run, and misses slack (5 ps of
+  recovery) and clocks (clock slew of new flops). Revision B's stage stops at global route (runs/function_eco.rst).
+* The CORDIC now counts its rotation pair in a register of its own (commit 624764f). ``make eco-lanes`` passes
+  again with it, but the sign-off command's function checks (bench, coverage, mutants) were last run before it.
 * The proof ``cordic_reset`` instantiates the frozen estimator and CORDIC and was not adapted. The ECO's mutant
   run drew no mutant that takes a CORDIC's reset away, and its one CORDIC mutant, 16 (bit 0 of ``u_cordic_0``'s
   phase inverted in the rotation's condition ``phase != 4'd0``), is caught in ``modulations``, so no CORDIC mutant

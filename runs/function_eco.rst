@@ -2,70 +2,116 @@ Functional ECO of the estimator on the routed levels
 ====================================================
 
 The ECO stage (``make eco``, eco/eco.mk and flow/function_eco.tcl) starts from each level's routed and
-timing-ECO'd database of run C. It synthesizes the patched RTL copy with the frozen script, compares the fan-in
-cones of every register, macro input and output port of the two synthesized netlists (flow/eco_cones.py), and
-patches the database: changed cones built anew, registers matched by name, new scan flops stitched into the chains,
-dead gates swept. New cells are then placed with the frozen cells locked, only touched nets are routed, and the
-repair rounds of flow/eco.tcl run on the extraction scaled by corner. The stage does not finish yet on either
-level, so no ECO'd level has a DEF, GDS or views, and none has been through the sign-off command's layout checks.
+timing-ECO'd database of run C. It synthesizes the patched RTL copy with the frozen script and compares the fan-in
+cones of every register, macro input and output port of the two synthesized netlists (flow/eco_cones.py). Every
+estimator input whose cone differs in structure is rebuilt from the patched netlist's gates, with only register
+outputs and ports taken over from the frozen level. Registers are matched by name, new scan flops are stitched
+into the chains, and dead gates are swept. Each CORDIC then gets a placement region of its own, the other new
+cells are placed with the frozen cells locked, only touched nets are routed, and the repair rounds of
+flow/eco_rounds.tcl run on the extraction scaled by corner, with the frozen cells held.
 
-Runs
-----
+The base now builds to GDS with the patched function, proved and simulated, and misses sign-off by 5 ps of
+recovery and by its new flops' clock slew. Revision B stops at global route.
 
-All runs were made at four threads a level, both levels side by side. The frozen figures are those of run C as
-make builds it (commit 70331ed and later, whose layout is unchanged).
+The base
+--------
 
-============================  =====================  =====================  =====================
-figure                        attempt 1, base        version 2, base        version 2, revision B
-============================  =====================  =====================  =====================
-patch                         estimator, version 1   estimator, version 2   estimator, version 2
-cells added (ties)            8,329 (269)            12,606 (547)           12,572 (547)
-cells swept                   5,491                  6,027                  6,001
-registers added, removed      282, 172               560, 172               560, 172
-scan chains                   1,143 or 1,144 flops   1,166 or 1,167         1,166 or 1,167
-new cells from first places   up to 424 um           up to 1,107 um         up to 1,322 um
-                              (150 on average)       (208 on average)       (244 on average)
-overflow, frozen level        149 tracks             149 tracks             243 tracks
-overflow at global route      137,190 tracks         735 tracks             7,025 tracks
-setup at global route         -50.3 ns               -0.257 ns              -1.959 ns
-hold at global route          -0.54 ns               +0.093 ns              +0.074 ns
-after detailed routing        not reached            router DRC 0,          not reached
-                                                     -0.739 ns setup
-                                                     (TNS -31.2 ns), +0.090
-                                                     ns hold, extracted
-where it stopped              its own setup bar      repair round (RSZ-3017)  its own setup bar
-============================  =====================  =====================  =====================
+Stage of commit 3be9622 (``make eco`` at eight threads; rerun at 9449802 with the same figures), patch of 624764f.
 
-The frozen levels read +0.207 ns setup and +0.085 ns hold (base) and +0.106 ns and +0.069 ns (revision B) on
-their own extraction in the same session.
+==============================  ===============================================================================
+figure                          base
+==============================  ===============================================================================
+cells added (ties), removed     22,857 (553), 15,294
+frozen cells moved              224
+registers added, removed        566, 172
+scan chains                     12 of 1,167 flops
+nets rerouted                   30,720
+overflow                        149 tracks on the frozen level, 889 at the stage's global route, 332 after
+                                the last round, router DRC 0
+flow's timing                   setup -0.469 ns after routing, -0.192 ns (TNS -3.4 ns) after five rounds;
+                                hold +0.104 ns
+stage time                      566 s
+==============================  ===============================================================================
 
-Attempt 1 ran before the cone patch took an inverted input as its source, and its global routes kept far fewer
-free tracks than the frozen flow's, so its overflow and slack say more about the script than about the layout. In
-version 2 the base's patch routes and extracts with router DRC 0, and its first repair round then stops on
-``u_soft_mem_4.u_macro/A_ADDR[5]``, where the repair tries to insert a buffer before a macro pin that is held
-dont_touch, since the stage held the macros with the frozen cells. Commit be24868 frees the macros from that
-hold; it was not run. The base's remaining setup miss is in the new CORDIC step (``u_cordic_*.x`` and ``y``, from
-``phase``), which makes two 24-bit rotations a clock with variable shifts, about 37 logic levels and 8.5 ns of gate
-delay, so placement alone cannot recover it. The patch's own synthesis of the estimator already showed that path
-worst (-0.706 ns on ideal wires, eco/README.rst). A frozen reset buffer chain (``u_regen.soft_wr_en`` recovery)
-also failed by about 0.7 ns at global route on both levels once new flops had joined it, and the stage now joins
-them from their placed places; that too was not run to the end.
+The sign-off command was run on this layout with ``--only gatesim,slack,clocks,frozen,electrical`` (17 minutes,
+SIGNOFF FAIL, excerpt below). Gate simulation passes all 24 runs and frozen passes 7 of 7 with the generated
+exceptions. Setup and hold are met in sign-off's timing (hold +0.090 ns). Two items fail:
 
-Revision B stops at global route. Its core is 66 % full against the base's 61 %, the ECO adds about 6,600 cells
-net, and the estimator's area holds no free room. The placement picture (``make eco-pictures``,
-``runs/kangri_mud_revb_eco_placed.png``, new cells in red) shows them spread from the north-centre down between
-the macro columns, up to 1.3 mm from where their cones' pins lie, with the densest part at the north edge. That is
-where the overflow and the -1.96 ns paths are. The base (``runs/kangri_mud_eco_placed.png``) shows the same
-spread with more room. A fence or a placement region for the new cells, with the estimator's old cells allowed to
-move, or spreading the new logic into the free rows of the channels, are the next steps to judge at global route.
+* recovery -0.0049 ns at the slow corner on four of ``u_regen.soft_wr_en``, the end of the frozen 50-buffer
+  reset chain from ``u_reset_sync`` (4 of 3,028 endpoints, 0.018 ns in all);
+* clock slew at the typical corner, 452 ps against 150 ps on 135 of 14,005 clock pins, all new estimator flops
+  that joined leaf nets a few hundred um away. The stage joins them by distance under the fanout limit of 8 and
+  bounds no wire length.
+
+The layout netlist was also proved equal to the patched synthesis by the project's second equivalence link
+(``tools/equiv.sh``, link layout, EQUIVALENT, exit 0). Its first link, the patched synthesis against the patched
+RTL, ran out of its 900 s budget on an earlier build with no answer (150 registers of the feeder's coefficients
+unpaired), and has not been run again.
+
+Revision B
+----------
+
+With every estimator input rebuilt (20,117 gates), revision B's new logic misses by -0.933 ns at global route with
+2,822 tracks short, beyond the stage's own bar of -0.5 ns, so the stage stops there and revision B has no ECO'd
+GDS. Its [frozen] list in signoff/kangri_mud_revb_eco_frozen.toml is still the one of the stage before 3be9622.
+
+What made the stage sound
+-------------------------
+
+The first whole sign-off run of the ECO'd base (layout of 234b1f6, excerpt signoff_base_eco_1) failed gate
+simulation on all twelve runs of the final netlist, with the synthesized netlist passing, and its equivalence
+found 230 registers whose next states differ from the synthesis. The project's layout link gave the same verdict
+(NOT-EQUIVALENT, the first point ``u_estimator.fit_dphi[3]``). The stage had taken 841 gate nets of the frozen
+netlist into the new logic, 372 of them because their values agreed under random patterns and 469 by structure,
+and the routed database does not keep a synthesized gate net's function under its name, since the frozen
+flow's repairs rebuild logic. It had also kept every input whose cone differs in structure but agreed under
+16,384 random patterns, which misses a change that only rare values show. Both are gone: inside the estimator
+every input whose cone differs in structure is rebuilt (1,415 inputs against 443), and only register outputs and
+ports are taken over. That doubled the new logic and the cells swept.
+
+Attempts on timing
+------------------
+
+These ran before the stage was made sound, so their netlists are not the patched function (above), but their
+placement and repair findings stand. All at eight threads, except the first two rows (seven).
+
+=========================================  ======================  ======================  =========================
+attempt                                    base                    revision B              what it showed
+=========================================  ======================  ======================  =========================
+version 2 as left (f451c42, macros freed)  -0.558 ns, TNS -27.8    stopped at global       new CORDIC cells spread
+                                                                   route, -1.91 ns, 5,067  200 um from their first
+                                                                   tracks                  places
+pair register, CORDIC regions              -0.126 ns (reset chain  -0.190 ns, TNS -1.9,    regions halve the
+                                           to u_regen), clk -0.05  1,661 tracks at GR      overflow; the reset
+                                                                                           chain then binds
+reset joined on slack, repair pricing      stopped at global       -0.42 ns, 2,379 tracks  pricing in the first
+from the first repair                      route, reset -1.04 ns   at GR                   repair crowds the rows
+reset branch, frozen cells freed in the    -0.128 ns, TNS -0.2     -0.504 ns, TNS -7.7     rounds unstable once
+rounds                                                                                     frozen cells move
+reset branch, frozen held, pricing in the  -0.075 ns, TNS -0.6     -0.249 ns, TNS -5.2     kept
+rounds only (234b1f6)
+=========================================  ======================  ======================  =========================
+
+Figures are the flow's timing after the last round. The CORDIC's rotation pair is now counted in a register of its
+own (patch commit 624764f) rather than decoded from the phase, which took 1.2 ns off its worst path at global
+route. Each region is the nearest window whose rows are at most 30 % full of frozen cells and take the CORDIC at
+65 %. Before the regions the new CORDIC cells were scattered over 560 x 480 um among the estimator's locked cells.
+New flops with a reset take it from a buffer of their own on the reset tree's root, since joined to the tree's
+leaves they had slowed the frozen chain that resets ``u_regen``'s write enables to -0.13 ns recovery. The layout
+tool's own repair settings (tools/eco.mk) are given to the rounds after routing only.
+
+Pictures
+--------
+
+``runs/kangri_mud_eco_placed.png`` and ``runs/kangri_mud_revb_eco_placed.png`` (``make eco-pictures``) show each
+level as the stage placed it before routing (commit 3be9622), new cells in red. ``runs/kangri_mud_eco_routed.png``
+is the base's routed window that ``make pictures`` draws for every level.
 
 Not done
 --------
 
-* The stage's script at the merge of be24868 holds changes from the last runs that were not run (macros freed,
-  revision B placed at density 0.70), so the next ``make eco`` redoes both levels from the edit.
-* Neither ECO'd level reached its DEF, GDS, views, equivalence, flow check, scan shift or the sign-off command's
-  frozen and layout checks. The [frozen] exceptions (flow/frozen_except.py) were not generated from a finished run.
-* The function of the ECO is checked on the patched RTL only (records Estimator ECO offset range and the ECO
-  bench in eco/README.rst), and the sign-off command's function checks of the ECO'd design pass (lock, design,
-  bench, coverage, mutants: SIGNOFF PARTIAL, commit 8d566a1's design with the pooled figure of 9 per mille).
+* No whole sign-off run of the sound base, and none of revision B. The base misses slack (recovery) and clocks
+  (clock slew) in the partial run above, and both items stand in signoff/pending.
+* Revision B's stage stops at global route.
+* The first equivalence link of the patched synthesis ended with no answer, and was not run again.
+* The stage gives the same result only at a fixed thread count (eight).

@@ -405,13 +405,37 @@ Area is the standard-cell area without macros. Each row names the record that ex
      - router 0; KLayout 0
      - 144,836, 2.095 mm2
      - release_1_1
+   * - functional ECO
+     - 3be9622
+     - base, ECO'd
+     - routed, partial sign-off
+     - -0.192 flow, 0 sign-off (recovery -0.005)
+     - -3.4
+     - +0.104
+     - 332 (889 at GR)
+     - router 0
+     - +22,857, -15,294 cells
+     - function_eco
+   * - functional ECO
+     - 3be9622
+     - revision B, ECO'd
+     - global route (stopped)
+     - -0.933 (new logic)
+     - 
+     - 
+     - 2,822
+     - 
+     - +20,968 before repair, -15,163 swept
+     - function_eco
 
 The model runs that changed the estimator (estimator_fit), and the sign-off command's function checks
 (function_checks: bench 15 of 15, mutants 29 of 30 and 15 of 20 in control, since then 30 of 30 and 16 of 20 with
 the bench of 6146e74 and 30 of 30 and 17 of 20 with that of 0b7cecc), and the project's own layout, flow and clock
 checks on both levels (own_checks), have records of their own. So do the estimator ECO's offset study
-(estimator_eco_range) and its layout stage, which does not finish yet on either level (function_eco: the base
-routed at -0.739 ns setup before repair, revision B stopped at global route at -1.96 ns and 7,025 tracks short).
+(estimator_eco_range) and its layout stage (function_eco: at commit 3be9622 the ECO'd base routes with router
+DRC 0, is proved equal to the patched synthesis and passes the sign-off command's gate simulation, and misses
+5 ps of recovery and its new flops' clock slew in a partial sign-off run; revision B stops at global route at
+-0.93 ns and 2,822 tracks short).
 
 Pictures
 --------
