@@ -275,8 +275,8 @@ Not done
 * No case holds P at 2^23 - 1, so that branch of the fit was not simulated.
 * The sign-off configurations of the ECO'd levels are in ``signoff/`` (kangri_mud_eco.toml and
   kangri_mud_revb_eco.toml), with [frozen] lists that ``make frozen-except`` writes. The ECO'd base builds to GDS
-  and passes the gate simulation, frozen and electrical checks of a partial sign-off run, and misses slack (5 ps of
-  recovery) and clocks (clock slew of new flops). Revision B's stage stops at global route (runs/function_eco.rst).
+  and passes the gate simulation, frozen, electrical and clock checks of a partial sign-off run, and misses slack
+  by 34 ps on frozen paths. Revision B's stage stops at global route (runs/function_eco.rst).
 * The CORDIC now counts its rotation pair in a register of its own (commit 624764f). ``make eco-lanes`` passes
   again with it, but the sign-off command's function checks (bench, coverage, mutants) were last run before it.
 * The proof ``cordic_reset`` instantiates the frozen estimator and CORDIC and was not adapted. The ECO's mutant

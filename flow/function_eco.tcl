@@ -322,12 +322,13 @@ proc net_place {net} {
   location [$driver getInst]
 }
 
-proc nearest_net {nets x y} {
+proc nearest_net {nets x y {reach ""}} {
   set best NULL
   foreach net $nets {
     if {[llength [loads_of $net]] >= $::clock_fanout} continue
     lassign [net_place $net] nx ny
     set distance [expr {abs($nx - $x) + abs($ny - $y)}]
+    if {$reach ne "" && $distance > $reach} continue
     if {$best eq "NULL" || $distance < $closest} {
       set best $net
       set closest $distance
@@ -337,8 +338,12 @@ proc nearest_net {nets x y} {
 }
 
 set branches 0
+# A clock leaf takes a new flop only within clock_leaf_reach of its buffer, else a copy of the buffer is put
+# beside the flop: leaves a few hundred um off had given 135 clock pins 452 ps of slew at the typical corner
+set clock_leaf_reach 60
 proc net_with_room {nets x y {depth 0}} {
-  set net [nearest_net $nets $x $y]
+  set reach [expr {$depth == 0 && $::joining eq "CLK" ? [db_units $::clock_leaf_reach] : ""}]
+  set net [nearest_net $nets $x $y $reach]
   if {$net ne "NULL" || $depth > 6} { return $net }
   set uppers {}
   set buffers [dict create]
@@ -400,7 +405,9 @@ proc tree_leaves {nets} {
   lsort -unique $found
 }
 
+set joining ""
 proc share_pin {inst pin peers} {
+  set ::joining $pin
   set nets {}
   foreach name $peers {
     set other [$::block findInst $name]
@@ -429,6 +436,7 @@ proc join_trees {} {
     set inst [$::block findInst $name]
     foreach {pin peers} $shared { share_pin $inst $pin $peers }
     lassign [location $inst] x y
+    set ::joining SCE
     set net [net_with_room [lmap name $::scan_enable_nets { $::block findNet $name }] $x $y]
     if {$net eq "NULL"} { error "eco: no scan enable net with room for $name" }
     if {[string match eco_branch_* [$net getName]]} { lappend ::scan_enable_nets [$net getName] }

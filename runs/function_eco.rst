@@ -10,43 +10,42 @@ into the chains, and dead gates are swept. Each CORDIC then gets a placement reg
 cells are placed with the frozen cells locked, only touched nets are routed, and the repair rounds of
 flow/eco_rounds.tcl run on the extraction scaled by corner, with the frozen cells held.
 
-The base now builds to GDS with the patched function, proved and simulated, and misses sign-off by 5 ps of
-recovery and by its new flops' clock slew. Revision B stops at global route.
+The base now builds to GDS with the patched function, proved and simulated, and misses sign-off's slack by 34 ps
+on frozen paths. Revision B stops at global route.
 
 The base
 --------
 
-Stage of commit 3be9622 (``make eco`` at eight threads; rerun at 9449802 with the same figures), patch of 624764f.
+Stage of the commit that follows 0523cfc (``make eco`` at eight threads), patch of 624764f. A clock leaf takes a
+new flop only within 60 um of its buffer, else a copy of the buffer is put beside the flop.
 
 ==============================  ===============================================================================
 figure                          base
 ==============================  ===============================================================================
-cells added (ties), removed     22,857 (553), 15,294
-frozen cells moved              224
+cells added, removed            23,585, 15,294
+frozen cells moved              545
 registers added, removed        566, 172
 scan chains                     12 of 1,167 flops
-nets rerouted                   30,720
-overflow                        149 tracks on the frozen level, 889 at the stage's global route, 332 after
+nets rerouted                   35,990
+overflow                        149 tracks on the frozen level, 1,165 at the stage's global route, 305 after
                                 the last round, router DRC 0
-flow's timing                   setup -0.469 ns after routing, -0.192 ns (TNS -3.4 ns) after five rounds;
-                                hold +0.104 ns
-stage time                      566 s
+flow's timing                   setup -0.077 ns (TNS -0.3 ns) after five rounds; hold +0.100 ns
+stage time                      740 s
 ==============================  ===============================================================================
 
 The sign-off command was run on this layout with ``--only gatesim,slack,clocks,frozen,electrical`` (17 minutes,
-SIGNOFF FAIL, excerpt below). Gate simulation passes all 24 runs and frozen passes 7 of 7 with the generated
-exceptions. Setup and hold are met in sign-off's timing (hold +0.090 ns). Two items fail:
+excerpt signoff_base_eco_3). Gate simulation passes all 24 runs, frozen 7 of 7 with the generated exceptions,
+electrical and clocks pass (clocks failed only on a pending row that no longer had a failure, since removed).
+Slack misses by -0.034 ns setup on ``u_regen.write_mask`` into ``u_soft_mem_0`` (7 endpoints) and by -0.028 ns
+recovery at the end of the frozen 50-buffer reset chain into ``u_regen.soft_wr_en``; hold is met (+0.114 ns).
+Both are frozen paths, whose clocks the new leaf buffers moved. The layout netlist is proved equal to the patched
+synthesis by the project's second equivalence link (EQUIVALENT, exit 0). Its first link, the patched synthesis
+against the patched RTL, ran out of its 900 s budget on an earlier build with no answer (150 registers of the
+feeder's coefficients unpaired), and has not been run again.
 
-* recovery -0.0049 ns at the slow corner on four of ``u_regen.soft_wr_en``, the end of the frozen 50-buffer
-  reset chain from ``u_reset_sync`` (4 of 3,028 endpoints, 0.018 ns in all);
-* clock slew at the typical corner, 452 ps against 150 ps on 135 of 14,005 clock pins, all new estimator flops
-  that joined leaf nets a few hundred um away. The stage joins them by distance under the fanout limit of 8 and
-  bounds no wire length.
-
-The layout netlist was also proved equal to the patched synthesis by the project's second equivalence link
-(``tools/equiv.sh``, link layout, EQUIVALENT, exit 0). Its first link, the patched synthesis against the patched
-RTL, ran out of its 900 s budget on an earlier build with no answer (150 registers of the feeder's coefficients
-unpaired), and has not been run again.
+The layout before the leaf bound (commit 3be9622, excerpt signoff_base_eco_2) met setup in sign-off and missed
+recovery by only 5 ps, but 135 new flops' clock pins reached 452 ps of slew at the typical corner against 150 ps,
+since they had joined leaves a few hundred um off. Its flow timing was -0.192 ns, with 332 tracks short.
 
 Revision B
 ----------
@@ -105,13 +104,13 @@ Pictures
 
 ``runs/kangri_mud_eco_placed.png`` and ``runs/kangri_mud_revb_eco_placed.png`` (``make eco-pictures``) show each
 level as the stage placed it before routing (commit 3be9622), new cells in red. ``runs/kangri_mud_eco_routed.png``
-is the base's routed window that ``make pictures`` draws for every level.
+(commit 3be9622) is the base's routed window that ``make pictures`` draws for every level.
 
 Not done
 --------
 
-* No whole sign-off run of the sound base, and none of revision B. The base misses slack (recovery) and clocks
-  (clock slew) in the partial run above, and both items stand in signoff/pending.
+* No whole sign-off run of the sound base, and none of revision B. The base misses slack in the partial run
+  above, which stands in signoff/pending.
 * Revision B's stage stops at global route.
 * The first equivalence link of the patched synthesis ended with no answer, and was not run again.
 * The stage gives the same result only at a fixed thread count (eight).

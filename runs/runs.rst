@@ -405,16 +405,16 @@ Area is the standard-cell area without macros. Each row names the record that ex
      - router 0; KLayout 0
      - 144,836, 2.095 mm2
      - release_1_1
-   * - functional ECO
-     - 3be9622
+   * - functional ECO, leaf bound
+     - after 0523cfc
      - base, ECO'd
      - routed, partial sign-off
-     - -0.192 flow, 0 sign-off (recovery -0.005)
-     - -3.4
-     - +0.104
-     - 332 (889 at GR)
+     - -0.077 flow, -0.034 sign-off
+     - -0.3
+     - +0.100
+     - 305 (1,165 at GR)
      - router 0
-     - +22,857, -15,294 cells
+     - +23,585, -15,294 cells
      - function_eco
    * - functional ECO
      - 3be9622
@@ -434,7 +434,7 @@ the bench of 6146e74 and 30 of 30 and 17 of 20 with that of 0b7cecc), and the pr
 checks on both levels (own_checks), have records of their own. So do the estimator ECO's offset study
 (estimator_eco_range) and its layout stage (function_eco: at commit 3be9622 the ECO'd base routes with router
 DRC 0, is proved equal to the patched synthesis and passes the sign-off command's gate simulation, and misses
-5 ps of recovery and its new flops' clock slew in a partial sign-off run; revision B stops at global route at
+slack by 34 ps on frozen paths in a partial sign-off run; revision B stops at global route at
 -0.93 ns and 2,822 tracks short).
 
 Pictures
