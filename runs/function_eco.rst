@@ -16,7 +16,7 @@ on frozen paths. Revision B stops at global route.
 The base
 --------
 
-Stage of the commit that follows 0523cfc (``make eco`` at eight threads), patch of 624764f. A clock leaf takes a
+Stage of commit d6f0a7e (``make eco`` at eight threads), patch of 624764f. A clock leaf takes a
 new flop only within 60 um of its buffer, else a copy of the buffer is put beside the flop.
 
 ==============================  ===============================================================================

@@ -406,7 +406,7 @@ Area is the standard-cell area without macros. Each row names the record that ex
      - 144,836, 2.095 mm2
      - release_1_1
    * - functional ECO, leaf bound
-     - after 0523cfc
+     - d6f0a7e
      - base, ECO'd
      - routed, partial sign-off
      - -0.077 flow, -0.034 sign-off
