@@ -103,8 +103,9 @@ eco-pictures:
 	done
 
 # [frozen] exceptions of each ECO'd level's sign-off, from the cells that its stage lists as removed, moved, or
-# added as flops and clock buffers, and the frozen clock buffers that no longer reach a sink. The files are committed, so that the sign-off configurations read without a
-# build, and make writes them again whenever a stage changes its list.
+# added as flops and clock buffers, and the frozen clock buffers that no longer reach a sink. The files are
+# committed, so that the sign-off configurations read without a build, and make writes them again whenever a
+# stage changes its list.
 define eco_except_rules
 signoff/$(1)_frozen.toml: $(BUILD)/$(1)/eco.odb $(BUILD)/$(1)/final.def flow/frozen_except.py
 	python3 flow/frozen_except.py $(BUILD)/$(1)/eco_changes.txt $$@ \

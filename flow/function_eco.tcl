@@ -736,8 +736,8 @@ foreach inst $locked place $locked_places {
 }
 
 # The regions go once the CORDICs are placed, since the legaliser keeps every other cell out of them, and
-# the repair buffers on the CORDICs' long input and output nets had found no room nearer than 1.2 mm. The
-# placement check comes after, since a few locked frozen cells stand inside a region.
+# the repair buffers on the CORDICs' long input and output nets had found no room nearer than 1.2 mm. Before
+# the placement check, frozen cells that join_fences put into a channel fence they stand outside leave it.
 foreach unit {u_cordic_0 u_cordic_1} {
   set group [$block findGroup eco_$unit]
   foreach inst [$group getInsts] { $group removeInst $inst }
