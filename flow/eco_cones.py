@@ -2,10 +2,13 @@
 # Changed logic between the frozen and the patched synthesized netlist, as a Tcl patch for the functional ECO
 import argparse
 import collections
+import os
 import hashlib
 import random
 import re
+import subprocess
 import sys
+import tempfile
 
 # Liberty
 
@@ -335,6 +338,77 @@ def differing(frozen, patched, pairs, rounds=4, width=4096):
     return [pair for pair in pairs if pair not in equal], rounds * width
 
 
+# Pairs of cones proved equal by SAT. Both cones go into one combinational miter over their shared leaves, whose
+# outputs are the pairs' differences, and ABC's fraiging merges what it proves equal. Each SAT call stops at a
+# conflict limit, so a hard pair (a multiplier that synthesis built another way) stays unproved and is rebuilt.
+def blif_name(prefix, design, net, leaves):
+    if net in ("1'b0", "1'b1"):
+        return 'const' + net[-1]
+    leaf = leaf_of(design, net)
+    if leaf is not None:
+        return leaves.setdefault(leaf, 'leaf%d' % len(leaves))
+    return leaves.setdefault((prefix, net), '%s%d' % (prefix, len(leaves)))
+
+
+def truth_rows(text, pins):
+    width = 1 << len(pins)
+    patterns = []
+    for index in range(len(pins)):
+        patterns.append(sum(1 << row for row in range(width) if row >> index & 1))
+    table = compile_function(text, pins)(patterns, (1 << width) - 1)
+    return [''.join(str(row >> index & 1) for index in range(len(pins))) for row in range(width) if table >> row & 1]
+
+
+def write_miter(path, frozen, patched, pairs):
+    leaves = {}
+    lines = []
+    written = set()
+    for prefix, design, roots in (('f', frozen, [pair[0] for pair in pairs]), ('p', patched, [pair[1] for pair in pairs])):
+        stack = list(roots)
+        while stack:
+            net = stack.pop()
+            name = blif_name(prefix, design, net, leaves)
+            if name in written or name.startswith(('const', 'leaf')):
+                continue
+            written.add(name)
+            inst_name, pin = design.drivers[net]
+            inst = design.instances[inst_name]
+            text = design.cells[inst.master].functions[pin]
+            pins = function_inputs(text)
+            inputs = [blif_name(prefix, design, inst.pins[each], leaves) for each in pins]
+            lines.append('.names %s %s' % (' '.join(inputs), name))
+            lines.extend(row + ' 1' if pins else '1' for row in truth_rows(text, pins))
+            stack.extend(inst.pins[each] for each in pins)
+    for index, (old, new) in enumerate(pairs):
+        lines.append('.names %s %s difference%d' % (blif_name('f', frozen, old, leaves), blif_name('p', patched, new, leaves), index))
+        lines.extend(['10 1', '01 1'])
+    with open(path, 'w') as output:
+        inputs = sorted(name for name in leaves.values() if name.startswith('leaf'))
+        output.write('.model miter\n.inputs %s\n' % ' '.join(inputs))
+        output.write('.outputs %s\n' % ' '.join('difference%d' % index for index in range(len(pairs))))
+        output.write('.names const0\n.names const1\n1\n')
+        output.write('\n'.join(lines) + '\n.end\n')
+
+
+def proved_equal(frozen, patched, pairs, conflicts=1000):
+    if not pairs:
+        return set()
+    with tempfile.TemporaryDirectory() as folder:
+        write_miter(folder + '/miter.blif', frozen, patched, pairs)
+        script = 'read_blif miter.blif; strash; &get -n; &fraig -C %d; &put; write_aiger miter.aig' % conflicts
+        result = subprocess.run(['yosys-abc', '-c', script], cwd=folder, capture_output=True, text=True)
+        if result.returncode != 0 or not os.path.exists(folder + '/miter.aig'):
+            sys.exit('eco_cones: the miter was not fraiged (exit %d): %s' % (result.returncode, result.stdout[-500:]))
+        # The output literals stand in ASCII lines after the header, also in binary AIGER; 0 is the constant false
+        lines = open(folder + '/miter.aig', 'rb').read().split(b'\n')
+        header = lines[0].split()
+        if header[0] != b'aig' or int(header[4]) != len(pairs):
+            sys.exit('eco_cones: the fraiged miter has %s outputs, not %d' % (header[4:5], len(pairs)))
+        latches = int(header[3])
+        outputs = [int(line) for line in lines[1 + latches:1 + latches + len(pairs)]]
+    return set(pair for pair, literal in zip(pairs, outputs) if literal == 0)
+
+
 def endpoints(design):
     found = {}
     for inst in design.instances.values():
@@ -383,11 +457,16 @@ def main():
             unlike.append(point)
     open_pairs, patterns = differing(frozen, patched, [(old_points[point], new_points[point]) for point in unlike])
     open_pairs = set(open_pairs)
-    # In the units that the patch changes, every input whose cone differs in structure is rebuilt, since random
-    # patterns miss a change that only rare values show, and the gatesim of a layout that kept such inputs failed
+    # In the units that the patch changes, an input whose cone differs in structure is kept only where SAT proves
+    # its cone equal, since random patterns miss a change that only rare values show, and the gatesim of a layout
+    # that kept such inputs failed
     def in_changed_unit(point):
         return point[0] != 'port' and any(point[0].startswith(unit + '.') for unit in arguments.changed_unit)
-    changed = [point for point in unlike if (old_points[point], new_points[point]) in open_pairs or in_changed_unit(point)]
+    candidates = [(old_points[point], new_points[point]) for point in unlike
+                  if in_changed_unit(point) and (old_points[point], new_points[point]) not in open_pairs]
+    proved = proved_equal(frozen, patched, candidates)
+    changed = [point for point in unlike if (old_points[point], new_points[point]) in open_pairs
+               or in_changed_unit(point) and (old_points[point], new_points[point]) not in proved]
     old_registers = set(frozen.keys)
     new_registers = set(patched.keys)
     added = sorted(new_registers - old_registers)
@@ -520,8 +599,10 @@ def main():
     by_unit = collections.Counter(point[0].split('.')[0] if point[0] != 'port' else 'ports' for point in changed)
     with open(arguments.report, 'w') as report:
         print('cones: %d inputs of registers, macros and output ports compared, %d unlike in structure, %d of them changed'
-              ' (in %s, or differing in %d random patterns)' % (len(old_points), len(unlike), len(changed),
+              ' (in %s and not proved equal, or differing in %d random patterns)' % (len(old_points), len(unlike), len(changed),
               ', '.join(arguments.changed_unit) or 'no unit', patterns), file=report)
+        print('cones: %d inputs of %s agree in random patterns, %d of them proved equal by SAT and kept'
+              % (len(candidates), ', '.join(arguments.changed_unit) or 'no unit', len(proved)), file=report)
         print('cones: changed by unit: %s' % (', '.join('%s %d' % item for item in sorted(by_unit.items())) or 'none'), file=report)
         print('cones: %d registers added, %d removed, %d renamed, %d of another kind' % (len(added), len(removed), len(renamed), len(remastered)), file=report)
         print('cones: %d gates in the new logic' % len(gates), file=report)

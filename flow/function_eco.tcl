@@ -696,7 +696,8 @@ proc join_fences {} {
   unfence_outside
 }
 
-# Cells of the frozen level are held from here on, so that repair sizes and buffers the new logic alone.
+# Cells of the frozen level are held from here on, so that repair sizes and buffers the new logic alone, until
+# the rounds after routing release those on paths near the limit.
 # Repair of the whole level on the global routes had resized over 7,000 of them and doubled the overflow.
 # Macros stay free, since a buffer at an SRAM pin is inserted before its load.
 set held {}
@@ -849,7 +850,32 @@ puts "eco: function change routed ([elapsed] s)"
 
 # The layout tool's own pricing and effort for these rounds, where tools/eco.mk gives them
 if {[info exists ::env(LAYOUT_ECO_ROUND_SETTING)]} { {*}$::env(LAYOUT_ECO_ROUND_SETTING) }
-repair_rounds 5 $missed $report $build
+
+# Frozen paths that the change slowed are repaired too. Before each round, the frozen cells on every path
+# within the margin are released to the repair. The rounds repair to 0.15 ns, since sign-off read the frozen
+# write mask paths into the SRAMs, whose nets carry slews of 1 ns, 0.12 ns worse than this extraction, and
+# missed by 34 ps there and by 28 ps of recovery at the end of the reset chain into u_regen.
+set setup_margin 0.15
+set released [dict create]
+proc release_frozen_paths {} {
+  foreach path_end [find_timing_paths -path_delay max -slack_max $::setup_margin -group_path_count 2000 -endpoint_path_count 1] {
+    foreach point [get_property $path_end points] {
+      set name [get_full_name [get_property $point pin]]
+      set inst [$::block findInst [string range $name 0 [expr {[string last / $name] - 1}]]]
+      if {$inst eq "NULL" || ![dict exists $::held_names [$inst getName]] || [is_sequential $inst]} continue
+      $inst setDoNotTouch 0
+      dict set ::released [$inst getName] 1
+    }
+  }
+  puts "eco: [dict size $::released] frozen cells on paths within $::setup_margin ns released to the repair"
+}
+set held_names [dict create]
+foreach name $held { dict set held_names $name 1 }
+for {set round 1} {$round <= 5 && ($missed || [sta::worst_slack -max] < $setup_margin)} {incr round} {
+  release_frozen_paths
+  repair_rounds 1 1 $report $build
+  set missed [report_timing_state "after round $round"]
+}
 
 finish_routed $build
 
