@@ -729,7 +729,14 @@ set locked_places [lmap inst $locked { $inst getLocation }]
 # repairs below.
 set eco_density 0.70
 puts "eco: placement density $eco_density"
-global_placement -incremental -timing_driven -routability_driven -keep_resize_below_overflow 0 -density $eco_density
+global_placement -incremental -timing_driven -keep_resize_below_overflow 0 -density $eco_density
+set spread [lmap inst $added {
+  lassign [dict get $seeds [$inst getName]] x y
+  lassign [location $inst] nx ny
+  db_microns [expr {abs($nx - $x) + abs($ny - $y)}]
+}]
+puts [format "eco: global placement moved the new cells %.1f um from their first places on average" \
+  [expr {[tcl::mathop::+ {*}$spread] / [llength $spread]}]]
 detailed_placement
 foreach inst $locked place $locked_places {
   if {[$inst getLocation] ne $place} { error "eco: locked cell [$inst getName] moved in placement" }
