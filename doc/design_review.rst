@@ -10,7 +10,8 @@ reading of the routed design and its records after both levels first passed the 
 come from a review of the estimator ECO's first plan (Burst gain after the ECO), which read only the requirements
 and the specification with that section and worked its cases through the reference model: the largest offset on
 the shortest burst, the wrap, a first iteration on pilots alone, saturation of the turned sums, a reset in
-mid-burst and a configuration change between bursts. The second version of that section answers them.
+mid-burst and a configuration change between bursts. The second version of that section answers them. R52 was
+found in the equivalence proof of the patched synthesis.
 Bench runs are those of the top-level testbench (``make bench``), named by
 their ``+test`` value.
 
@@ -278,3 +279,8 @@ their ``+test`` value.
      - ECO, second version, found on the bench's burst 0xE6 (QPSK user at -10 dB under a 0 dB user, -5e-4 turns a symbol, picked so that its halves wrap): the second pass reads the turn as +0.370 turn, just below the unwrap's threshold of 0.375 turn, so that pass's offset takes the wrong sign, and the last pass makes 22.9 % errors against 5.1 % at zero offset
      - none in this ECO: a lower threshold would unwrap true turns near 0.3 turn on a noisy quarter cross product. The range is stated for the criterion's mean over random bursts, which the study meets at 5e-4 (0.016 over 60 bursts a point); single weak-user bursts near the threshold can fail
      - listed; ECO bench run offsets prints the burst's counts (rise 179 per mille, kept out of the pooled figure because the burst was picked); runs/estimator_eco_range
+   * - R52
+     - moderate
+     - ECO, patched RTL, found while the first equivalence link of the patched synthesis was brought to a verdict: the gain restore table has 81 entries, but its row is seven bits of the turn, and the fit multiplier loads ``mul_b`` from the table between products too (its idle select is the restore entry), so rows 81 to 127 read past the end. Simulation gives x there and synthesis any value, which the equivalence check's reading of x as free accepted without a proof, and which left the checker's stage hints unusable (no verdict after 900 s)
+     - the row is held at 80 above 80. A scaled product never takes a row above 80 (the RTL's assertion on the rounded turn), so no product changes
+     - ECO bench at one, two and three lanes (``make eco-lanes``); the first equivalence link of the patched synthesis against the patched RTL; runs/function_eco

@@ -629,7 +629,7 @@ Estimator ECO: the burst fit of the specification's Burst gain after the ECO, on
      // Distance of the halves' centres, kept with the rounding term added so that d is its top bits
      reg  signed [31:0] distance;
      wire        [19:0] distance_whole = distance[31:12];
-@@ -717,52 +857,161 @@
+@@ -717,52 +857,164 @@
          end
      end
  
@@ -724,7 +724,10 @@ Estimator ECO: the burst fit of the specification's Burst gain after the ECO, on
 +
 +    wire [16:0] angle_size = angle_difference[16] ? -angle_difference : angle_difference;
 +    wire [16:0] restore_rounded = angle_size + 17'd256;
-+    wire [6:0]  restore_index = restore_rounded[15:9];
++    wire [6:0]  restore_row = restore_rounded[15:9];
++    // The table ends at entry 80, the largest turn of a scaled product (assertion below). The fit multiplier
++    // loads this entry between products too, so a larger row is held at 80 rather than read past the end.
++    wire [6:0]  restore_index = restore_row > 7'd80 ? 7'd80 : restore_row;
 +    wire [17:0] restore_entry = RESTORE[18 * restore_index +: 18];
 +
 +    always @(posedge gated_clk) begin
@@ -817,7 +820,7 @@ Estimator ECO: the burst fit of the specification's Burst gain after the ECO, on
          endcase
      end
  
-@@ -770,16 +1019,14 @@
+@@ -770,16 +1022,14 @@
          assert (!reset_n || !(mul_kind == KIND_DPHI && offset_valid[mul_user] && span_reciprocal[24:21] != 4'd0));
      end
  
@@ -839,7 +842,7 @@ Estimator ECO: the burst fit of the specification's Burst gain after the ECO, on
  
      always @(posedge gated_clk or negedge reset_n) begin
          if (!reset_n) begin
-@@ -795,40 +1042,57 @@
+@@ -795,40 +1045,57 @@
          mul_a <= select_a;
          mul_b <= select_b;
          operand_fit_user <= mul_user;
@@ -920,7 +923,7 @@ Estimator ECO: the burst fit of the specification's Burst gain after the ECO, on
          if (result_kind == KIND_DPHI) begin
              dphi_value <= dphi_result;
          end
-@@ -837,6 +1101,23 @@
+@@ -837,6 +1104,23 @@
          end
      end
  
