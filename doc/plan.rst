@@ -383,7 +383,8 @@ that loss and the CORDIC gain together:
   at 52, 125026 at 64 and 169159 at 80).
 
 Taking a to the nearest 1/128 turn costs at most 1.1 % of M, at 0.625 turn. The RTL stores the table in any form as
-long as every entry is equal. A gain near full scale can be up to 46341 in size (both parts at 32767), so M can
+long as every entry is equal. The row is seven bits wide, and the fit multiplier takes the table's entry between
+products too, so a row above 80 is held at 80 rather than read past the table's end. A gain near full scale can be up to 46341 in size (both parts at 32767), so M can
 pass 32767. M is clipped there, so that Gbar keeps its phase where saturating each part on its own would turn it.
 
 For example, the model's self-test burst at 5e-4 turns a symbol (N = 1616, pilots only, true gain (1448, 1448),
