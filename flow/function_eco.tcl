@@ -708,6 +708,8 @@ foreach inst [$block getInsts] {
   }
 }
 
+set function_cells [lmap inst $added { $inst getName }]
+
 # Placement moves the new cells alone
 set seeds [dict create]
 foreach inst $added { dict set seeds [$inst getName] [location $inst] }
@@ -837,14 +839,16 @@ proc new_logic_slack {insts kind} {
   }
   return $worst
 }
-set new_cells [lmap inst [$block getInsts] { expr {[dict exists $frozen_states [$inst getName]] ? [continue] : $inst} }]
+set new_cells [lmap name $function_cells { expr {[set inst [$block findInst $name]] eq "NULL" ? [continue] : $inst} }]
 set new_setup [new_logic_slack $new_cells slack_max]
 set new_hold [new_logic_slack $new_cells slack_min]
 puts "eco: new logic setup slack $new_setup ns, hold slack $new_hold ns (global routes)"
 report_checks -path_delay max -group_path_count 20 -format end > $build/eco_judge_setup.rpt
 report_checks -path_delay max -fields {fanout capacitance slew} -digits 3 >> $build/eco_judge_setup.rpt
 # The rounds of repair after routing have mended up to some 0.3 ns; a new path that misses by more on its
-# global routes needs another place or logic, and detailed routing would be spent on it
+# global routes needs another place or logic, and detailed routing would be spent on it. Only the cells that the
+# function change made count: the repairs' buffers on frozen nets carry frozen paths, and these routes read the
+# frozen 50-buffer reset chain into u_regen 1.1 ns worse than its extraction.
 set eco_judge_setup -0.5
 if {$new_setup ne "" && $new_setup < $eco_judge_setup} {
   error "eco: the new logic misses setup by $new_setup ns on its global routes, beyond what the repair rounds mend"
