@@ -793,6 +793,29 @@ puts "eco: new flops joined to the clock, reset and scan enable trees again from
 
 # First repair of the new logic on estimated wires, ahead of its routes: synthesis sized its gates for short
 # wires, and the registers that it feeds lie up to a millimetre apart
+# On the base, nets of frozen cells alone keep their routes through the repairs before routing. On estimated
+# wires its frozen reset chain into u_llr_out read far worse than its extraction, and these repairs had put 11
+# buffers into it, which cost it 1.1 ns and missed recovery by 0.34 ns once extracted (-0.43 ns setup in all,
+# +0.15 ns with the nets kept). The rounds after routing time these nets on their extraction, and release the
+# frozen cells of paths near the limit. Revision B leaves them to the repairs: kept there, its new logic read
+# -0.66 ns on the global routes and ended at -0.33 ns against -0.12 ns, which passes sign-off's slack.
+set kept_nets {}
+foreach net [expr {[string match *revb* $::env(FLOW_LEVEL)] ? {} : [$block getNets]}] {
+  if {[$net isSpecial] || [$net getSigType] ne "SIGNAL" || [$net isDoNotTouch]} continue
+  set frozen_only 1
+  foreach iterm [$net getITerms] {
+    if {![dict exists $frozen_states [[$iterm getInst] getName]]} {
+      set frozen_only 0
+      break
+    }
+  }
+  if {$frozen_only} {
+    $net setDoNotTouch 1
+    lappend kept_nets $net
+  }
+}
+puts "eco: [llength $kept_nets] nets of frozen cells alone kept from the repairs before routing"
+
 set placed_states [cell_states]
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin $setup_margin
@@ -854,6 +877,7 @@ if {$new_setup ne "" && $new_setup < $eco_judge_setup} {
   error "eco: the new logic misses setup by $new_setup ns on its global routes, beyond what the repair rounds mend"
 }
 
+foreach net $kept_nets { $net setDoNotTouch 0 }
 detailed_route -output_drc $build/eco_drc.rpt -verbose 1
 extract_and_read $build/eco_round.spef
 set missed [report_timing_state "function change, extracted"]
