@@ -23,16 +23,16 @@ written with each corner's scaled extraction (record views_readback), and the ch
 Estimator ECO
 -------------
 
-A functional ECO of the estimator is under way on both revisions (specification, Burst gain after the ECO). It
+A functional ECO of the estimator is made on both revisions (specification, Burst gain after the ECO). It
 changes only the estimator's burst fit, which widens the frequency offset range from 1e-4 to 5e-4 turns a symbol
 on each user (record estimator_eco_range). Nothing changes at the ports: the pins, their order, the register map,
 the latency of 11 clocks and the iteration's 3,301 clocks at one lane stay as they are, and so do the outline,
 macros and power grid, since the ECO is made on each revision's routed database. ``make eco`` builds the ECO'd
 revisions into ``build/kangri_mud_eco/`` and ``build/kangri_mud_revb_eco/`` with the same views as below, and
-``make eco-pin-compare`` finds no pin moved between the frozen and the ECO'd lists. Only the base builds so far,
-and it has not passed its sign-off run (record function_eco), so the chip should use the frozen revisions' views
-until an ECO'd revision does. The ECO'd timing models differ inside the block only; their port timing has not yet
-been compared with the frozen ones'.
+``make eco-pin-compare`` finds no pin moved between the frozen and the ECO'd lists. Both ECO'd revisions are proved equal to the patched RTL and meet sign-off's
+slack, but neither has finished a whole sign-off run yet (record function_eco), so the chip should use the frozen
+revisions' views until an ECO'd revision passes. The ECO'd
+timing models differ inside the block only; their port timing has not been compared with the frozen ones'.
 
 Deliverables
 ------------

@@ -274,11 +274,11 @@ Not done
   gains and the M clip.
 * No case holds P at 2^23 - 1, so that branch of the fit was not simulated.
 * The sign-off configurations of the ECO'd levels are in ``signoff/`` (kangri_mud_eco.toml and
-  kangri_mud_revb_eco.toml), with [frozen] lists that ``make frozen-except`` writes. The ECO'd base builds to GDS
-  and passes the gate simulation, frozen, electrical and clock checks of a partial sign-off run, and misses slack
-  by 34 ps on frozen paths. Revision B's stage stops at global route (runs/function_eco.rst).
-* The CORDIC now counts its rotation pair in a register of its own (commit 624764f). ``make eco-lanes`` passes
-  again with it, but the sign-off command's function checks (bench, coverage, mutants) were last run before it.
+  kangri_mud_revb_eco.toml), with [frozen] lists that ``make frozen-except`` writes. Their whole sign-off runs and
+  the layout stage are in runs/function_eco.rst.
+* The patched RTL read rows 81 to 127 of the 81-entry gain restore table past its end between products. The row
+  is now held at 80 (review item R52), and ``make eco-lanes`` passes 36 of 36 runs with it, with the offset figure
+  at 9. The sign-off command's function checks ran again on it in the whole runs of runs/function_eco.rst.
 * The proof ``cordic_reset`` instantiates the frozen estimator and CORDIC and was not adapted. The ECO's mutant
   run drew no mutant that takes a CORDIC's reset away, and its one CORDIC mutant, 16 (bit 0 of ``u_cordic_0``'s
   phase inverted in the rotation's condition ``phase != 4'd0``), is caught in ``modulations``, so no CORDIC mutant

@@ -791,8 +791,6 @@ set old_branches $branches
 join_trees
 puts "eco: new flops joined to the clock, reset and scan enable trees again from their places, [expr {$branches - $old_branches}] more branch buffers"
 
-# First repair of the new logic on estimated wires, ahead of its routes: synthesis sized its gates for short
-# wires, and the registers that it feeds lie up to a millimetre apart
 # On the base, nets of frozen cells alone keep their routes through the repairs before routing. On estimated
 # wires its frozen reset chain into u_llr_out read far worse than its extraction, and these repairs had put 11
 # buffers into it, which cost it 1.1 ns and missed recovery by 0.34 ns once extracted (-0.43 ns setup in all,
@@ -816,6 +814,8 @@ foreach net [expr {[string match *revb* $::env(FLOW_LEVEL)] ? {} : [$block getNe
 }
 puts "eco: [llength $kept_nets] nets of frozen cells alone kept from the repairs before routing"
 
+# First repair of the new logic on estimated wires, ahead of its routes: synthesis sized its gates for short
+# wires, and the registers that it feeds lie up to a millimetre apart
 set placed_states [cell_states]
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin $setup_margin

@@ -416,26 +416,35 @@ Area is the standard-cell area without macros. Each row names the record that ex
      - router 0
      - +23,585, -15,294 cells
      - function_eco
-   * - functional ECO
-     - 3be9622
+   * - functional ECO, proved cones, frozen nets kept
+     - 16f6b94
+     - base, ECO'd
+     - sign-off, killed at its end
+     - +0.152 flow, +0.182 sign-off
+     - 0
+     - +0.085
+     - 294 (1,322 at GR)
+     - router 0; sign-off DRC not ended
+     - +15,626, -7,871 cells
+     - function_eco
+   * - functional ECO, proved cones
+     - e5114b8
      - revision B, ECO'd
-     - global route (stopped)
-     - -0.933 (new logic)
-     - 
-     - 
-     - 2,822
-     - 
-     - +20,968 before repair, -15,163 swept
+     - sign-off, killed at its end
+     - -0.117 flow, +0.047 sign-off
+     - -1.7
+     - +0.097
+     - 580 (1,934 at GR)
+     - router 0; KLayout 0
+     - +16,147, -7,835 cells
      - function_eco
 
 The model runs that changed the estimator (estimator_fit), and the sign-off command's function checks
 (function_checks: bench 15 of 15, mutants 29 of 30 and 15 of 20 in control, since then 30 of 30 and 16 of 20 with
 the bench of 6146e74 and 30 of 30 and 17 of 20 with that of 0b7cecc), and the project's own layout, flow and clock
 checks on both levels (own_checks), have records of their own. So do the estimator ECO's offset study
-(estimator_eco_range) and its layout stage (function_eco: at commit 3be9622 the ECO'd base routes with router
-DRC 0, is proved equal to the patched synthesis and passes the sign-off command's gate simulation, and misses
-slack by 34 ps on frozen paths in a partial sign-off run; revision B stops at global route at
--0.93 ns and 2,822 tracks short).
+(estimator_eco_range) and its layout stage (function_eco: the ECO'd base of commit 16f6b94 and revision B of
+e5114b8, both proved equal to the patched RTL, with their whole sign-off runs).
 
 Pictures
 --------
