@@ -325,8 +325,9 @@ def simulate(design, roots, width, seed, functions):
 
 # Inputs whose cones differ in structure are run on random patterns. Synthesis of the patched RTL rebuilds
 # logic all over the die, so most such cones are equal, and proving them all (a fraig of every cone, without a
-# conflict limit) had not ended after 40 minutes. An input that differs in any pattern has changed; one that agrees in all of them is
-# kept as it stands, and the equivalence check of the ECO'd netlist against the patched synthesis proves it.
+# conflict limit) had not ended after 40 minutes. An input that differs in any pattern has changed. Outside the
+# changed units, one that agrees in all of them is kept as it stands, and the equivalence check of the ECO'd
+# netlist against the patched synthesis proves it.
 def differing(frozen, patched, pairs, rounds=4, width=4096):
     functions = {}
     left = list(pairs)

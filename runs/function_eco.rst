@@ -85,7 +85,8 @@ stopped at global route (-0.93 ns, 2,822 tracks short).
 Since commit 2836aaf an estimator input whose cone agrees under random patterns is kept where SAT proves both
 cones equal. All such pairs go into one combinational miter over their shared leaves (register outputs and
 ports), which ABC fraigs with a limit of 1,000 conflicts a SAT call, in about 5 s. A pair left unproved is rebuilt,
-so the proof only ever keeps logic. It proves 939 of 968 pairs on the current patch, and the new logic falls to
+so the proof only ever keeps logic. Given the 443 pairs that differ in random patterns, it proves none of them. It
+proves 939 of 968 pairs on the current patch, and the new logic falls to
 12,903 gates. The routed frozen cone stands for the frozen synthesis's cone, as the frozen level's own
 equivalence proof shows, and the ECO'd netlist is proved against the patched synthesis as a whole (below).
 
