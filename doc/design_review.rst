@@ -167,7 +167,7 @@ their ``+test`` value.
      - serious
      - N = 1616, offset 4.6e-4 turns a symbol: Gbar is the plain average of gains that turn along the burst, so its magnitude is 0.30 of the true gain; in the first iteration most segments take Gbar, 16QAM inner bits take the wrong sign without noise, and 70 % of the other user stays
      - release 1.1 limits offsets to 1e-4 turns a symbol (Estimator, Offset range): at 2e-4 the weaker user loses up to 0.043, at 5e-4 it fails at every power ratio, and at 1e-3 the offset fit wraps. The estimator's functional ECO (Burst gain after the ECO) vectors the halves' gain sums, takes Gbar from their magnitude restored for the turn inside a half on the phase at the centroid, and unwraps the turn from the inner quarters. With it the largest rise at 5e-4 is 0.016 over two seeds of 30 bursts a point (0.026 on the second seed alone, weak QPSK user at -10 dB, whose offset fit is the limit), and no zero-offset figure lies above the frozen one's interval. At 1e-3 the fit still aliases, so the ECO'd range is 5e-4
-     - closed in the model and the patched RTL by runs/estimator_eco_range (frozen and ECO fits on the same draws, seeds 29 and 31) and the ECO bench's offsets run; open on the layout until the ECO'd levels pass sign-off (runs/function_eco: both ECO'd levels build, are proved equal to the patched RTL and meet sign-off's slack, and every sign-off check that ended passed, but their whole runs were killed for memory before their verdicts); runs/estimator_range for release 1.1
+     - closed in the model and the patched RTL by runs/estimator_eco_range (frozen and ECO fits on the same draws, seeds 29 and 31) and the ECO bench's offsets run; open on the layout until the ECO'd levels pass sign-off (runs/function_eco: both ECO'd levels build, are proved equal to the patched RTL and meet sign-off's slack; revision B's gives SIGNOFF PASS, and the base's whole run was killed for memory before its verdict); runs/estimator_range for release 1.1
    * - R30
      - serious as written
      - one lane, five-tap smoothing: reading a track two segments ahead leaves G[k+2] missing when segment k's gain is formed

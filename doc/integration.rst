@@ -30,8 +30,8 @@ the latency of 11 clocks and the iteration's 3,301 clocks at one lane stay as th
 macros and power grid, since the ECO is made on each revision's routed database. ``make eco`` builds the ECO'd
 revisions into ``build/kangri_mud_eco/`` and ``build/kangri_mud_revb_eco/`` with the same views as below, and
 ``make eco-pin-compare`` finds no pin moved between the frozen and the ECO'd lists. Both ECO'd revisions are proved equal to the patched RTL and meet sign-off's
-slack, but neither has finished a whole sign-off run yet (record function_eco), so the chip should use the frozen
-revisions' views until an ECO'd revision passes. The ECO'd
+slack. Revision B's passes its whole sign-off run; the base's has not finished one yet (record function_eco). Until
+a release carries them, the chip should use the frozen revisions' views. The ECO'd
 timing models differ inside the block only; their port timing has not been compared with the frozen ones'.
 
 Deliverables

@@ -13,8 +13,9 @@ the frozen cells on paths within 0.15 ns of the limit are released to the repair
 alone are kept from the repairs before routing.
 
 Both levels now build to GDS and views with the patched function. The base meets timing in the flow's own timing,
-and revision B misses it there by 0.117 ns while sign-off's extraction reads its slack met. The sign-off runs are
-below.
+and revision B misses it there by 0.117 ns while sign-off's extraction reads its slack met. **Revision B's ECO'd
+level gives SIGNOFF PASS** in a whole recorded run (30 checks). The base's whole run was killed for memory before
+its verdict, with every check that had ended passing.
 
 The layouts
 -----------
@@ -59,7 +60,11 @@ printed a verdict:
 * The base (excerpt signoff_base_eco_4): every check that ended passed, slack 42 of 42 (setup +0.182 ns, hold
   +0.101 ns), gate simulation, equiv, rtl, frozen, clocks, LVS, IR, mutants. Two of its DRC decks had not ended.
 
-So no ECO'd level has SIGNOFF PASS yet. Each needs a whole run with the machine to itself.
+Revision B was then run again alone (``-j 4 --record``, 80 minutes, excerpt signoff_revb_eco_2), on its layout
+rebuilt by the stage of 16f6b94, whose DEF is the same to the byte: **SIGNOFF PASS kangri_mud_revb_eco, 30
+passed** (setup +0.047 ns, hold +0.055 ns, offset figure 9 per mille against its goal of 20, 11 goals met), its
+figures in runs/signoff.csv. The base's run could not be repeated alone within this session, so the base has no
+verdict yet.
 
 The project's own checks on both levels pass (``make eco-check eco-pin-compare``): both equivalence links (link 1,
 the patched synthesis against the patched RTL, in 53 to 84 s; link 2 in 11 to 26 s), the scan shift through all
@@ -191,6 +196,8 @@ regions stand as dense blocks at the north edge.
 Not done
 --------
 
-* Neither ECO'd level meets setup. Both misses stand in signoff/pending with their figures and the attempts above.
+* The ECO'd base has no whole sign-off run that ended (above). Its every check that ended passed.
+* Revision B misses setup in the flow's own timing (-0.117 ns) while sign-off's slack passes, and both levels'
+  overflow after the ECO exceeds the frozen levels'. These stand in signoff/pending.
 * The stage gives the same result only at a fixed thread count (eight).
 * The ECO stage and its checks are not in CI (README, Using it).

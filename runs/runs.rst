@@ -430,7 +430,7 @@ Area is the standard-cell area without macros. Each row names the record that ex
    * - functional ECO, proved cones
      - e5114b8
      - revision B, ECO'd
-     - sign-off, killed at its end
+     - sign-off, recorded: SIGNOFF PASS
      - -0.117 flow, +0.047 sign-off
      - -1.7
      - +0.097

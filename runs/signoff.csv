@@ -34,3 +34,21 @@ kangri_mud_revb,setup_slack_ns,0.328569
 kangri_mud_revb,synth_cells,125684
 kangri_mud_revb,timed_endpoints,62864
 kangri_mud_revb,wire_length_um,9.12998e+06
+kangri_mud_revb_eco,bench_iteration_cycles,3301
+kangri_mud_revb_eco,bench_lanes,1
+kangri_mud_revb_eco,bench_llr_latency_cycles,11
+kangri_mud_revb_eco,bench_offset_rise_permille,9
+kangri_mud_revb_eco,cell_area_um2,2.19372e+06
+kangri_mud_revb_eco,core_area_um2,6.37081e+06
+kangri_mud_revb_eco,die_area_um2,6.50287e+06
+kangri_mud_revb_eco,excepted_endpoints,8365
+kangri_mud_revb_eco,exceptions,13
+kangri_mud_revb_eco,hold_slack_ns,0.054931
+kangri_mud_revb_eco,iteration_rate_cycles,3301
+kangri_mud_revb_eco,max_delays_ns,45
+kangri_mud_revb_eco,period_ns,8
+kangri_mud_revb_eco,power_mw,112.105
+kangri_mud_revb_eco,setup_slack_ns,0.047341
+kangri_mud_revb_eco,synth_cells,131700
+kangri_mud_revb_eco,timed_endpoints,64458
+kangri_mud_revb_eco,wire_length_um,1.01786e+07
