@@ -29,10 +29,11 @@ on each user (record estimator_eco_range). Nothing changes at the ports: the pin
 the latency of 11 clocks and the iteration's 3,301 clocks at one lane stay as they are, and so do the outline,
 macros and power grid, since the ECO is made on each revision's routed database. ``make eco`` builds the ECO'd
 revisions into ``build/kangri_mud_eco/`` and ``build/kangri_mud_revb_eco/`` with the same views as below, and
-``make eco-pin-compare`` finds no pin moved between the frozen and the ECO'd lists. Both ECO'd revisions are proved equal to the patched RTL and meet sign-off's
-slack. Revision B's passes its whole sign-off run; the base's has not finished one yet (record function_eco). Until
-a release carries them, the chip should use the frozen revisions' views. The ECO'd
-timing models differ inside the block only; their port timing has not been compared with the frozen ones'.
+``make eco-pin-compare`` finds no pin moved between the frozen and the ECO'd lists. Both ECO'd revisions are
+proved equal to the patched RTL and meet sign-off's slack. Revision B's passes its whole sign-off run, and the
+base's has not finished one yet (record function_eco). Until a release carries them, the chip should use the
+frozen revisions' views. The ECO'd timing models differ inside the block only, and their port timing has not been
+compared with the frozen ones'.
 
 Deliverables
 ------------
