@@ -271,11 +271,12 @@ signoff: gds views eco frozen-except
 	done; exit $$status
 
 # Hand-off checks on the views as they stand, neither of which remakes a view or a database: revision B's pin
-# list against the base's, and each level's views read back in fresh sessions. VIEWS_<level> names another
-# folder of views.
+# list against the base's, and each level's views read back in fresh sessions (views-check for the frozen
+# levels, eco-views-check for the ECO'd ones). VIEWS_<level> names another folder of views.
 VIEWS_$(BASE) ?= $(BUILD)/$(BASE)/views
 VIEWS_$(REVB) ?= $(BUILD)/$(REVB)/views
-.PHONY: pin-compare views-check
+$(foreach level,$(LEVELS),$(eval VIEWS_$(level)_eco ?= $(BUILD)/$(level)_eco/views))
+.PHONY: pin-compare views-check eco-views-check
 pin-compare:
 	@mkdir -p $(BUILD)/pins
 	@python3 flow/pin_compare.py $(VIEWS_$(BASE))/$(BASE)_pins.csv $(VIEWS_$(BASE))/$(BASE).lef \
@@ -296,8 +297,9 @@ views-check.$(1):
 	done; exit $$$$status
 .PHONY: views-check.$(1)
 endef
-$(foreach level,$(LEVELS),$(eval $(call readback_rules,$(level))))
+$(foreach level,$(LEVELS) $(addsuffix _eco,$(LEVELS)),$(eval $(call readback_rules,$(level))))
 views-check: $(foreach level,$(LEVELS),views-check.$(level))
+eco-views-check: $(foreach level,$(LEVELS),views-check.$(level)_eco)
 
 # Functional ECO of the frozen levels
 include eco/eco.mk

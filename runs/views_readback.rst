@@ -83,6 +83,44 @@ timer subtracted the model's clock tree path (``smp_tvalid`` setup slack 6.145 n
 is the view of a chip whose own registers are balanced to the block's. Both points stand in the integration notes
 (Timing model).
 
+The ECO'd levels
+----------------
+
+``make eco-views-check`` runs the same five sessions on the views of the ECO'd levels (``build/<level>_eco/views``,
+stage of commit 16f6b94, the layouts of release 1.2's commit aa49a10) with their routed databases. It fails on
+both, on the SPEF alone:
+
+=========================  ==============================================  ==============================================
+check                      base, ECO'd                                     revision B, ECO'd
+=========================  ==============================================  ==============================================
+LEF                        macro ``kangri_mud``, CLASS BLOCK, 2904.96 x    2686.56 x 2420.52 um, 478 signal pins, VDD
+                           2420.52 um, 478 signal pins, VDD and VSS 38     and VSS 35 shapes each
+                           shapes each
+pin list against the LEF   478 pins, 0 off the LEF                         478 pins, 0 off the LEF
+netlist                    154,403 standard cells and 18 macros, 478       153,148 standard cells and 18 macros, 478
+                           ports, 0 unlike the LEF                         ports, 0 unlike the LEF
+SPEF                       **FAIL**, 15 drivers unannotated at each        **FAIL**, 10 drivers unannotated at each
+                           corner                                          corner
+SDC, worst slack           setup +0.152 ns at slow, hold +0.066 ns at      setup -0.117 ns at slow, hold +0.072 ns at
+                           fast                                            fast
+Liberty, slow and fast     478 ports, each with a like pin                 the same
+model against block, slow  36 of 36, largest difference 0.005 ns           36 of 36, largest difference 0.007 ns
+                           (``scan_out[0]`` setup)                         (``ahb_hrdata[0]`` setup)
+model against block, fast  36 of 36, largest difference 0.002 ns           36 of 36, largest difference 0.002 ns
+                           (``ahb_hsel`` setup)                            (``ahb_hsel`` setup)
+=========================  ==============================================  ==============================================
+
+The unannotated drivers are clock-tree leaf buffers of the estimator's gated clock (the output of
+``u_estimator.u_gate.u_cell``), for example ``clkbuf_leaf_84__001046_`` to ``clkbuf_leaf_98__001046_`` and
+``clkbuf_leaf_101__001046_`` on the base. On the frozen base each of them drove nine registers of the estimator's
+single CORDIC and its wide sums (``u_estimator.u_cordic.x``, ``.y``, ``.angle``, ``u_estimator.wide_i``,
+``wide_q``), which the ECO removed with the other 172 registers. The ECO sweeps dead logic gates but leaves the
+frozen clock tree's buffers in place, so these buffers drive nets with no load and no wire, and the SPEF holds no
+such net. They change no function and no path; they draw the clock power of their inputs. The item is open
+(signoff/pending): the stage is to remove a clock buffer that its removed registers leave without load, which
+changes the ECO'd layouts and needs their sign-off again. The worst setup slack of revision B's ECO'd level under
+the SDC is the flow's own open figure (record function_eco); sign-off's own extraction reads it met.
+
 Seen to fail
 ------------
 
