@@ -262,8 +262,10 @@ ci:
 # Whole sign-off of the four levels from a clean checkout: the frozen levels and their ECO'd copies to GDS and
 # views, the ECO'd levels' [frozen] exceptions written again, the project's own checks, and the sign-off command on
 # each level in turn. It runs outside CI (about five hours). SIGNOFF_OPTIONS passes more, such as --record or -j 8.
+# The frozen levels' netlists are prerequisites, since the scan shift does not make them and equiv may be
+# writing them beside it under -j.
 .PHONY: signoff
-signoff: gds views eco frozen-except
+signoff: gds views eco frozen-except $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.v)
 	@status=0; $(MAKE) -k check-layout flow-check clock-report equiv scan-shift lanes xcheck eco-lanes eco-check \
 	  pin-compare eco-pin-compare || status=1; \
 	for level in $(LEVELS) $(ECO_LEVELS); do \
