@@ -32,8 +32,12 @@ revisions into ``build/kangri_mud_eco/`` and ``build/kangri_mud_revb_eco/`` with
 ``make eco-pin-compare`` finds no pin moved between the frozen and the ECO'd lists. Both ECO'd revisions are
 proved equal to the patched RTL and meet sign-off's slack. Revision B's passes its whole sign-off run, and the
 base's has not finished one yet (record function_eco). Until a release carries them, the chip should use the
-frozen revisions' views. The ECO'd timing models differ inside the block only, and their port timing has not been
-compared with the frozen ones'.
+frozen revisions' views. The ECO'd levels' port timing is not the frozen levels': of 36 port
+slacks read back at the slow corner, the base's ``rpt_data[0]`` setup slack falls by 0.305 ns and
+``ahb_hrdata[0]``'s by 0.216 ns, and revision B's ``llr_tready`` by 0.219 ns and ``scan_in[0]`` by 0.193 ns, with
+their hold slacks rising (record views_readback). A chip that takes an ECO'd level must take its views. Those views
+read back whole except their SPEF, which holds no net for 15 (base) and 10 (revision B) clock-tree leaf buffers that
+the ECO left without load; they change no timing and draw their inputs' clock power (open in signoff/pending).
 
 Deliverables
 ------------

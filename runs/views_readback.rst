@@ -121,6 +121,32 @@ such net. They change no function and no path; they draw the clock power of thei
 changes the ECO'd layouts and needs their sign-off again. The worst setup slack of revision B's ECO'd level under
 the SDC is the flow's own open figure (record function_eco); sign-off's own extraction reads it met.
 
+Against the frozen levels' own port slacks (``build/<level>/readback/block_<corner>.txt``, the frozen views as
+release 1.2's run built them), the ECO'd levels' 36 port slacks moved as follows (ns, at 0 ns input or output
+delay, frozen then ECO'd):
+
+=================  ================================================================================================
+level, corner      ports that moved by 0.04 ns or more
+=================  ================================================================================================
+base, slow         ``rpt_data[0]`` setup 3.398 to 3.093 (-0.305), ``ahb_hrdata[0]`` setup 12.571 to 12.355
+                   (-0.216), ``scan_out[11]`` setup -0.118, ``ahb_irq`` setup -0.077; the same ports' hold slacks
+                   +0.051 to +0.240; 28 of 36 within 0.04
+base, fast         ``rpt_data[0]`` setup -0.097, ``ahb_hrdata[0]`` setup -0.076, ``scan_out[11]`` setup -0.048, their
+                   holds +0.043 to +0.077; 30 of 36 within 0.04
+revision B, slow   ``llr_tready`` setup 6.432 to 6.213 (-0.219), ``scan_in[0]`` setup -0.193, ``ahb_hwdata[0]`` setup
+                   -0.139, ``rpt_data[0]``, ``rpt_valid``, ``llr_tvalid`` and ``llr_tdata[0]`` setup -0.116 to -0.127,
+                   ``ahb_irq``, ``ahb_hrdata[0]``, ``scan_out[11]`` and ``scan_out[0]`` setup -0.045 to -0.092; hold
+                   slacks +0.065 to +0.151; 16 of 36 within 0.04
+revision B, fast   ``scan_in[0]`` setup -0.071, five more setups -0.041 to -0.047, three holds +0.041 to +0.056; 27
+                   of 36 within 0.04
+=================  ================================================================================================
+
+Setup slack falls where hold slack rises on the same port, as a longer path between the port and its register
+gives, or a later launching clock on an output and an earlier capturing clock on an input; which of them moved each
+port was not traced. So the ECO'd levels' port timing is not the frozen levels', and a chip that takes an ECO'd level must take
+its views. Sign-off's slack check, which holds each port to the specification's budget, passes on both ECO'd
+levels (record function_eco).
+
 Seen to fail
 ------------
 
