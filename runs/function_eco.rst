@@ -28,6 +28,8 @@ then takes a branch on the base only, so it is the same.
 figure                          base                                    revision B
 ==============================  ======================================  ======================================
 estimator inputs rebuilt        472 of 1,411 unlike in structure (939 proved equal by SAT), 12,903 gates
+standard cells, frozen to       146,648 to 154,403                      144,836 to 153,148
+ECO'd
 cells added, removed            15,626, 7,871                           16,147, 7,835
 frozen cells resized, moved     1, 398                                  0, 683
 registers added, removed        566, 172                                566, 172
@@ -38,9 +40,12 @@ overflow                        149 frozen, 1,322 at the stage's        243 froz
                                 global route, 294 after the last        global route, 580 after the last
                                 round; router DRC 0                     round; router DRC 0
 new logic at global route       +0.371 ns                               +0.131 ns
+flow's timing, frozen level     setup +0.207 ns, hold +0.085 ns         setup +0.106 ns, hold +0.069 ns
 flow's timing, routed           -0.335 ns, then +0.152 ns after one     -0.582 ns, then -0.117 ns (TNS -1.7)
                                 round; hold +0.085 ns                   after five rounds; hold +0.097 ns
-stage time                      223 s                                   399 s
+stage time                      223 s (247 s in release 1.2's run)      399 s (387 s in release 1.2's run)
+frozen level's flow time,       277 s in release 1.2's run              240 s in release 1.2's run
+floorplan to its timing ECO
 ==============================  ======================================  ======================================
 
 Revision B's worst paths in the flow are the multiplier's products (``mul_product``), whose new gates stand up
