@@ -17,6 +17,25 @@ kangri_mud,setup_slack_ns,0.168042
 kangri_mud,synth_cells,125684
 kangri_mud,timed_endpoints,62864
 kangri_mud,wire_length_um,9.45727e+06
+kangri_mud_eco,bench_iteration_cycles,3301
+kangri_mud_eco,bench_lanes,1
+kangri_mud_eco,bench_llr_latency_cycles,11
+kangri_mud_eco,bench_offset_rise_permille,9
+kangri_mud_eco,cell_area_um2,2.21248e+06
+kangri_mud_eco,core_area_um2,6.89339e+06
+kangri_mud_eco,die_area_um2,7.03151e+06
+kangri_mud_eco,die_aspect,1.20014
+kangri_mud_eco,excepted_endpoints,8365
+kangri_mud_eco,exceptions,13
+kangri_mud_eco,hold_slack_ns,0.101313
+kangri_mud_eco,iteration_rate_cycles,3301
+kangri_mud_eco,max_delays_ns,45
+kangri_mud_eco,period_ns,8
+kangri_mud_eco,power_mw,115.248
+kangri_mud_eco,setup_slack_ns,0.181899
+kangri_mud_eco,synth_cells,131700
+kangri_mud_eco,timed_endpoints,64458
+kangri_mud_eco,wire_length_um,1.02186e+07
 kangri_mud_revb,bench_iteration_cycles,3301
 kangri_mud_revb,bench_lanes,1
 kangri_mud_revb,bench_llr_latency_cycles,11
