@@ -16,7 +16,7 @@
     "seconds": 40,
     "plusargs": ["+test=workload", "+test=modulations", "+test=lengths", "+test=backpressure", "+test=pilots",
                  "+test=powers", "+test=extrinsics", "+test=resets", "+test=slots", "+test=regen_pressure",
-                 "+test=registers"]
+                 "+test=offsets", "+test=registers"]
   },
   "spec": "doc/plan.rst",
   "model": "model/kmud_model.py",

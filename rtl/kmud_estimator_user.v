@@ -3,7 +3,7 @@
 // The lanes' correlations and energies are summed over the open segment. A close moves the sum, or the open
 // sum itself after the last group, into the closed register that the shared gain datapath reads. Finished
 // gains come back as entries, go to the track through a two-entry buffer, and usable ones are summed per
-// burst half for the fit.
+// burst half and per inner quarter for the fit.
 module kmud_estimator_user #(
     parameter LANES = 2
 ) (
@@ -25,6 +25,7 @@ module kmud_estimator_user #(
     input  wire                entry_valid,
     input  wire                entry_usable,
     input  wire                entry_half,
+    input  wire                entry_inner,
     input  wire [7:0]          entry_index,
     input  wire [31:0]         entry_gain,
 
@@ -40,7 +41,13 @@ module kmud_estimator_user #(
     output reg  signed [22:0]  gain_sum_0_i,
     output reg  signed [22:0]  gain_sum_0_q,
     output reg  signed [22:0]  gain_sum_1_i,
-    output reg  signed [22:0]  gain_sum_1_q
+    output reg  signed [22:0]  gain_sum_1_q,
+    output reg                 quarter_seen_a,
+    output reg                 quarter_seen_b,
+    output reg  signed [21:0]  quarter_sum_a_i,
+    output reg  signed [21:0]  quarter_sum_a_q,
+    output reg  signed [21:0]  quarter_sum_b_i,
+    output reg  signed [21:0]  quarter_sum_b_q
 );
 
     // Lane sums, split at the segment boundary
@@ -178,6 +185,30 @@ module kmud_estimator_user #(
             index_sum_1 <= index_sum_next;
             gain_sum_1_i <= gain_sum_next_i;
             gain_sum_1_q <= gain_sum_next_q;
+        end
+    end
+
+    // Inner quarters, A in half 0 and B in half 1, for the unwrap of the turn between the halves
+    wire signed [21:0] quarter_next_i = (entry_half ? quarter_sum_b_i : quarter_sum_a_i) + gain_i;
+    wire signed [21:0] quarter_next_q = (entry_half ? quarter_sum_b_q : quarter_sum_a_q) + gain_q;
+    wire               take_inner = take & entry_inner;
+
+    always @(posedge clk) begin
+        if (strobe && first) begin
+            quarter_seen_a <= 1'b0;
+            quarter_seen_b <= 1'b0;
+            quarter_sum_a_i <= 22'sd0;
+            quarter_sum_a_q <= 22'sd0;
+            quarter_sum_b_i <= 22'sd0;
+            quarter_sum_b_q <= 22'sd0;
+        end else if (take_inner && !entry_half) begin
+            quarter_seen_a <= 1'b1;
+            quarter_sum_a_i <= quarter_next_i;
+            quarter_sum_a_q <= quarter_next_q;
+        end else if (take_inner) begin
+            quarter_seen_b <= 1'b1;
+            quarter_sum_b_i <= quarter_next_i;
+            quarter_sum_b_q <= quarter_next_q;
         end
     end
 

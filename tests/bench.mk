@@ -6,7 +6,8 @@ KIT_MODELS   := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 SIM_MODELS   := $(KIT_MODELS)/RM_IHPSG13_1P_512x64_c2_bm_bist.v $(KIT_MODELS)/RM_IHPSG13_1P_256x32_c2_bm_bist.v \
                 $(KIT_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v tb/cells/sg13g2_slgcp_1.v
 BENCH_FILES  := tb/kangri_mud_tb.sv
-BENCH_RUNS   := workload modulations lengths backpressure pilots powers extrinsics resets slots regen_pressure registers
+BENCH_RUNS   := workload modulations lengths backpressure pilots offsets powers extrinsics resets slots regen_pressure \
+                registers
 RTL_SOURCES  := $(wildcard rtl/*.v)
 BENCH_DIR    := $(BUILD)/bench
 
@@ -20,13 +21,15 @@ $(BENCH_DIR)/lanes%/sources.f: $(RTL_SOURCES) tests/bench.mk
 	@echo $(@D)/kangri_mud.v >> $@
 
 # Every run of one lane count, each compiled and run at once by the simulator. A run passes when the simulator
-# exits 0, the log's last line is BENCH PASS and no line says BENCH FAIL.
+# exits 0, the log's last line is BENCH PASS and no line says BENCH FAIL. The offsets run also prints its error
+# counts and FIGURE line, shown here.
 define bench_runs
 	@status=0; for run in $(BENCH_RUNS); do \
 	  log=$(BENCH_DIR)/lanes$(1)/$$run.log; \
 	  if $(call run_bench,$(BENCH_DIR)/lanes$(1)/sources.f,$(SIM_MODELS) $(BENCH_FILES),kangri_mud_tb,+test=$$run +period_ns=8,$$log) \
 	    && tail -n 1 $$log | grep -qx 'BENCH PASS' && ! grep -q 'BENCH FAIL' $$log; then echo "pass  lanes $(1)  $$run"; \
 	  else echo "FAIL  lanes $(1)  $$run: $$(grep -m1 -E 'BENCH FAIL|[Ee]rror' $$log || tail -n 1 $$log)"; status=1; fi; \
+	  grep -E '^(FIGURE offset|offset errors)' $$log | sed 's/^/      /'; \
 	done; exit $$status
 endef
 
