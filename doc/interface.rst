@@ -74,11 +74,12 @@ A sample word carries I in bits 15:0 and Q in bits 31:16, each two's complement 
 
 Outside a burst the intake waits for a word with ``smp_tuser`` high. Every other word is accepted and dropped,
 and the dropped-sample counter counts it, so that a source that was cut off by a reset in the middle of a burst
-resynchronises on the next header. ``smp_tready`` is low outside a burst while no sample slot is free. A burst
-takes the configuration applied at the time its first header word is accepted.
+resynchronises on the next header. ``smp_tready`` is low outside a burst while no sample slot is free. A slot
+freed at DONE, or at the edge after ``smp_tlast`` on a header word, shows in ``smp_tready`` from the following edge.
+A burst takes the configuration applied at the time its first header word is accepted.
 
 Inside a burst ``smp_tuser`` is ignored. A ``smp_tlast`` on a header word ends the burst with no samples, and
-the burst is dropped (its four words count as dropped). Samples after the 1616th are dropped up to
+the burst is dropped (each header word received counts as dropped). Samples after the 1616th are dropped up to
 ``smp_tlast``, and the report sets the truncated flag.
 
 LLR stream
@@ -122,8 +123,8 @@ ext_tuser  field
 =========  =================================================================
 
 ``ext_tlast`` marks the last beat of one user. A beat is written when its tag and iteration match a burst in
-WAIT_DECODER whose user has not yet had its last beat. If two such bursts carry the same tag, the older one takes
-it. Every other beat is accepted and dropped, and the dropped-extrinsic counter counts it. A tag or an iteration
+WAIT_DECODER whose user has not yet had its last beat. A beat is matched in the clock after it is taken, or later
+while beats ahead of it wait in the write queue. If two such bursts carry the same tag, the older one takes it. Every other beat is accepted and dropped, and the dropped-extrinsic counter counts it. A tag or an iteration
 never holds ``ext_tready`` low, so a confused decoder cannot stall either stream.
 
 ``ext_tready`` falls for a clock when the regenerator's write queue could not take a whole beat. A user's words
@@ -155,7 +156,7 @@ word  bits      field
 5     23:16     segments S
 6     31:0      clocks from the first header word to DONE, saturating
 7     15:0      report sequence number, from 0 after ``rst_n``
-7     31:16     dropped extrinsic beats since ``rst_n``, saturating
+7     31:16     dropped extrinsic beats since ``rst_n``, saturating, as counted at DONE
 ====  ========  ==================================================================
 
 The fitted values are those of the burst's last estimation pass. A burst that timed out counts the cancellation
@@ -254,7 +255,9 @@ the cycle after a write to the same register returns the new value.
 
 ``ahb_irq`` is IRQ bit 0 and IRQ_EN. A report arriving in the same cycle as a write of 1 to IRQ keeps the bit
 set. Counters saturate, and those in BURSTS, DROPPED, REPORTS_LOST and CYCLES are clk-side values carried over
-by the status snapshot, so they lag by a few hclk cycles.
+by the status snapshot, so they lag by a few hclk cycles. While ``rst_n`` is asserted they keep the last snapshot
+from before it. CYCLES' latency half changes at a pass's first beat, and its iteration half at its ``llr_tlast``
+beat.
 
 CYCLES gives the last iteration as the specification counts it, from its first estimation read to the presentation
 of its ``llr_tlast`` beat, and the latency from the first cancellation read to the first LLR beat presented.

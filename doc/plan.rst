@@ -583,8 +583,9 @@ soft and track set    2 (A and B)                     from the first estimation 
    first track words.
 4. The extrinsics of a burst are complete when the last write of both users' final beats has left the
    regenerator.
-5. A burst that waits more than ``DECODER_TIMEOUT`` clocks in WAIT_DECODER is closed as DONE with the timeout
-   flag. A DONE burst frees its slot and set and queues its report.
+5. A burst whose extrinsics are not complete max(``DECODER_TIMEOUT``, 1) + 2 clocks after it entered
+   WAIT_DECODER is closed then as DONE with the timeout flag. A burst whose extrinsics are complete waits for the
+   engine without a time-out. A DONE burst frees its slot and set and queues its report.
 
 Estimation groups issue one per clock. A cancellation group issues only while the free entries of the LLR FIFO,
 as last seen, exceed the groups in flight. A group counts as in flight from its issue until its FIFO entry has
@@ -598,6 +599,8 @@ Edge 0 is the clock edge at which the sample macro takes the read address of a g
 ====  ==========================================================================================
 edge  stage
 ====  ==========================================================================================
+-3    group issued by the slot manager; a burst's state changes (WAIT_DECODER, DONE, its slot and set freed)
+      at the edge that issues its last cancellation group
 -2    coefficient inputs of the group registered (smoothed gain, fit values, phase, position)
 -1    coefficient phase and table index
 0     sample and soft macros take the address; sine table read
