@@ -4,7 +4,6 @@ BUILD           ?= build
 include tests/bench.mk
 include tests/scan.mk
 include tests/proofs.mk
-include tests/eco_bench.mk
 
 # Layout flow
 include tools/tools.mk
@@ -19,7 +18,6 @@ LEVELS := $(BASE) $(REVB)
 # Level settings
 UTILIZATION_$(BASE) := 61
 UTILIZATION_$(REVB) := 66
-ASPECT_$(BASE) := 1.2
 
 FLOW_COMMON := flow/settings.tcl constraints/*.sdc tools/tools.mk
 
@@ -80,7 +78,7 @@ $(BUILD)/$(1)/$(2).stamp: $(if $(3),$(BUILD)/$(1)/$(3).stamp,$(UP_$(1)_$(2))) FO
 
 $(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).stamp | $(if $(3),$(BUILD)/$(1)/$(3).odb,$(INPUT_$(1)_$(2)))
 	FLOW_LEVEL=$(1) FLOW_BUILD=$(BUILD)/$(1) FLOW_INPUT=$(BUILD)/$(1)/$(3).odb FLOW_NETLIST=$(INPUT_$(1)_$(2)) \
-	FLOW_UTILIZATION=$(UTILIZATION_$(1)) FLOW_REVB_UTILIZATION=$(UTILIZATION_$(REVB)) FLOW_ASPECT=$(ASPECT_$(1)) \
+	FLOW_UTILIZATION=$(UTILIZATION_$(1)) \
 	FLOW_BASE_BUILD=$(BUILD)/$(BASE) \
 	$$(call run_layout,$(firstword $(or $(SCRIPT_$(1)_$(2)),$(SCRIPT_$(2)))),$(BUILD)/$(1)/$(2).log) > /dev/null \
 	  || { tail -30 $(BUILD)/$(1)/$(2).log; exit 1; }
@@ -108,8 +106,7 @@ place: $(foreach level,$(LEVELS),$(level).place)
 cts: $(foreach level,$(LEVELS),$(level).cts)
 global_route: $(foreach level,$(LEVELS),$(level).global_route)
 route: $(foreach level,$(LEVELS),$(level).route)
-# The last stage, the timing ECO on the routed database. Its alias was eco, which now builds the functional
-# ECO of eco/eco.mk; the stage, its files and its stamps keep the name eco.
+# The last stage, the timing ECO on the routed database
 timing-eco: $(foreach level,$(LEVELS),$(level).eco)
 
 # Placed DEF for the early sign-off run and the pictures, and the final one after the ECO that sign-off reads
@@ -211,7 +208,7 @@ $(foreach level,$(LEVELS),$(eval $(call flow_check_rules,$(level))))
 .PHONY: flow-check flow-ci
 flow-check: $(foreach level,$(LEVELS),flow-check.$(level))
 
-# Clock skew and insertion delay by clock on the ECO'd database and its extraction
+# Clock skew and insertion delay by clock on the last database and its extraction
 define clock_report_rules
 clock-report.$(1): $(BUILD)/$(1)/eco.odb
 	FLOW_LEVEL=$(1) FLOW_BUILD=$(BUILD)/$(1) FLOW_INPUT=$$< FLOW_SPEF=$(BUILD)/$(1)/final.spef \
@@ -246,39 +243,34 @@ flow-ci:
 FORCE:
 
 # Continuous integration, the README's test command: the model, the cases, the bench in the simulator at one to
-# three lanes on the frozen and on the ECO's patched RTL, the short four-state run, the proofs of three mutants, the
-# sign-off command's function checks with coverage for the frozen and the ECO'd design, and the frozen flow as far
-# as it goes with its own checks. The ECO's layout stage is not in CI yet, since it does not finish.
+# three lanes, the short four-state run, the proofs of three mutants, the
+# sign-off command's function checks with coverage, and the flow of both levels with its own checks.
 .PHONY: ci signoff-ci
-signoff-ci: eco-sources
+signoff-ci:
 	signoff run signoff/$(BASE).toml --only lock,design,bench,coverage,mutants -j 6 --out $(BUILD)/signoff/ci
 	signoff run signoff/$(REVB).toml --only lock --out $(BUILD)/signoff/ci-revb
-	signoff run signoff/$(BASE)_eco.toml --only lock,design,bench,coverage,mutants -j 6 --out $(BUILD)/signoff/ci-eco
-	signoff run signoff/$(REVB)_eco.toml --only lock --out $(BUILD)/signoff/ci-revb-eco
 
 ci:
-	$(MAKE) -k model cases-check lanes eco-lanes xcheck proofs signoff-ci flow-ci scan-shift
+	$(MAKE) -k model cases-check lanes xcheck proofs signoff-ci flow-ci scan-shift
 
-# Whole sign-off of the four levels from a clean checkout: the frozen levels and their ECO'd copies to GDS and
-# views, the ECO'd levels' [frozen] exceptions written again, the project's own checks, and the sign-off command on
-# each level in turn. It runs outside CI (about five hours). SIGNOFF_OPTIONS passes more, such as --record or -j 8.
-# The frozen levels' netlists are prerequisites, since the scan shift does not make them and equiv may be
-# writing them beside it under -j.
+# Whole sign-off of both levels from a clean checkout: both to GDS and views, the project's own checks, and the
+# sign-off command on each level in turn. It runs outside CI (about two and a half hours). SIGNOFF_OPTIONS passes
+# more, such as --record or -j 8. The netlists are prerequisites, since the scan shift does not make them and
+# equiv may be writing them beside it under -j.
 .PHONY: signoff
-signoff: gds views eco frozen-except $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.v)
-	@status=0; $(MAKE) -k check-layout flow-check clock-report equiv scan-shift lanes xcheck eco-lanes eco-check \
-	  pin-compare eco-pin-compare || status=1; \
-	for level in $(LEVELS) $(ECO_LEVELS); do \
+signoff: gds views $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.v)
+	@status=0; $(MAKE) -k check-layout flow-check clock-report equiv scan-shift lanes xcheck proofs \
+	  pin-compare views-check || status=1; \
+	for level in $(LEVELS); do \
 	  signoff run signoff/$$level.toml $(SIGNOFF_OPTIONS) --out $(BUILD)/signoff/$$level || status=1; \
 	done; exit $$status
 
 # Hand-off checks on the views as they stand, neither of which remakes a view or a database: revision B's pin
-# list against the base's, and each level's views read back in fresh sessions (views-check for the frozen
-# levels, eco-views-check for the ECO'd ones). VIEWS_<level> names another folder of views.
+# list against the base's, and each level's views read back in fresh sessions. VIEWS_<level> names another
+# folder of views.
 VIEWS_$(BASE) ?= $(BUILD)/$(BASE)/views
 VIEWS_$(REVB) ?= $(BUILD)/$(REVB)/views
-$(foreach level,$(LEVELS),$(eval VIEWS_$(level)_eco ?= $(BUILD)/$(level)_eco/views))
-.PHONY: pin-compare views-check eco-views-check
+.PHONY: pin-compare views-check
 pin-compare:
 	@mkdir -p $(BUILD)/pins
 	@python3 flow/pin_compare.py $(VIEWS_$(BASE))/$(BASE)_pins.csv $(VIEWS_$(BASE))/$(BASE).lef \
@@ -299,9 +291,5 @@ views-check.$(1):
 	done; exit $$$$status
 .PHONY: views-check.$(1)
 endef
-$(foreach level,$(LEVELS) $(addsuffix _eco,$(LEVELS)),$(eval $(call readback_rules,$(level))))
+$(foreach level,$(LEVELS),$(eval $(call readback_rules,$(level))))
 views-check: $(foreach level,$(LEVELS),views-check.$(level))
-eco-views-check: $(foreach level,$(LEVELS),views-check.$(level)_eco)
-
-# Functional ECO of the frozen levels
-include eco/eco.mk

@@ -1,13 +1,21 @@
 Estimator ECO
 =============
 
+This folder keeps the estimator's functional ECO as it was run on the routed databases of release 1.1. Its two
+patches are in ``rtl/`` and ``tb/`` since commit 28f0fd3, and both levels are now laid out from that RTL, so the
+ECO is no longer built and CI does not run it. Its files ran at commit 6d96059, where ``make eco``, ``make
+eco-lanes`` and ``make eco-check`` build and check both ECO'd levels from them as they stood then:
+``eco/eco.mk``, ``tests/eco_bench.mk`` (here ``bench.mk``), ``flow/function_eco.tcl``, ``flow/eco_cones.py``,
+``flow/frozen_except.py`` and ``flow/picture_eco.py``, the ECO'd levels' sign-off configurations in
+``signoff/``, and ``tools/eco.mk``. The text below describes the ECO at that commit.
+
 The estimator's functional ECO replaces the burst fit after the last segment gain by the one in the
 specification's section Burst gain after the ECO. Each half's gain sum is vectored into a magnitude and an angle,
 and the turn between the two angles gives the offset. Where that turn passes 0.375 turn, the inner quarters' gain
 sums, which the pass now keeps as well, decide on which side of half a turn it lies. Gbar is the halves' magnitude,
 restored for the turn inside a half and clipped at 32767, on the phase at the centroid. A small turn, or halves
 whose mean magnitudes differ by more than a factor of two, keep the frozen plain average. The frozen RTL and
-testbench stay as they are, so that make still rebuilds release 1.1, and the ECO is applied to a copy of them.
+testbench stayed as they were, so that make rebuilt release 1.1, and the ECO was applied to a copy of them.
 
 =====================  =====================================================================================
 file                   what it changes

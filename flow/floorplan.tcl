@@ -48,18 +48,13 @@ set cell_area [expr {$cell_area + ($tree_buffers + 1) * [area_of $scan_buffer]}]
 puts [format "frozen netlist, foretold: %.0f um2 of cells (%d flops, %d tie cells for %d tied pins, %d scan_en buffers), %.0f um2 of macros" \
   $cell_area $flops $ties $tied_pins $tree_buffers $macro_area]
 
-# Die: the core holds cells and macros at the level's utilization, and the die is die_aspect:1 wide.
-# With margin m, (aspect * h - 2m) (h - 2m) = core area gives the die height h.
-set core_area [expr {($cell_area + $macro_area) / ($::env(FLOW_UTILIZATION) / 100.0)}]
-set aspect $::env(FLOW_ASPECT)
+# Die: the outline of RTL freeze, and the utilization that this netlist will give in it
 set m $core_margin
-set b [expr {-2 * $m * ($aspect + 1)}]
-set c [expr {4 * $m * $m - $core_area}]
-set die_height [expr {(-$b + sqrt($b * $b - 4 * $aspect * $c)) / (2 * $aspect)}]
-set core_height [expr {round(($die_height - 2 * $m) / $row_height) * $row_height}]
-set die_height [expr {$core_height + 2 * $m}]
-set core_width [expr {ceil($core_area / $core_height / $site_width) * $site_width}]
-set die_width [expr {$core_width + 2 * $m}]
+set die_width $base_die_width
+set core_height [expr {$die_height - 2 * $m}]
+set core_width [expr {$die_width - 2 * $m}]
+puts [format "utilization foretold %.2f %% (%s %% at RTL freeze)" \
+  [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}] $::env(FLOW_UTILIZATION)]
 set core_x0 $m
 set core_y0 $m
 set core_x1 [expr {$m + $core_width}]
@@ -89,8 +84,7 @@ fence_channels [concat $west_channels $east_channels]
 guide_intake [lindex $west_channels 1]
 
 # Pins. North and south pins keep their places in revision B, so they stay 100 um inside its east edge.
-set revb_core_width [expr {ceil(($cell_area + $macro_area) / ($::env(FLOW_REVB_UTILIZATION) / 100.0) / $core_height / $site_width) * $site_width}]
-set north_south_limit [expr {$revb_core_width + 2 * $m - 100.0}]
+set north_south_limit [expr {$revb_die_width - 100.0}]
 set west_box [lindex $west_channels 1]
 set west_x1 [lindex $west_box 2]
 set smp_pins [concat [bus smp_tdata 32] smp_tuser smp_tvalid smp_tlast smp_tready]

@@ -7,7 +7,7 @@ read_timing_setup
 source flow/outline.tcl
 set block [ord::get_db_block]
 
-# Area of the frozen netlist, the same cells as the base outline's
+# Area of the frozen netlist
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -20,12 +20,13 @@ foreach inst [$block getInsts] {
 }
 puts [format "frozen netlist: %.0f um2 of cells, %.0f um2 of macros" $cell_area $macro_area]
 
-# Die: the base height, and the east edge moved in until the core holds the frozen netlist at the
-# level's utilization
+# Die: the base height and revision B's outline of RTL freeze, whose east edge stands in from the base's
 lassign [read [open $::env(FLOW_BASE_BUILD)/outline.txt]] base_width die_height m
+set die_width $revb_die_width
 set core_height [expr {$die_height - 2 * $m}]
-set core_width [expr {ceil(($cell_area + $macro_area) / ($::env(FLOW_UTILIZATION) / 100.0) / $core_height / $site_width) * $site_width}]
-set die_width [expr {$core_width + 2 * $m}]
+set core_width [expr {$die_width - 2 * $m}]
+puts [format "utilization foretold %.2f %% (%s %% at RTL freeze)" \
+  [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}] $::env(FLOW_UTILIZATION)]
 set core_x0 $m
 set core_y0 $m
 set core_x1 [expr {$m + $core_width}]

@@ -24,6 +24,11 @@ set site CoreSite
 set row_height 3.78
 set site_width 0.48
 set core_margin 12.0
+# Outlines of RTL freeze, which the frozen netlist's 1.906 mm2 of cells and 2.299 mm2 of macros gave at 61 % (base)
+# and 66 % (revision B). The chip's floorplan holds them, so a later RTL change keeps them and the utilization rises.
+set die_height 2420.52
+set base_die_width 2904.96
+set revb_die_width 2686.56
 # Channels by the buses that leave them: about 300 wires from a 512x64 pair and 150 from a 256x32 pair. The
 # global router finds some 2.6 horizontal tracks a micron at a mouth on Metal1, Metal3 and Metal5 after the
 # adjustments, so the pairs need some 115 and 58 um. The east column then leaves some 40 um to the core's

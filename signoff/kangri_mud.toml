@@ -78,3 +78,10 @@ scheme = "reset"
 from = ["hresetn"]
 to = ["u_host_reset_sync.stage1", "u_host_reset_sync.stage2", "u_link_reset_sync.stage1", "u_link_reset_sync.stage2"]
 reason = "the AHB reset seen in the clk domain through reset synchronisers, so that each reset holds both ends of every handshake"
+
+# The estimator's offset range: after three iterations no user's bit error rate rises by more than 0.02 over its
+# rate at zero offset, measured by the offsets run on its bursts at 5e-4 turns a symbol and their draws at zero
+# offset (specification, Burst gain).
+[[goal]]
+figure = "bench_offset_rise_permille"
+max = 20

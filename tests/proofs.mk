@@ -3,9 +3,9 @@
 
 PROOF_DIR := $(BUILD)/proofs
 
-.PHONY: proofs proof-older-order proof-cordic-reset proof-track-grant
+.PHONY: proofs proof-older-order proof-track-grant proof-span-countdown
 
-proofs: proof-older-order proof-cordic-reset proof-track-grant
+proofs: proof-older-order proof-track-grant proof-span-countdown
 
 # Age order written in every clock (mutant 92): the slot manager with its own asserts taken out and the proof
 # appended, fed by the intake
@@ -20,37 +20,10 @@ proof-older-order:
 	  || { tail -n 5 sby.log; echo "FAIL  proof older_order"; exit 1; }; \
 	  echo "pass  proof older_order, $$(( $$(date +%s) - start )) s"
 
-# CORDIC phase without its reset (mutant 101): the estimator beside a CORDIC made from the RTL's with the
-# phase's reset taken out, which must change exactly the two lines of that process. cordic_reset loads the
-# mutant's shift, x, y and angle from the RTL copy's next values where all their registers are equal, and
-# cordic_step, run first, proves that those next values are then equal.
-proof-cordic-reset:
-	@rm -rf $(PROOF_DIR)/cordic_reset $(PROOF_DIR)/cordic_step
-	mkdir -p $(PROOF_DIR)/cordic_reset $(PROOF_DIR)/cordic_step
-	for unit in estimator estimator_user cordic divider reciprocal recip_table clock_gate; do \
-	  cp rtl/kmud_$$unit.v $(PROOF_DIR)/cordic_reset/$$unit.v || exit 1; done
-	sed -e 's/^module kmud_cordic (/module kmud_cordic_mutant (/' \
-	    -e 's/always @(posedge clk or negedge reset_n) begin/always @(posedge clk) begin/' \
-	    -e "s/if (!reset_n) begin/if (1'b0) begin/" rtl/kmud_cordic.v > $(PROOF_DIR)/cordic_reset/cordic_mutant.v
-	@test $$(diff rtl/kmud_cordic.v $(PROOF_DIR)/cordic_reset/cordic_mutant.v | grep -c '^>') -eq 3 \
-	  || { echo "FAIL  proof cordic_reset: the mutant CORDIC was not made as expected"; exit 1; }
-	cp tb/cells/sg13g2_slgcp_1.v tests/proofs/cordic_alike.v tests/proofs/cordic_reset.v \
-	   tests/proofs/cordic_reset.sby $(PROOF_DIR)/cordic_reset/
-	cp $(PROOF_DIR)/cordic_reset/cordic.v $(PROOF_DIR)/cordic_reset/cordic_mutant.v tests/proofs/cordic_step.v \
-	   tests/proofs/cordic_step.sby $(PROOF_DIR)/cordic_step/
-	@start=$$(date +%s); cd $(PROOF_DIR)/cordic_step && sby -f cordic_step.sby > sby.log 2>&1 \
-	  && grep -q 'DONE (PASS, rc=0)' sby.log \
-	  || { grep -E 'DONE|failed' sby.log | tail -n 5; echo "FAIL  proof cordic_step"; exit 1; }; \
-	  echo "pass  proof cordic_step, $$(( $$(date +%s) - start )) s"
-	@start=$$(date +%s); cd $(PROOF_DIR)/cordic_reset && sby -j 1 -f cordic_reset.sby > sby.log 2>&1 \
-	  && test $$(grep -c 'DONE (PASS, rc=0)' sby.log) -eq 3 \
-	  || { grep -E 'DONE|failed' sby.log | tail -n 5; echo "FAIL  proof cordic_reset"; exit 1; }; \
-	  echo "pass  proof cordic_reset (LANES 1, 2 and 3), $$(( $$(date +%s) - start )) s"
-
 # The track grant harness's units copied into folder $(1), and the grant lines of the top and the harness held
 # alike; $(2) names the check in its FAIL line
 define track_grant_units
-	for unit in slot_manager feeder estimator estimator_user cordic divider reciprocal recip_table clock_gate; do \
+	for unit in slot_manager feeder estimator estimator_user cordic divider reciprocal recip_table sine_table clock_gate; do \
 	  cp rtl/kmud_$$unit.v $(1)/$$unit.v || exit 1; done
 	@for user in 0 1; do \
 	  grep -qxF "    assign track_wr_grant[$$user] = ~(track_rd_en[$$user] & (track_rd_set == track_wr_set));" rtl/kangri_mud.v \
@@ -84,3 +57,29 @@ proof-track-grant:
 	  && test $$(grep -c 'DONE (PASS, rc=0)' sby.log) -eq 3 \
 	  || { grep -E 'DONE|failed' sby.log | tail -n 5; echo "FAIL  proof track_grant"; exit 1; }; \
 	  echo "pass  proof track_grant (LANES 1, 2 and 3), $$(( $$(date +%s) - start )) s"
+
+# Span divider's countdown with its condition inverted (mutant 15): the estimator beside a divider made from the
+# RTL's with that one condition inverted, which must change exactly that line. The quotients are proved equal
+# wherever the fit multiplier reads them, at LANES 1, 2 and 3, and a cover at two lanes reaches such a read with
+# the mutant's countdown held. SPAN_BODY names the statement under the inverted condition. The rule was seen to
+# fail with SPAN_BODY='remainder <= rest;', which inverts the quotient's update instead, a mutant that changes
+# the fit.
+SPAN_DIR   := $(PROOF_DIR)/span_countdown
+SPAN_BODY  ?= remaining <= remaining - 5'd1;
+SPAN_UNITS := estimator estimator_user cordic divider reciprocal recip_table sine_table clock_gate
+
+proof-span-countdown:
+	@rm -rf $(SPAN_DIR) && mkdir -p $(SPAN_DIR)
+	for unit in $(SPAN_UNITS); do cp rtl/kmud_$$unit.v $(SPAN_DIR)/$$unit.v || exit 1; done
+	sed -e 's/^module kmud_divider #(/module kmud_divider_mutant #(/' \
+	    -e "/else if (remaining != 5'd0) begin/{N;/\n *$(SPAN_BODY)/s/(remaining != 5'd0)/(!(remaining != 5'd0))/}" \
+	    rtl/kmud_divider.v > $(SPAN_DIR)/divider_mutant.v
+	@test $$(diff rtl/kmud_divider.v $(SPAN_DIR)/divider_mutant.v | grep -c '^>') -eq 2 \
+	  && grep -A1 -F "end else if (!(remaining != 5'd0)) begin" $(SPAN_DIR)/divider_mutant.v | tail -n 1 \
+	     | grep -qxF "            $(SPAN_BODY)" \
+	  || { echo "FAIL  proof span_countdown: the mutant divider was not made as expected"; exit 1; }
+	cp tb/cells/sg13g2_slgcp_1.v tests/proofs/span_countdown.v tests/proofs/span_countdown.sby $(SPAN_DIR)/
+	@start=$$(date +%s); cd $(SPAN_DIR) && sby -j 1 -f span_countdown.sby > sby.log 2>&1 \
+	  && test $$(grep -c 'DONE (PASS, rc=0)' sby.log) -eq 4 \
+	  || { grep -E 'DONE|failed' sby.log | tail -n 5; echo "FAIL  proof span_countdown"; exit 1; }; \
+	  echo "pass  proof span_countdown (LANES 1, 2 and 3, and the cover), $$(( $$(date +%s) - start )) s"

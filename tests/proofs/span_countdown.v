@@ -1,4 +1,4 @@
-// The patched estimator with a mutant span divider beside its own, on the same gated clock, reset, start and
+// The estimator with a mutant span divider beside its own, on the same gated clock, reset, start and
 // divisor. The fit multiplier reads the quotient only where its A operand select is A_SPAN, so the two
 // estimators evolve alike if the two quotients are equal whenever that select is set.
 module span_countdown #(
