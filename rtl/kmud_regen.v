@@ -100,10 +100,11 @@ module kmud_regen (
     reg  [3:0] user_last_seen;
     wire [1:0] set_match;
 
+    // We ignore a set's last-beat flags in the clock of set_wait_start, because they are cleared at the edge after it
     generate
         for (i = 0; i < 2; i = i + 1) begin : g_match
             assign set_match[i] = set_waiting[i] && set_tag[8*i +: 8] == head_tag && set_iter[3*i +: 3] == head_iter
-                                  && !user_last_seen[2*i + head_user];
+                                  && (set_wait_start[i] || !user_last_seen[2*i + head_user]);
         end
     endgenerate
 
