@@ -639,9 +639,10 @@ def pass_coefficients(tracks, fits, length):
     return coefs
 
 
-def run_burst(burst, config, withhold=None, centroid=False):
+def run_burst(burst, config, withhold=None, centroid=False, ahead=None):
     """All passes of one burst with the decoder stand-in. withhold is an iteration whose extrinsics never come,
-    so the burst times out after it. centroid selects the ECO's fit."""
+    so the burst times out after it. centroid selects the ECO's fit. ahead maps (iteration, user) to beats that
+    the regenerator writes before that user's own beats of the iteration."""
     result = BurstResult(burst)
     length = burst.length
     samples = burst.samples[:length]
@@ -683,7 +684,8 @@ def run_burst(burst, config, withhold=None, centroid=False):
         for u in (0, 1):
             fields = [packet.llrs[n][u] for n in data_positions]
             received = 0
-            for beat in extrinsic_beats(fields, burst.tag, iteration, u):
+            beats = (ahead or {}).get((iteration, u), []) + extrinsic_beats(fields, burst.tag, iteration, u)
+            for beat in beats:
                 received = regen_beat(beat, received, data_positions, length, burst.modulations[u], memory[u])
     return result
 
@@ -723,11 +725,12 @@ def stream_line(beat):
 
 
 def parse_stream(lines):
-    """Splits a sample stream into bursts (headers with their samples). Words outside a burst are skipped."""
+    """Splits a sample stream into bursts (headers with their samples). Comment lines and words outside a burst
+    are skipped."""
     beats = []
     for line in lines:
         line = line.strip()
-        if line:
+        if line and not line.startswith("//"):
             value = int(line, 16)
             beats.append((value & 0xFFFFFFFF, bool(value >> 33 & 1), bool(value >> 32 & 1)))
     bursts = []

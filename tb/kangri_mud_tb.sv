@@ -236,6 +236,7 @@ module kangri_mud_tb;
     bit packet_final [MAX_PACKETS];
     int packet_burst [MAX_PACKETS];
     bit packet_done [MAX_PACKETS];
+    bit packet_seen [MAX_PACKETS];
     int record_burst [MAX_RECORDS];
     bit record_done [MAX_RECORDS];
     longint record_edge [MAX_RECORDS];
@@ -663,8 +664,10 @@ module kangri_mud_tb;
     endfunction
 
     function automatic void clear_round();
-        for (int p = 0; p < packet_total; p++)
+        for (int p = 0; p < packet_total; p++) begin
             packet_done[p] = 0;
+            packet_seen[p] = 0;
+        end
         for (int r = 0; r < record_total; r++)
             record_done[r] = 0;
     endfunction
@@ -703,6 +706,17 @@ module kangri_mud_tb;
     longint slot_check_deadline = -1;
     longint headers_refused_cycles = 0;
 
+    // DONE edges that records give by word 6, and the packets that they are checked against
+    longint packet_tlast_edge [MAX_PACKETS];
+    bit  packet_clean [MAX_PACKETS];
+    bit  done_pending [MAX_BURSTS];
+    longint done_edge [MAX_BURSTS];
+    bit  done_timed_out [MAX_BURSTS];
+    int  done_packet [MAX_BURSTS];
+    longint previous_record_edge = -1000;
+    int  done_exact = 0;
+    int  done_bounded = 0;
+
     // Sample source state
     int  source_cursor = 0;
     int  source_limit = 0;
@@ -734,6 +748,8 @@ module kangri_mud_tb;
     longint sink_beat_edge = 0;
     bit  sink_stalled = 0;
     bit  sink_stall_before = 0;
+    bit  sink_fresh = 0;
+    bit  llr_valid_before = 0;
     int  sink_job = -1;
     bit  hold_last_beat = 0;
     bit  ready_blocked = 0;
@@ -792,6 +808,18 @@ module kangri_mud_tb;
     longint ext_beats_taken = 0;
     longint ext_low_cycles = 0;
     int  unused_tag = -1;
+    bit  ext_late = 0;
+    bit  job_late [JOBS];
+
+    // Probe beat of the extrinsics run's sweep, taken at a set edge around W, where iteration 1's last group issues
+    bit  probe_run = 0;
+    logic [31:0] probe_word = '0;
+    int  probe_offset [MAX_BURSTS];
+    longint probe_w [MAX_BURSTS];
+    bit  probe_taken [MAX_BURSTS];
+    longint probe_edge = -1;
+    int  probe_burst = -1;
+    bit  ext_present_probe = 0;
 
     // Report monitor state
     int  rpt_index = 0;
@@ -830,8 +858,14 @@ module kangri_mud_tb;
         junk_head = 0;
         junk_tail = 0;
         ext_presenting = 0;
+        ext_present_probe = 0;
+        probe_edge = -1;
         next_ext_tvalid = 1'b0;
         rpt_index = 0;
+        previous_record_edge = -1000;
+        llr_valid_before = 0;
+        for (int b = 0; b < MAX_BURSTS; b++)
+            done_pending[b] = 0;
         records_since_reset = 0;
         timeouts_since_reset = 0;
         ext_drops = 0;
@@ -856,9 +890,10 @@ module kangri_mud_tb;
                 intake_samples = 0;
                 intake_burst = index >= 0 ? word_burst[index] : -1;
                 slots_held++;
-                if (intake_burst >= 0)
+                if (intake_burst >= 0) begin
                     header_edge[intake_burst] = cycle;
                     header_timeout[intake_burst] = applied_timeout;
+                end
                 if (tlast) begin
                     dropped_words += 1;
                     intake_in_burst = 0;
@@ -1038,6 +1073,48 @@ module kangri_mud_tb;
             junk_push({4{32'h5566_7788}}, ext_user_field(job_tag[job], job_iteration[job] + 1, 0, 4), 1'b0);
     endtask
 
+    function automatic string edge_name(input int offset);
+        return $sformatf("W%s%0d", offset < 0 ? "-" : "+", offset < 0 ? -offset : offset);
+    endfunction
+
+    function automatic string probe_note(input int b);
+        if (!probe_run || b < 0)
+            return "";
+        return $sformatf(" (its probe beat was taken at %s, so it must be %s)", edge_name(probe_offset[b]),
+                         probe_offset[b] >= 0 ? "written" : "dropped");
+    endfunction
+
+    // A burst's last group issues 14 clocks before its llr_tlast beat is presented, when that packet met no
+    // back-pressure and found the FIFO empty. DONE is at that edge, or max(DECODER_TIMEOUT, 1) + 2 clocks
+    // later for a time-out. A packet that met back-pressure gives only the latest edge at which its last group
+    // can have issued.
+    task automatic check_done(input int b);
+        int p;
+        longint expected;
+        string rule;
+        p = done_packet[b];
+        done_pending[b] = 0;
+        expected = packet_tlast_edge[p] - (LATENCY + 3);
+        rule = "the edge of its last group";
+        if (done_timed_out[b]) begin
+            longint wait_clocks;
+            wait_clocks = (header_timeout[b] > 1 ? header_timeout[b] : 1) + 2;
+            expected += wait_clocks;
+            rule = $sformatf("%0d clocks after its last group, DECODER_TIMEOUT %0d", wait_clocks, header_timeout[b]);
+        end
+        if (packet_clean[p]) begin
+            done_exact++;
+            if (done_edge[b] != expected)
+                fail($sformatf("report of tag %0d puts DONE at edge %0d by word 6, expected %0d (%s), its llr_tlast beat of iteration %0d having been presented at edge %0d without back-pressure",
+                               burst_tag[b], done_edge[b], expected, rule, packet_iteration[p], packet_tlast_edge[p]));
+        end else begin
+            done_bounded++;
+            if (done_edge[b] > expected)
+                fail($sformatf("report of tag %0d puts DONE at edge %0d by word 6, after edge %0d (%s at the latest), its llr_tlast beat of iteration %0d having been presented at edge %0d after back-pressure",
+                               burst_tag[b], done_edge[b], expected, rule, packet_iteration[p], packet_tlast_edge[p]));
+        end
+    endtask
+
     // LLR sink
     task automatic packet_finished(input int p, input longint last_edge);
         int b;
@@ -1045,9 +1122,18 @@ module kangri_mud_tb;
         b = packet_burst[p];
         g = groups_of(burst_length[b]);
         packet_done[p] = 1;
+        packet_seen[p] = 1;
         packets_seen++;
         last_packet_edge[b] = last_edge;
         last_packet_stalled[b] = sink_stalled;
+        packet_tlast_edge[p] = last_edge;
+        packet_clean[p] = !sink_stalled && sink_fresh;
+        if (done_pending[b] && done_packet[b] == p)
+            check_done(b);
+
+        if (probe_run && packet_iteration[p] == 1 && last_edge - (LATENCY + 3) != probe_w[b])
+            fail($sformatf("tag %0d: W was placed at edge %0d from the first beat of iteration 1, its llr_tlast beat puts it at %0d",
+                           burst_tag[b], probe_w[b], last_edge - (LATENCY + 3)));
 
         // Its first read is still at t + 4, so the queued burst's figures come from the ports alone
         if (packet_iteration[p] == 0 && b == queued_burst) begin
@@ -1086,6 +1172,7 @@ module kangri_mud_tb;
                 job_state[j] = JOB_WAITING;
                 job_ready[j] = cycle + ext_delay;
                 job_held[j] = ext_hold_all;
+                job_late[j] = ext_late;
                 if (job_tag[j] == ext_hold_tag && job_iteration[j] == ext_hold_iteration)
                     job_ready[j] = cycle + ext_hold_cycles;
                 job_serial[j] = job_next_serial++;
@@ -1116,7 +1203,10 @@ module kangri_mud_tb;
             sink_beat = 0;
             sink_first_edge = presented_edge;
             sink_stalled = sink_stall_before;
+            sink_fresh = !llr_valid_before;
             junk_for_packet_start(tag, iteration);
+            if (probe_run && iteration == 1)
+                place_probe(p, presented_edge);
             sink_job = -1;
             if (!packet_final[p]) begin
                 sink_job = job_allocate();
@@ -1139,8 +1229,9 @@ module kangri_mud_tb;
         if (all_pilots)
             expected = {expected[143], 3'b000, expected[139:128], 128'h0};
         if (got != expected)
-            fail($sformatf("LLR beat %0d of tag %0d iteration %0d differs:%s", sink_beat, packet_tag[p],
-                           packet_iteration[p], beat_difference(got, expected, sink_beat)));
+            fail($sformatf("LLR beat %0d of tag %0d iteration %0d differs:%s%s", sink_beat, packet_tag[p],
+                           packet_iteration[p], beat_difference(got, expected, sink_beat),
+                           probe_note(packet_burst[p])));
         if (bits_loaded && packet_final[p])
             count_errors(p, llr_tdata, llr_tuser);
 
@@ -1257,7 +1348,29 @@ module kangri_mud_tb;
         end
         llr_pending = llr_tvalid && !llr_tready;
         llr_held = {llr_tlast, llr_tuser, llr_tdata};
+        llr_valid_before = llr_tvalid;
         next_llr_tready = next_ready();
+    endtask
+
+    // W is the edge that issues iteration 1's last group. With llr_tready high the groups issue on successive
+    // clocks, so W lies G - 1 clocks after the group whose beat was presented first, 14 clocks before it.
+    task automatic place_probe(input int p, input longint first_edge);
+        int b;
+        b = packet_burst[p];
+        if (llr_valid_before || sink_stalled)
+            fail($sformatf("the first beat of iteration 1 of tag %0d waited at the port, so W is not known",
+                           burst_tag[b]));
+        probe_w[b] = first_edge - (LATENCY + 3) + groups_of(burst_length[b]) - 1;
+        probe_edge = probe_w[b] + probe_offset[b];
+        probe_burst = b;
+        if (probe_edge - 1 <= cycle)
+            fail($sformatf("tag %0d is too short to present its probe beat for %s", burst_tag[b],
+                           edge_name(probe_offset[b])));
+    endtask
+
+    task automatic count_drop();
+        drop_edges[ext_drops % JUNK_SLOTS] = cycle;
+        ext_drops++;
     endtask
 
     // Extrinsic sender
@@ -1299,6 +1412,9 @@ module kangri_mud_tb;
 
         if (ext_presenting && !taken) begin
             ext_low_cycles++;
+            if (ext_present_probe)
+                fail($sformatf("ext_tready was low at edge %s, where the probe beat of tag %0d was due",
+                               edge_name(probe_offset[probe_burst]), burst_tag[probe_burst]));
             if (!ext_present_junk)
                 job_lows[ext_present_job][ext_present_user]++;
         end
@@ -1307,9 +1423,17 @@ module kangri_mud_tb;
             last_progress = cycle;
             ext_beats_taken++;
             ext_presenting = 0;
-            if (ext_present_junk) begin
-                drop_edges[ext_drops % JUNK_SLOTS] = cycle;
-                ext_drops++;
+            if (ext_present_probe) begin
+                ext_present_probe = 0;
+                if (cycle != probe_edge)
+                    fail($sformatf("the probe beat of tag %0d was taken at edge %0d, expected %0d", burst_tag[probe_burst],
+                                   cycle, probe_edge));
+                probe_taken[probe_burst] = 1;
+                probe_edge = -1;
+                if (probe_offset[probe_burst] < 0)
+                    count_drop();
+            end else if (ext_present_junk) begin
+                count_drop();
                 if (edges_since_release == 4)
                     ext_took_first_ready = 1;
             end else begin
@@ -1319,6 +1443,8 @@ module kangri_mud_tb;
                 u = ext_present_user;
                 job_sent[j][u] += ext_present_symbols;
                 job_beats[j][u]++;
+                if (job_late[j])
+                    count_drop();
                 if (job_sent[j][u] >= job_count[j][u]) begin
                     if (pressure_check) begin
                         pressure_streams++;
@@ -1331,6 +1457,21 @@ module kangri_mud_tb;
                         job_state[j] = JOB_FREE;
                 end
             end
+        end
+
+        // The probe beat goes out alone, since nothing else is due while the burst runs its passes
+        if (probe_edge >= 0 && cycle == probe_edge - 1 && !ext_present_probe) begin
+            if (ext_presenting)
+                fail($sformatf("another extrinsic beat still waited when the probe beat of tag %0d was due",
+                               burst_tag[probe_burst]));
+            next_ext_tvalid = 1'b1;
+            next_ext_tdata = {4{probe_word}};
+            next_ext_tuser = ext_user_field(burst_tag[probe_burst], 1, 0, 4);
+            next_ext_tlast = 1'b0;
+            ext_presenting = 1;
+            ext_present_junk = 0;
+            ext_present_probe = 1;
+            return;
         end
 
         if (ext_presenting)
@@ -1404,8 +1545,7 @@ module kangri_mud_tb;
         int tag;
         int b;
         int r;
-        longint clocks_low;
-        longint clocks_high;
+        longint record_due;
         longint drops_low;
         longint drops_high;
 
@@ -1425,15 +1565,29 @@ module kangri_mud_tb;
         end else begin
             for (int w = 0; w < 6; w++)
                 if (rpt_words[w] != record_words[8 * r + w])
-                    fail($sformatf("report of tag %0d word %0d is %h, expected %h", tag, w, rpt_words[w],
-                                   record_words[8 * r + w]));
+                    fail($sformatf("report of tag %0d word %0d is %h, expected %h%s", tag, w, rpt_words[w],
+                                   record_words[8 * r + w], probe_note(b)));
         end
 
-        clocks_high = rpt_start_edge - header_edge[b] + 2;
-        clocks_low = clocks_high - 48;
-        if (rpt_words[6] < clocks_low || rpt_words[6] > clocks_high)
-            fail($sformatf("report of tag %0d gives %0d clocks, the ports allow %0d to %0d", tag, rpt_words[6],
-                           clocks_low, clocks_high));
+        // The record leaves 2 clocks after the DONE edge that word 6 gives, or 8 clocks after the record before
+        done_edge[b] = header_edge[b] + rpt_words[6];
+        record_due = done_edge[b] + 2;
+        if (record_due < previous_record_edge + 8)
+            record_due = previous_record_edge + 8;
+        if (rpt_start_edge != record_due)
+            fail($sformatf("report of tag %0d gives %0d clocks, so DONE at edge %0d, and the record left at edge %0d, expected %0d",
+                           tag, rpt_words[6], done_edge[b], rpt_start_edge, record_due));
+        previous_record_edge = rpt_start_edge;
+
+        // The edge of DONE is checked once the packet of the last pass has been seen
+        done_timed_out[b] = rpt_words[0][12];
+        done_packet[b] = find_packet(tag, int'(rpt_words[0][11:8]) - 1);
+        if (done_packet[b] < 0)
+            fail($sformatf("report of tag %0d counts %0d iterations, which no expected packet matches", tag,
+                           rpt_words[0][11:8]));
+        done_pending[b] = 1;
+        if (packet_seen[done_packet[b]])
+            check_done(b);
         if (rpt_words[7][15:0] != records_since_reset)
             fail($sformatf("report of tag %0d has sequence number %0d, expected %0d", tag, rpt_words[7][15:0],
                            records_since_reset));
@@ -1443,15 +1597,8 @@ module kangri_mud_tb;
             fail($sformatf("report of tag %0d counts %0d dropped extrinsic beats, the bench sent %0d to %0d", tag,
                            rpt_words[7][31:16], drops_low, drops_high));
 
-        // Time-out: the burst entered WAIT_DECODER when its last group issued, 11 clocks before tlast at the port
-        if (rpt_words[0][12]) begin
-            longint waited;
-            waited = rpt_start_edge - (last_packet_edge[b] - LATENCY);
-            if (waited > header_timeout[b] + 48 || (!last_packet_stalled[b] && waited < header_timeout[b]))
-                fail($sformatf("tag %0d timed out %0d clocks after its last group, DECODER_TIMEOUT is %0d", tag,
-                               waited, header_timeout[b]));
+        if (rpt_words[0][12])
             timeouts_since_reset++;
-        end
 
         record_done[r] = 1;
         record_edge[r] = rpt_start_edge;
@@ -1955,23 +2102,49 @@ module kangri_mud_tb;
         final_checks(records_total_seen, 0);
     endtask
 
+    // Marks the packets and records of every other burst as done, so that a round waits for these alone
+    function automatic void expect_bursts(input int first, input int last);
+        clear_round();
+        for (int p = 0; p < packet_total; p++)
+            if (packet_burst[p] < first || packet_burst[p] >= last)
+                packet_done[p] = 1;
+        for (int r = 0; r < record_total; r++)
+            if (record_burst[r] < first || record_burst[r] >= last)
+                record_done[r] = 1;
+    endfunction
+
+    task automatic apply_timeout(input logic [31:0] value);
+        applied_timeout = value;
+        ahb_write(REG_TIMEOUT, value);
+        ahb_write(REG_CTRL, 32'h3);
+        wait_apply($sformatf("DECODER_TIMEOUT %0d", value));
+    endtask
+
     task automatic run_extrinsics();
         int seen;
         int second;
+        int first_round;
+        int timeout_bursts;
+        int probe_first;
         configure();
+        first_round = setup_fields[9];
+        timeout_bursts = setup_fields[10];
+        probe_first = first_round + timeout_bursts;
+        if (first_round < 1 || timeout_bursts < 1 || probe_first + 8 != burst_total)
+            fail("the extrinsics case needs a first round, bursts for the time-out rounds and eight probe bursts");
         ext_junk_enable = 1;
         ext_order = ORDER_MIXED;
         ext_never_tag = setup_fields[6];
         ext_never_iteration = setup_fields[7];
         unused_tag = setup_fields[8];
         never_burst = tag_burst[ext_never_tag];
-        if (never_burst < 0 || tag_burst[unused_tag] >= 0)
+        if (never_burst < 0 || never_burst >= first_round || tag_burst[unused_tag] >= 0)
             fail("the extrinsics case gives no withheld burst or no unused tag");
 
         // Withhold the first extrinsics of the second iterating burst for half the time-out
         seen = 0;
         second = -1;
-        for (int b = 0; b < burst_total; b++)
+        for (int b = 0; b < first_round; b++)
             if (burst_valid[b] && burst_iterations[b] > 1 && b != never_burst) begin
                 seen++;
                 if (seen == 2)
@@ -1990,10 +2163,60 @@ module kangri_mud_tb;
         junk_push({4{32'h0506_0708}}, ext_user_field(unused_tag, 0, 1, 2), 1'b1);
         junk_push({4{32'h0A0B_0C0D}}, ext_user_field(burst_tag[0], 0, 0, 4), 1'b1);
 
-        plan_stream();
-        wait_round("all bursts");
+        expect_bursts(0, first_round);
+        plan_clear();
+        plan_add(burst_first[0], burst_end[first_round - 1]);
+        wait_round("the first round");
         if (second < 0)
             fail("the extrinsics case has no second burst of several iterations to withhold");
+        final_checks(records_total_seen, 0);
+
+        // Time-out rounds, DECODER_TIMEOUT 0 first. Every burst is closed after its first pass, so the
+        // stand-in's extrinsics for it arrive late and must be dropped.
+        ext_junk_enable = 0;
+        ext_order = ORDER_USERS;
+        ext_late = 1;
+        for (int round = 0; round < 4; round++) begin
+            expect_bursts(first_round, probe_first);
+            apply_timeout(setup_fields[11 + round]);
+            plan_clear();
+            plan_add(burst_first[first_round], burst_end[probe_first - 1]);
+            wait_round($sformatf("the time-out round with DECODER_TIMEOUT %0d", applied_timeout));
+            wait_quiet();
+        end
+        ext_late = 0;
+        final_checks(records_total_seen, 0);
+
+        // The probe sweep, one burst at a time
+        expect_bursts(probe_first, burst_total);
+        apply_timeout(case_timeout);
+        probe_word = setup_fields[15];
+        for (int b = probe_first; b < burst_total; b++) begin
+            probe_offset[b] = $signed(setup_fields[16 + b - probe_first][15:0]);
+            probe_taken[b] = 0;
+            if (burst_iterations[b] != 3 || groups_of(burst_length[b]) < 24)
+                fail($sformatf("tag %0d needs three iterations and 24 groups or more", burst_tag[b]));
+        end
+        probe_run = 1;
+        plan_clear();
+        for (int b = probe_first; b < burst_total; b++) begin
+            logic [31:0] value;
+            plan_add(burst_first[b], burst_end[b]);
+            phase = $sformatf("tag %0d with its probe beat at %s", burst_tag[b], edge_name(probe_offset[b]));
+            while (!record_done[burst_record[b]] || !packet_done[find_packet(burst_tag[b], 2)])
+                @(posedge clk);
+            if (!probe_taken[b])
+                fail($sformatf("the probe beat of tag %0d was never taken", burst_tag[b]));
+            wait_hclk(24);
+            ahb_read(REG_DROPPED, value);
+            if (value[15:0] != ext_drops)
+                fail($sformatf("DROPPED counts %0d extrinsic beats after the probe beat of tag %0d at %s, expected %0d",
+                               value[15:0], burst_tag[b], edge_name(probe_offset[b]), ext_drops));
+            $display("probe beat of tag %0d taken at %s, W at edge %0d: %s", burst_tag[b], edge_name(probe_offset[b]),
+                     probe_w[b], probe_offset[b] >= 0 ? "written" : "dropped");
+        end
+        probe_run = 0;
+        wait_round("the probe sweep");
         final_checks(records_total_seen, 0);
     endtask
 
@@ -2726,8 +2949,14 @@ module kangri_mud_tb;
             default: fail($sformatf("unknown run %s", test_name));
         endcase
 
+        for (int b = 0; b < burst_total; b++)
+            if (done_pending[b])
+                fail($sformatf("the DONE edge of tag %0d was never checked, since its last packet never came",
+                               burst_tag[b]));
         $display("run %s: %0d LLR beats, %0d extrinsic beats, %0d records, %0d clk cycles", test_name,
                  llr_beats_taken, ext_beats_taken, records_total_seen, cycle);
+        $display("run %s: DONE edge exact on %0d records, bounded after back-pressure on %0d", test_name, done_exact,
+                 done_bounded);
         $display("run %s: %0d bursts checked from an idle start, %0d clocks with an extrinsic beat waiting", test_name,
                  idle_checks, ext_low_cycles);
         $display("BENCH PASS");
