@@ -211,8 +211,8 @@ module kmud_slot_manager #(
     wire        pass_end = issue_cancel && issue_ends;
     wire        pass_done = pass_end && pass_final;
 
-    // Decoder time-out, counted while the extrinsics are incomplete. The comparison is registered, so a
-    // burst is closed two clocks after it has waited DECODER_TIMEOUT clocks.
+    // Decoder time-out, counted while the extrinsics are incomplete. The comparison is registered and skips
+    // the wait's first clock, so a burst is closed max(DECODER_TIMEOUT, 1) + 2 clocks after its wait began.
     reg [1:0] expired;
     reg [1:0] timed_out;
 
