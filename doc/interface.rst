@@ -190,7 +190,7 @@ the cycle after a write to the same register returns the new value.
    * - 0x008
      - STATUS
      - RO
-     - 0 apply pending, 1 detector in reset, 2 a report exists
+     - 0 apply pending, 1 detector in reset (seen through two hclk flops), 2 a report exists
      - 0
    * - 0x00C
      - IRQ
@@ -298,7 +298,9 @@ since the registers then read their reset values. The AHB slave takes an access 
 
 Both resets together return the whole block to its reset state, the detector's configuration included. They
 count as together when one of them falls before the second rising edge of ``clk`` after the other rises, since each
-reset synchroniser holds its side in reset until that edge; ``clk`` must run until then.
+reset synchroniser holds its side in reset until that edge. The overlap is seen through two more ``clk`` flops, so
+an overlap that ends near that edge may count either way, but the configuration then returns to its reset values
+as a whole or not at all. ``clk`` must run for two rising edges after the overlap.
 
 Ordering where requests meet
 ----------------------------

@@ -225,8 +225,9 @@ The estimation pass sums, for each user and segment k over the symbols of the se
 
 and it is written to the user's track at address k. A segment whose gain is not reserved is usable. Over the
 usable segments of each half h of the burst (h = 0 where 2k < S, h = 1 otherwise) the estimator keeps the count
-cnt_h, the gain sums SG_h.I and SG_h.Q, and the index sum SK_h. After the last segment the frozen design (release
-1.1) fits the burst as below. The estimator's functional ECO replaces this fit (Burst gain after the ECO).
+cnt_h, the gain sums SG_h.I and SG_h.Q, and the index sum SK_h. After the last segment the estimator fits the
+burst by the centroid fit (Centroid fit, below). It builds on the plain fit, which follows first, and falls back to
+the plain fit's Gbar where the halves say little.
 
 .. code-block:: text
 
@@ -252,12 +253,12 @@ cnt_h, the gain sums SG_h.I and SG_h.Q, and the index sum SK_h. After the last s
 divided by the distance of their centres in symbols, is the offset per symbol. One long lag keeps the segments'
 phase noise from being multiplied along the burst, as a fit from neighbouring segments would. The angle is
 unambiguous while the turn between the halves stays below half a turn, about 6e-4 turns a symbol for a full
-burst. With no usable segment in one half (N <= 8, or pilots in one half only) the offset is 0. In the frozen
-design Gbar is the plain average of gains that turn along the burst, so it loses amplitude as the offset grows (4 %
-at 1e-4 turns a symbol over a full burst, and half at about 3.7e-4). The fitted values are kept per set and user
+burst. With no usable segment in one half (N <= 8, or pilots in one half only) the offset is 0. The plain fit's
+Gbar is the plain average of gains that turn along the burst, so it loses amplitude as the offset grows (4 % at
+1e-4 turns a symbol over a full burst, and half at about 3.7e-4). The fitted values are kept per set and user
 until the set's next estimation pass ends.
 
-In the frozen design ``cordic(W)`` is the angle of W in units of 2^16 a turn, by 16 vectoring steps:
+In the plain fit ``cordic(W)`` is the angle of W in units of 2^16 a turn, by 16 vectoring steps:
 
 .. code-block:: text
 
@@ -272,31 +273,26 @@ In the frozen design ``cordic(W)`` is the angle of W in units of 2^16 a turn, by
 Offset range
 ~~~~~~~~~~~~
 
-The block is specified for frequency offsets of up to 1e-4 turns a symbol on each user, which is 0.16 turn over a
-full burst. The basis is the reference model's bit error rate after three iterations, on full bursts at the power
-ratios of the bench cases and in all three modulations (run record Estimator offset range, 30 bursts a point). At
-1e-4 no user's rate rises by more than 0.02 over its rate without offset. A user alone then makes no error in
-84,720 QPSK or 127,080 8PSK bits, and in 16QAM the same 3 errors in 169,440 bits as without offset. At 2e-4 the
-weaker user loses up to 0.043 (QPSK at 0 and -4 dB, 0.115 to 0.158). At 5e-4 the weaker user fails at every power
-ratio and a user alone loses bits in 8PSK and 16QAM, and at 1e-3 the offset fit wraps. The figures hold for full
-bursts only, since shorter ones were not run. Widening the range needs a fit that turns the halves' gain sums back
-to the centroid before adding them, an RTL change after the freeze (review item R29). That fit is the
-estimator's functional ECO (Burst gain after the ECO). The ECO'd levels are specified for offsets of up to 5e-4
-turns a symbol, from the same criterion on the same draws and on a second seed (run record Estimator ECO offset
-range, 30 bursts a point on each seed): the largest rise at 5e-4 is 0.016 over both seeds, and 0.026 on the second
-seed alone, for the weaker QPSK user at -10 dB, whose offset fit is the limit.
+The block is specified for frequency offsets of up to 5e-4 turns a symbol on each user, 0.8 turn over a full
+burst. The basis is the reference model's bit error rate after three iterations, on full bursts at the power ratios
+of the bench cases and in all three modulations: no user's rate rises by more than 0.02 over its rate without
+offset. With the centroid fit the largest rise at 5e-4 is 0.016 over two seeds, and 0.026 on the second seed alone,
+for the weaker QPSK user at -10 dB, whose offset fit is the limit (run record Estimator ECO offset range, 30 bursts
+a point on each seed). The plain fit alone holds only to 1e-4: at 2e-4 the weaker user loses up to 0.043, and at
+5e-4 it fails at every power ratio (run record Estimator offset range). The figures hold for full bursts only,
+since shorter ones were not run.
 
-Burst gain after the ECO
-~~~~~~~~~~~~~~~~~~~~~~~~
+Centroid fit
+~~~~~~~~~~~~
 
-The functional ECO changes the fit after the last segment gain and adds two sums to each user's pass. Besides
+The centroid fit needs two more sums in each user's pass. Besides
 cnt_h, SK_h and SG_h of each half, the estimation pass sums the usable gains of the two inner quarters: quarter A
 holds segment k where S <= 4k < 2S and quarter B where 2S <= 4k < 3S, so A is the inner half of half 0 and B the
 inner half of half 1. QA and QB are those sums, and cnt_A and cnt_B their counts. The segment gains, the tracks
 and every port stay as they are.
 
 The fit vectors each half's gain sum into a magnitude X_h and an angle psi_h, and the turn a between the two
-angles gives the offset, as the frozen fit takes it from the angle of W. Gbar is then the halves' magnitude,
+angles gives the offset, as the plain fit takes it from the angle of W. Gbar is then the halves' magnitude,
 divided by the count and corrected for the turn inside each half, on the phase at the centroid of the usable
 segments. That centroid is the point that phiref already assumes, so the coefficients and everything after the
 fit are unchanged.
@@ -324,7 +320,7 @@ fit are unchanged.
        phiref = ((dphi * nbar2) >> 1) mod 2**24
        small  = |a| < 4096
        apart  = cnt_0 >= 1 and cnt_1 >= 1 and (2 * X_0 * cnt_1 < X_1 * cnt_0 or 2 * X_1 * cnt_0 < X_0 * cnt_1)
-       if small or apart:                               # the frozen plain average
+       if small or apart:                               # the plain fit's average
            Gbar.I = sat16((SG.I * rc + 2**15) >> 16)
            Gbar.Q = sat16((SG.Q * rc + 2**15) >> 16)
        else:
@@ -348,7 +344,7 @@ fit are unchanged.
 
 ``wrap16`` takes the value modulo 2^16 into -2^15 to 2^15 - 1, and ``>>`` floors, also for the quarter sums. The
 magnitude X_h is the CORDIC's x, about K = 1.6468 times the length of SG_h, where K is the product of
-sqrt(1 + 2^-2i) for i = 0 to 15. d, rs, dphi, nbar2 and phiref are formed exactly as in the frozen fit, with a in
+sqrt(1 + 2^-2i) for i = 0 to 15. d, rs, dphi, nbar2 and phiref are formed exactly as in the plain fit, with a in
 place of cordic(W). The centroid phase is psi_0 plus the fraction cnt_1 / cnt of the turn a, formed from exact
 integer products with one rounding. With one half only, a is 0 and the small-turn rule gives the plain average.
 
@@ -367,7 +363,7 @@ Guards
 ......
 
 At small turns the half angles carry little information and their noise makes Gbar worse than the plain average,
-so below 1/16 turn (|a| < 4096) the fit keeps the frozen plain average. The same holds when the halves' mean
+so below 1/16 turn (|a| < 4096) the fit keeps the plain average. The same holds when the halves' mean
 magnitudes differ by more than a factor of two (X_h / cnt_h against the other half's), which happens for a weak
 user or a nearly empty half, and when one half sum is (0, 0) with usable segments, whose angle means nothing.
 dphi and phiref are always formed from a, guarded or not.
@@ -391,7 +387,7 @@ For example, the model's self-test burst at 5e-4 turns a symbol (N = 1616, pilot
 that is 2048 at 45 degrees) gives cnt_0 = 26 and cnt_1 = 25, X_0 = 65798 at psi_0 = 21354 and X_1 = 64852 at
 psi_1 = -17452. Then a = 26730 (0.408 turn), above the unwrap threshold, and the quarters agree, so a stays.
 share = 25 * 1285 = 32125, psi_c = -31079, S = 65325, RESTORE[52] = 106154, P = 52906, M = 2075 and
-Gbar = (-2049, -330). The true gain at the pilots' mean position (symbol 801.5) is (-2021, -330), and the frozen
+Gbar = (-2049, -330). The true gain at the pilots' mean position (symbol 801.5) is (-2021, -330), and the plain
 fit gives (-438, -72).
 
 Widths
@@ -424,7 +420,7 @@ psi_c                16               modulo 2^16, only ((psi_c + 32) >> 6) mod 
 P * rc               40 unsigned      below 2^23 * 2^16
 M                    15 unsigned      at most 32767
 M * COS, M * SIN     32 signed        at most 32767 * 16384 in size
-SG * rc              41 signed        as in the frozen fit
+SG * rc              41 signed        as in the plain fit
 ===================  ===============  =======================================================================
 
 P can reach 9.95e6 (S at its bound and RESTORE[80]), which is past the 24-bit signed operand. The RTL holds it at
@@ -435,7 +431,7 @@ rounding and saturation. (4 * M * COS + 2^15) >> 16 equals (M * COS + 2^13) >> 1
 Schedule
 ........
 
-The fit runs on the frozen fit's resources: the count divider, the span divider, gain lane 0 for the distance
+The fit runs on the plain fit's resources: the count divider, the span divider, gain lane 0 for the distance
 products and the fit multiplier, whose W products are gone. A second CORDIC is added, so that each half has its
 own, and the CORDIC gives its x as the magnitude and loses its normalising shift, since a half sum already fits
 its width. A CORDIC start loads the folded vector, eight clocks make two steps each, and the results can be read
@@ -488,18 +484,18 @@ step  actions
 ====  ========================================================================================================
 
 The Gbar products of a guarded user take SG and rc in place of M and COS or SIN. The last step stays at 34, so the
-fit ends 35 clocks after the last gain entry, as in the frozen design. The feeder registers the first
+fit ends 35 clocks after the last gain entry, as the plain fit did. The feeder registers the first
 cancellation group's fit values at the earliest five clocks after that last write, when the last segment waits
 three clocks for the gain datapath at one or two lanes, and eight clocks after it when it does not. At three lanes
-it is eight to ten clocks. These gaps were measured on an instrumented copy of the frozen RTL in every bench run at
+it is eight to ten clocks. These gaps were measured on an instrumented copy of the RTL with the plain fit in every bench run at
 LANES = 1, 2 and 3, and they leave four clocks unused. The path that sets step 34 is user 1's offset: its half
 counts take the divider at steps 12 and 16, so its offset reciprocal is ready at step 29.
 
-Registers that change
-.....................
+Registers of the centroid fit
+.............................
 
-Only the estimator's pass sums and fit datapath change. The register map, the report words, the latency, the
-iteration's clocks and T_TURN = 60 are unchanged.
+Against the plain fit, only the estimator's pass sums and fit datapath differ. The register map, the report words,
+the latency, the iteration's clocks and T_TURN = 60 are the same.
 
 =======================================  ====================================================================
 registers                                change
@@ -530,14 +526,14 @@ schedule controls                        four 1-bit controls added for the CORDI
 
 That adds 487 flops and removes 106, 388 in all with the widened ones.
 
-What the ECO leaves
-...................
+Limits of the centroid fit
+..........................
 
-The ECO's offset range is taken from the run record of its offset study (Estimator ECO offset range). It stops at
+The offset range is taken from the run record of the offset study (Estimator ECO offset range). It stops at
 5e-4 turns a symbol. At 1e-3 the gains turn by about 0.8 turn inside a half, so sinc(0.8) = 0.23 and the segments
 of a half nearly cancel in its sum. The turn between the halves reads as about -0.2 turn, below the unwrap's
 threshold, and the fit aliases to about -2.2e-4. A fit from the quarters' or eighths' own angles would be needed,
-with four or eight vectorings a user and their sums kept in the pass, a larger change than this ECO.
+with four or eight vectorings a user and their sums kept in the pass, a larger change than the centroid fit.
 
 Regenerator
 -----------
@@ -677,10 +673,17 @@ half of a lane, the estimator, the regenerator and the feeder.
 
 ``rst_n`` asserts asynchronously and releases through ``kmud_reset_sync`` (two flops). ``hresetn`` resets the
 AHB slave directly, because AHB releases it synchronously to ``hclk``. Each reset is synchronised into the other
-domain, and both ends of every handshake are held while either reset is asserted. The receiving side of a
-request waits two clocks longer than the reset's synchroniser, so a reset that asserts in the other domain always
-blocks the receiver before a toggle that it caused can arrive. Held data are not reset. What each reset alone does
-is in the interface specification.
+domain as the link reset, which either reset asserts and which clears the toggles of every handshake at once. The
+registers of each reset see the other reset only through a copy of the link reset that has passed two flops of
+their own clock, under their own reset (or none, where neither reset alone clears them), so every register that
+reads it takes the same value at the same edge. That copy clears each receiver by the fourth edge of its clock
+after the link reset falls. A toggle change that the reset causes on the other side passes the receiver's
+two-flop synchroniser and two more flops, and would be taken no earlier than the fifth edge, so the receiver is
+cleared one cycle before. This holds while the link reset synchronisers of the two clocks fall within one period
+of the receiver's clock of each other, which they do, since one net asserts both. Held data are not reset, and
+the flags that enable a held-data load have no asynchronous reset, so that a reset's fall never opens a load
+while the other side may still take a request in flight. What each reset alone does is in the interface
+specification.
 
 Every crossing is a request toggle with held data, through a two-flop synchroniser in ``kmud_sync``, bounded by
 ``set_max_delay -ignore_clock_latency`` of one clk period (8.0 ns):
@@ -764,4 +767,7 @@ The RTL is frozen at commit 4a33f2f. Its frozen scan netlist (``build/kangri_mud
 standard cells with 1.912 mm2 of cell area, and the 18 macros. At 61 % the base core is 2880.96 x 2396.52 um in a
 die of 2904.96 x 2420.52 um, and at 66 % revision B's core is 2662.56 x 2396.52 um in a die of 2686.56 x 2420.52
 um (figures of ``make floorplan`` on that netlist, measured within 0.01 % by ``make check-layout``). From here on
-an RTL change needs a reason from a report, a review item or a failing test, and the review item R29 is one.
+an RTL change needs a reason from a report, a review item or a failing test. Three came after it: the centroid fit
+(review item R29) and the repairs of review items R53 and R54. The outlines stay those of the freeze, which the
+chip's floorplan holds, so the current netlist stands above 61 % and 66 % in them (``make check-layout`` reports
+the figure, and ``signoff/pending`` lists it).

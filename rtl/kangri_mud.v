@@ -51,8 +51,9 @@ module kangri_mud #(
     assign scan_out = 12'd0;
 
     // Resets.
-    // The crossing ends on each side take a reset that either reset port asserts, so that both ends of every
-    // handshake are held together. The detector's own logic takes rst_n alone and the registers hresetn alone.
+    // The toggles on each side take a reset that either reset port asserts, so that both ends of every
+    // handshake are held together. The detector's own logic takes rst_n alone and the registers hresetn alone,
+    // and each unit reads the link reset as data only through a copy settled in its own clock.
     wire reset_n;
     wire host_reset_n;
     wire link_reset_n;

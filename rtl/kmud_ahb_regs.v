@@ -2,8 +2,9 @@
 //
 // Configuration is written to shadow registers and goes to the detector as one request with held data when
 // CTRL.APPLY is written. Reports and the status snapshot arrive from the detector the same way, and each one
-// is copied into the registers and acknowledged. The registers take hresetn directly, while the crossing ends
-// take a reset that is asserted by either reset, so no toggle ever changes on one side only.
+// is copied into the registers and acknowledged. The registers and the receivers of the detector's toggles take
+// hresetn directly, and see the link reset only through a settled copy. The toggles sent from here take a reset
+// that is asserted by either reset, so no toggle ever changes on one side only.
 module kmud_ahb_regs #(
     parameter LANES = 2
 ) (
@@ -76,9 +77,37 @@ module kmud_ahb_regs #(
     wire write_timeout = access_write && access_addr == ADDR_TIMEOUT;
     wire write_min_energy = access_write && access_addr == ADDR_MIN_ENERGY;
 
+    // Link reset as the registers see it.
+    // The link reset clears its flops as soon as rst_n falls, at any point of an hclk cycle, so nothing that
+    // hresetn alone clears reads it directly. This copy has passed two hclk flops, and every reader takes
+    // the same value of it.
+    wire link_ready;
+
+    kmud_sync u_link_ready_sync (
+        .clk     (hclk),
+        .reset_n (hresetn),
+        .in      (link_reset_n),
+        .out     (link_ready)
+    );
+
+    // The detector's reset for STATUS, settled in hclk so that a read never samples its asynchronous fall. It
+    // has no reset, so that hresetn alone keeps it, and both clocks run through a reset.
+    wire detector_ready;
+
+    kmud_sync u_detector_ready_sync (
+        .clk     (hclk),
+        .reset_n (1'b1),
+        .in      (detector_reset_n),
+        .out     (detector_ready)
+    );
+
     // Receivers of the detector's toggles and of the configuration acknowledge.
-    // Each one waits two hclk cycles behind its synchroniser, so that the reset synchroniser of a reset
-    // asserted on the clk side always gets here before a toggle change that the reset caused.
+    // The settled copy clears them at the fourth hclk edge after the link reset falls at the latest (two flops,
+    // one more edge if the first goes metastable, then the clearing edge). A clk-side toggle that the same reset
+    // clears needs four edges through the synchroniser and the delay flops before its arrival shows, and would
+    // be taken at the fifth, so the clear comes one hclk cycle early. That holds while both link reset
+    // synchronisers fall within one hclk period of each other. The synchronisers are not cleared by the link,
+    // so a toggle that lands during the clear is taken after it.
     wire       report_sync;
     wire       status_sync;
     wire       config_ack_sync;
@@ -91,27 +120,34 @@ module kmud_ahb_regs #(
 
     kmud_sync u_report_sync (
         .clk     (hclk),
-        .reset_n (link_reset_n),
+        .reset_n (hresetn),
         .in      (report_toggle),
         .out     (report_sync)
     );
 
     kmud_sync u_status_sync (
         .clk     (hclk),
-        .reset_n (link_reset_n),
+        .reset_n (hresetn),
         .in      (status_toggle),
         .out     (status_sync)
     );
 
     kmud_sync u_config_ack_sync (
         .clk     (hclk),
-        .reset_n (link_reset_n),
+        .reset_n (hresetn),
         .in      (config_ack_toggle),
         .out     (config_ack_sync)
     );
 
-    always @(posedge hclk or negedge link_reset_n) begin
-        if (!link_reset_n) begin
+    always @(posedge hclk or negedge hresetn) begin
+        if (!hresetn) begin
+            report_delay <= 2'b00;
+            status_delay <= 2'b00;
+            config_ack_delay <= 2'b00;
+            report_seen <= 1'b0;
+            status_seen <= 1'b0;
+            config_ack_seen <= 1'b0;
+        end else if (!link_ready) begin
             report_delay <= 2'b00;
             status_delay <= 2'b00;
             config_ack_delay <= 2'b00;
@@ -183,16 +219,21 @@ module kmud_ahb_regs #(
     reg  apply_wanted;
     reg  apply_in_flight;
     wire apply_write = write_ctrl & ahb_hwdata[0];
-    wire apply_send = apply_wanted & ~apply_in_flight & link_reset_n;
+    wire apply_send = apply_wanted & ~apply_in_flight & link_ready;
 
     always @(posedge hclk or negedge hresetn) begin
         if (!hresetn) begin
             apply_wanted <= 1'b0;
-            apply_in_flight <= 1'b0;
         end else begin
-            apply_wanted <= apply_write | (apply_wanted & ~apply_send) | (apply_in_flight & ~link_reset_n);
-            apply_in_flight <= link_reset_n & (apply_send | (apply_in_flight & ~config_ack_arrival));
+            apply_wanted <= apply_write | (apply_wanted & ~apply_send) | (apply_in_flight & ~link_ready);
         end
+    end
+
+    // No asynchronous reset here: hresetn clears apply_wanted and link_ready at once, and clearing this flag
+    // too would raise apply_send for an instant, in which the held data could take part of a new value while
+    // the detector may still take the request in flight. The settled copy clears it at the next edge.
+    always @(posedge hclk) begin
+        apply_in_flight <= link_ready & (apply_send | (apply_in_flight & ~config_ack_arrival));
     end
 
     always @(posedge hclk or negedge link_reset_n) begin
@@ -262,7 +303,7 @@ module kmud_ahb_regs #(
         case (access_addr)
             ADDR_ID:                ahb_hrdata = {16'h4B4D, 8'h01, 4'h0, LANES_FIELD};
             ADDR_CTRL:              ahb_hrdata = {30'd0, irq_enable, 1'b0};
-            ADDR_STATUS:            ahb_hrdata = {29'd0, report_exists, ~detector_reset_n, apply_wanted | apply_in_flight};
+            ADDR_STATUS:            ahb_hrdata = {29'd0, report_exists, ~detector_ready, apply_wanted | apply_in_flight};
             ADDR_IRQ:               ahb_hrdata = {31'd0, irq_flag};
             ADDR_PILOT:             ahb_hrdata = {6'd0, pilot_len, 6'd0, pilot_period};
             ADDR_TIMEOUT:           ahb_hrdata = {8'd0, timeout};

@@ -58,45 +58,73 @@ module kmud_intake (
     localparam [2:0] SAMPLES = 3'd4;
 
     // Configuration receiver.
-    // The receiver waits two clocks behind its synchroniser, so that the reset synchroniser of an hresetn
-    // always gets here before a toggle change that the reset caused.
+    // The applied configuration is cleared by neither reset alone, so its receiver has no reset of its own and
+    // sees the link reset only through a copy that has passed two clk flops. That copy clears the receiver at
+    // the fourth clk edge after the link reset falls at the latest (two flops, one more edge if the first goes
+    // metastable, then the clearing edge). A toggle that the same reset clears on the hclk side needs four
+    // edges through the synchroniser and the delay flops before it shows, and would be taken at the fifth, so
+    // the clear comes one clk cycle early. That holds while both link reset synchronisers fall within one clk
+    // period of each other.
+    wire       link_ready;
     wire       config_sync;
     reg  [1:0] config_delay;
     reg        config_seen;
 
+    kmud_sync u_link_ready_sync (
+        .clk     (clk),
+        .reset_n (1'b1),
+        .in      (link_reset_n),
+        .out     (link_ready)
+    );
+
     kmud_sync u_config_sync (
         .clk     (clk),
-        .reset_n (link_reset_n),
+        .reset_n (1'b1),
         .in      (config_toggle),
         .out     (config_sync)
     );
 
-    always @(posedge clk or negedge link_reset_n) begin
-        if (!link_reset_n) begin
+    always @(posedge clk) begin
+        if (!link_ready) begin
             config_delay <= 2'b00;
             config_seen <= 1'b0;
-            config_ack_toggle <= 1'b0;
         end else begin
             config_delay <= {config_delay[0], config_sync};
             config_seen <= config_delay[1];
-            if (config_delay[1] ^ config_seen) begin
-                config_ack_toggle <= ~config_ack_toggle;
-            end
         end
     end
 
     wire config_arrival = config_delay[1] ^ config_seen;
 
+    always @(posedge clk or negedge link_reset_n) begin
+        if (!link_reset_n) begin
+            config_ack_toggle <= 1'b0;
+        end else if (config_arrival) begin
+            config_ack_toggle <= ~config_ack_toggle;
+        end
+    end
+
     // Applied configuration.
-    // It has no asynchronous reset, because rst_n alone must keep it. Both resets together load the
-    // register defaults, which needs both clocks running through the reset.
+    // It has no asynchronous reset, because rst_n alone must keep it. Both resets together load the register
+    // defaults, seen through two clk flops so that a short overlap of the two loads all of them or none, which
+    // needs clk running through the reset.
+    wire both_resets = !reset_n && !host_reset_n;
+    wire load_defaults;
+
+    kmud_sync u_defaults_sync (
+        .clk     (clk),
+        .reset_n (1'b1),
+        .in      (both_resets),
+        .out     (load_defaults)
+    );
+
     reg [9:0]  applied_period;
     reg [9:0]  applied_len;
     reg [23:0] applied_timeout;
     reg [15:0] applied_min_energy;
 
     always @(posedge clk) begin
-        if (!reset_n && !host_reset_n) begin
+        if (load_defaults) begin
             applied_period <= 10'd32;
             applied_len <= 10'd4;
             applied_timeout <= 24'h010000;

@@ -92,6 +92,18 @@ module kmud_report (
     wire        send_pick = (send_waiting == 2'b11) ? entry_older : send_waiting[1];
     wire        send_start = send_free && send_waiting != 2'b00;
 
+    // Link reset as the queue sees it.
+    // The link reset clears its flops as soon as hresetn falls, at any point of a clk cycle, so the queue, which
+    // rst_n alone clears, reads only this copy, which has passed two clk flops.
+    wire        link_ready;
+
+    kmud_sync u_link_ready_sync (
+        .clk     (clk),
+        .reset_n (reset_n),
+        .in      (link_reset_n),
+        .out     (link_ready)
+    );
+
     // Crossing
     reg         transfer_busy;
     wire        report_ack_sync;
@@ -99,7 +111,7 @@ module kmud_report (
     reg         report_ack_seen;
     wire        report_ack_arrival = report_ack_delay[1] ^ report_ack_seen;
     wire        offer_pick = (entry_ahb == 2'b11) ? entry_older : entry_ahb[1];
-    wire        offer = !transfer_busy && link_reset_n && entry_ahb != 2'b00;
+    wire        offer = !transfer_busy && link_ready && entry_ahb != 2'b00;
 
     // An entry is kept until the port has sent it and the crossing has taken it. A record that the crossing
     // has not taken when its entry is needed again, or when hresetn arrives, is lost to the registers, and
@@ -119,8 +131,8 @@ module kmud_report (
     end
 
     wire [1:0] remaining_port = entry_port & ~port_clear;
-    wire [1:0] remaining_ahb = entry_ahb & ~ahb_clear & {2{link_reset_n}};
-    wire [1:0] host_lost = entry_ahb & ~ahb_clear & {2{~link_reset_n}};
+    wire [1:0] remaining_ahb = entry_ahb & ~ahb_clear & {2{link_ready}};
+    wire [1:0] host_lost = entry_ahb & ~ahb_clear & {2{~link_ready}};
     wire [1:0] free = ~(remaining_port | remaining_ahb);
 
     // New records go into free entries, the older one into entry 0 when there are two
@@ -140,7 +152,7 @@ module kmud_report (
 
     wire [1:0] evicted = allocated & remaining_ahb;
     wire [2:0] lost_count = {2'd0, host_lost[0]} + {2'd0, host_lost[1]} + {2'd0, evicted[0]} + {2'd0, evicted[1]}
-                          + {2'd0, transfer_busy & ~link_reset_n} + (link_reset_n ? 3'd0 : {1'b0, done_count});
+                          + {2'd0, transfer_busy & ~link_ready} + (link_ready ? 3'd0 : {1'b0, done_count});
 
     always @(posedge clk or negedge reset_n) begin
         if (!reset_n) begin
@@ -153,7 +165,6 @@ module kmud_report (
             rpt_valid <= 1'b0;
             rpt_last <= 1'b0;
             rpt_data <= 32'd0;
-            transfer_busy <= 1'b0;
             bursts_done <= 16'd0;
             bursts_timed_out <= 16'd0;
             ext_dropped_count <= 16'd0;
@@ -162,7 +173,7 @@ module kmud_report (
             sequence_number <= 16'd0;
         end else begin
             entry_port <= remaining_port | allocated;
-            entry_ahb <= (remaining_ahb & ~allocated) | (allocated & {2{link_reset_n}});
+            entry_ahb <= (remaining_ahb & ~allocated) | (allocated & {2{link_ready}});
             if (done_valid[0]) begin
                 entry_older <= done_valid[1] ? 1'b0 : !first_slot;
             end
@@ -184,15 +195,6 @@ module kmud_report (
                 rpt_data <= entry[send_pick][31:0];
             end else if (sending && !send_ends) begin
                 rpt_data <= entry[send_entry][32*(send_word + 3'd1) +: 32];
-            end
-
-            // Crossing state
-            if (!link_reset_n) begin
-                transfer_busy <= 1'b0;
-            end else if (offer) begin
-                transfer_busy <= 1'b1;
-            end else if (report_ack_arrival) begin
-                transfer_busy <= 1'b0;
             end
 
             // Counters, saturating
@@ -226,24 +228,34 @@ module kmud_report (
     // Report crossing, clk end
     kmud_sync u_report_ack_sync (
         .clk     (clk),
-        .reset_n (link_reset_n),
+        .reset_n (reset_n),
         .in      (report_ack_toggle),
         .out     (report_ack_sync)
     );
 
-    // The receiver waits two clocks behind its synchroniser, so that the reset synchroniser of an hresetn
-    // always gets here before a toggle change that the reset caused
-    always @(posedge clk or negedge link_reset_n) begin
-        if (!link_reset_n) begin
+    // The acknowledge receiver belongs to the queue's reset and is cleared by the settled copy, at the fourth
+    // clk edge after the link reset falls at the latest (two flops, one more edge if the first goes metastable,
+    // then the clearing edge). An acknowledge that hresetn clears on the hclk side needs four edges through the
+    // synchroniser and the delay flops before it shows, and would be taken at the fifth, so the clear comes one
+    // clk cycle early. That holds while both link reset synchronisers fall within one clk period of each other.
+    always @(posedge clk or negedge reset_n) begin
+        if (!reset_n) begin
             report_ack_delay <= 2'b00;
             report_ack_seen <= 1'b0;
-            report_toggle <= 1'b0;
+        end else if (!link_ready) begin
+            report_ack_delay <= 2'b00;
+            report_ack_seen <= 1'b0;
         end else begin
             report_ack_delay <= {report_ack_delay[0], report_ack_sync};
             report_ack_seen <= report_ack_delay[1];
-            if (offer) begin
-                report_toggle <= ~report_toggle;
-            end
+        end
+    end
+
+    always @(posedge clk or negedge link_reset_n) begin
+        if (!link_reset_n) begin
+            report_toggle <= 1'b0;
+        end else if (offer) begin
+            report_toggle <= ~report_toggle;
         end
     end
 
@@ -251,6 +263,19 @@ module kmud_report (
     always @(posedge clk) begin
         if (offer) begin
             report_data <= entry[offer_pick];
+        end
+    end
+
+    // Crossing state. No asynchronous reset here: rst_n clears the entries and link_ready at once, and clearing
+    // this flag too would raise offer for an instant, in which report_data could take part of another record
+    // while the registers may still take the one in flight. The settled copy clears it at the next edge.
+    always @(posedge clk) begin
+        if (!link_ready) begin
+            transfer_busy <= 1'b0;
+        end else if (offer) begin
+            transfer_busy <= 1'b1;
+        end else if (report_ack_arrival) begin
+            transfer_busy <= 1'b0;
         end
     end
 
@@ -273,16 +298,24 @@ module kmud_report (
             status_ack_delay <= 2'b00;
             status_ack_seen <= 1'b0;
             status_toggle <= 1'b0;
-            status_busy <= 1'b0;
         end else begin
             status_ack_delay <= {status_ack_delay[0], status_ack_sync};
             status_ack_seen <= status_ack_delay[1];
             if (status_send) begin
                 status_toggle <= ~status_toggle;
-                status_busy <= 1'b1;
-            end else if (status_ack_delay[1] ^ status_ack_seen) begin
-                status_busy <= 1'b0;
             end
+        end
+    end
+
+    // No asynchronous reset, for the reason given at transfer_busy: the link reset stops status_send by itself
+    // and clears this flag at the next edge.
+    always @(posedge clk) begin
+        if (!link_reset_n) begin
+            status_busy <= 1'b0;
+        end else if (status_send) begin
+            status_busy <= 1'b1;
+        end else if (status_ack_delay[1] ^ status_ack_seen) begin
+            status_busy <= 1'b0;
         end
     end
 
