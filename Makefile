@@ -4,6 +4,7 @@ BUILD           ?= build
 include tests/bench.mk
 include tests/scan.mk
 include tests/proofs.mk
+include tests/units.mk
 
 # Layout flow
 include tools/tools.mk
@@ -189,7 +190,7 @@ check-layout.$(1): $(BUILD)/$(1)/place.odb
 	FLOW_LEVEL=$(1) FLOW_BUILD=$(BUILD)/$(1) FLOW_BASE_BUILD=$(BUILD)/$(BASE) FLOW_REVB_BUILD=$(BUILD)/$(REVB) \
 	FLOW_FROZEN=$(FROZEN) FLOW_UTILIZATION=$(UTILIZATION_$(1)) \
 	$$(call run_layout,flow/check_layout.tcl,$(BUILD)/$(1)/check_layout.log) > /dev/null; status=$$$$?; \
-	grep -E '^(ok|FAIL|    )' $(BUILD)/$(1)/check_layout.log; exit $$$$status
+	grep -E '^(ok|open|FAIL|    )' $(BUILD)/$(1)/check_layout.log; exit $$$$status
 check-layout.$(1): $(BUILD)/$(REVB)/floorplan.odb
 .PHONY: check-layout.$(1)
 endef
@@ -243,7 +244,7 @@ flow-ci:
 FORCE:
 
 # Continuous integration, the README's test command: the model, the cases, the bench in the simulator at one to
-# three lanes, the short four-state run, the proofs of three mutants, the
+# three lanes, the short four-state run, the unit runs of the reset crossings, the proofs of three mutants, the
 # sign-off command's function checks with coverage, and the flow of both levels with its own checks.
 .PHONY: ci signoff-ci
 signoff-ci:
@@ -251,7 +252,7 @@ signoff-ci:
 	signoff run signoff/$(REVB).toml --only lock --out $(BUILD)/signoff/ci-revb
 
 ci:
-	$(MAKE) -k model cases-check lanes xcheck proofs signoff-ci flow-ci scan-shift
+	$(MAKE) -k model cases-check lanes xcheck units proofs signoff-ci flow-ci scan-shift
 
 # Whole sign-off of both levels from a clean checkout: both to GDS and views, the project's own checks, and the
 # sign-off command on each level in turn. It runs outside CI (about two and a half hours). SIGNOFF_OPTIONS passes
@@ -259,7 +260,7 @@ ci:
 # equiv may be writing them beside it under -j.
 .PHONY: signoff
 signoff: gds views $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.v)
-	@status=0; $(MAKE) -k check-layout flow-check clock-report equiv scan-shift lanes xcheck proofs \
+	@status=0; $(MAKE) -k check-layout flow-check clock-report equiv scan-shift lanes xcheck units proofs \
 	  pin-compare views-check || status=1; \
 	for level in $(LEVELS); do \
 	  signoff run signoff/$$level.toml $(SIGNOFF_OPTIONS) --out $(BUILD)/signoff/$$level || status=1; \

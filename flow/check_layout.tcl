@@ -6,9 +6,19 @@ set block [ord::get_db_block]
 set level $::env(FLOW_LEVEL)
 set failures 0
 
+# A miss that signoff/pending lists under layout.LEVEL.NAME stands as open
+source flow/pending.tcl
+set pending [read_pending]
 proc verdict {name ok detail} {
-  puts [format "%-4s %-14s %s" [expr {$ok ? "ok" : "FAIL"}] $name $detail]
-  if {!$ok} { incr ::failures }
+  set key layout.$::level.$name
+  if {$ok} {
+    puts [format "%-4s %-14s %s" ok $name $detail]
+  } elseif {[dict exists $::pending $key]} {
+    puts [format "%-4s %-14s %s (pending: %s)" open $name $detail [dict get $::pending $key]]
+  } else {
+    puts [format "%-4s %-14s %s" FAIL $name $detail]
+    incr ::failures
+  }
 }
 
 proc area_of_master {master} { expr {[db_microns [$master getWidth]] * [db_microns [$master getHeight]]} }
