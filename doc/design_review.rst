@@ -11,7 +11,8 @@ come from a review of the estimator ECO's first plan (Burst gain after the ECO),
 and the specification with that section and worked its cases through the reference model: the largest offset on
 the shortest burst, the wrap, a first iteration on pilots alone, saturation of the turned sums, a reset in
 mid-burst and a configuration change between bursts. The second version of that section answers them. R52 was
-found in the equivalence proof of the patched synthesis.
+found in the equivalence proof of the patched synthesis. R53 and R54 are faults found in the RTL after both levels
+were signed off, and R55 and R56 were found by reasoning while R53 was repaired.
 Bench runs are those of the top-level testbench (``make bench``), named by
 their ``+test`` value.
 
@@ -51,7 +52,7 @@ their ``+test`` value.
    * - R6
      - serious
      - one configuration write, then ``hresetn`` alone: the toggle returns to 0 and clk loads defaults; ``rst_n`` alone after one report raises a false report and interrupt
-     - each reset is synchronised into the other domain and holds both ends of every handshake
+     - each reset is synchronised into the other domain as the link reset, which clears the toggles of every handshake at once and each receiver through a settled copy before a toggle that it caused can be taken (R53)
      - run resets (each reset alone after odd and even numbers of applies and reports)
    * - R7
      - serious
@@ -284,3 +285,23 @@ their ``+test`` value.
      - ECO, patched RTL, found while the first equivalence link of the patched synthesis was brought to a verdict: the gain restore table has 81 entries, but its row is seven bits of the turn, and the fit multiplier loads ``mul_b`` from the table between products too (its idle select is the restore entry), so rows 81 to 127 read past the end. Simulation gives x there and synthesis any value, which the equivalence check's reading of x as free accepted without a proof, and which left the checker's stage hints unusable (no verdict after 900 s)
      - the row is held at 80 above 80. A scaled product never takes a row above 80 (the RTL's assertion on the rounded turn), so no product changes
      - ECO bench at one, two and three lanes (``make eco-lanes``); the first equivalence link of the patched synthesis against the patched RTL; runs/function_eco
+   * - R53
+     - serious
+     - an apply in flight (toggle sent, no acknowledge yet), then ``rst_n`` falls 0.1 ns before an hclk edge: the fall reaches apply_in_flight's D before the edge and apply_wanted's after it, both end at 0, no apply is sent after the release and STATUS.apply pending reads 0, so the detector keeps the old configuration. ``hresetn`` falling in a clk edge's window while a record crosses: the 16 bits of REPORTS_LOST and the transfer flag take the fall at different edges, and the entries can take a new record in one and flag it in the other, so a record is lost, repeated or miscounted. Registers and the applied configuration loaded on arrival flags that the other reset cleared asynchronously, so a copy could be half taken
+     - each unit reads the link reset only through a copy settled by two flops of its own clock under its own reset, and the receivers are cleared synchronously by that copy, one cycle before a toggle that the reset caused could be taken (specification, Clocks and resets)
+     - ``make units`` (two copies of the register slave or the report queue with the fall on either side of one edge, mixed register by register and bit by bit; 10,000 draws each, which fail 467 and 6,067 draws on commit 28f0fd3); run resets; runs/reset_crossings
+   * - R54
+     - moderate
+     - a burst of three iterations whose iteration 0 was answered in full; at the edge W that issues iteration 1's last cancellation group the decoder presents a user 0 beat of that burst and iteration 1: the regenerator clears the set's last-beat flags one clock after the wait begins, so the match reads the previous wait's flag, drops the beat and counts it, and the user's later beats land four symbols early
+     - the match ignores the set's last-beat flags in the wait's first clock
+     - run extrinsics (a beat swept from W - 4 to W + 3 over eight bursts: dropped before W, written from W; it fails at W on commit 28f0fd3)
+   * - R55
+     - moderate
+     - in the repair of R53, ``hresetn`` falls while an apply is in flight and a second one is wanted: apply_in_flight's asynchronous clear can reach apply_send before apply_wanted's and link_ready's, so the held configuration loads part of the new shadow values in that instant, while the detector, whose receiver is now cleared only by its settled copy, may still take the apply in flight with that data. The same holds for report_data under ``rst_n`` (transfer flag) and status_data (status flag)
+     - the flags that enable a held-data load have no asynchronous reset, so a reset's fall only closes the load, and the settled copy or the link reset clears them at the next edge
+     - by reasoning; a zero-delay simulation cannot show a race between two asynchronous clears, so no run covers it
+   * - R56
+     - minor
+     - STATUS bit 1 (detector in reset) went from the hclk reset synchroniser's output straight onto ``ahb_hrdata``, so a read in the cycle in which ``rst_n`` falls could present a bit that changes within the master's setup window
+     - the bit is read through two hclk flops without a reset, so hresetn alone keeps it
+     - run resets (STATUS read during and after each reset)
