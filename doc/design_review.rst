@@ -12,7 +12,10 @@ and the specification with that section and worked its cases through the referen
 the shortest burst, the wrap, a first iteration on pilots alone, saturation of the turned sums, a reset in
 mid-burst and a configuration change between bursts. The second version of that section answers them. R52 was
 found in the equivalence proof of the patched synthesis. R53 and R54 are faults found in the RTL after both levels
-were signed off, and R55 and R56 were found by reasoning while R53 was repaired.
+were signed off, and R55 and R56 were found by reasoning while R53 was repaired. R57 to R59 come from a review of
+that repair, which read the requirements, the specification's clocks and resets, the interface and the changed RTL,
+and showed each case in a simulation of the register slave, the report queue and the intake with the top's reset
+synchronisers.
 Bench runs are those of the top-level testbench (``make bench``), named by
 their ``+test`` value.
 
@@ -305,3 +308,18 @@ their ``+test`` value.
      - STATUS bit 1 (detector in reset) went from the hclk reset synchroniser's output straight onto ``ahb_hrdata``, so a read in the cycle in which ``rst_n`` falls could present a bit that changes within the master's setup window
      - the bit is read through two hclk flops without a reset, so hresetn alone keeps it
      - run resets (STATUS read during and after each reset)
+   * - R57
+     - moderate
+     - an apply in flight, ``rst_n`` falls before its acknowledge, and software writes PILOT during the reset without an apply: the apply is sent again after the release, but with the shadow values of that moment, so the detector takes a value that was never applied (the resend predates R53's repair)
+     - the resend carries the values that the apply in flight carried, which the held data keeps through the reset, and only a new apply loads the shadow registers
+     - ``make units`` (shadow writes without an apply during the reset, in the draws whose apply went out before the fall; 326 of 10,000 draws fail on commit ac63acc)
+   * - R58
+     - minor
+     - ``rst_n`` held for 32 ns (four clk cycles, under two hclk cycles) while a status snapshot crosses: the status sender reloads its data after the release at the third clk edge, and the registers take the old request at their clearing edge 4.7 ns later, so the snapshot can mix old and new bits; 16 of 400 draws at 32 ns, 3 at 40 ns, none from 48 ns
+     - the interface and the integration notes require each reset for at least four cycles of each clock (80.3 ns), which the receivers' clearing by the fourth edge needs
+     - specification, interface (Ports) and integration notes (Resets); no run draws a shorter reset
+   * - R59
+     - minor
+     - ``hresetn`` falls within one hclk cycle after the registers took a record: the reset stops the acknowledge before the clk side sees it, so the record is counted in REPORTS_LOST although it reached the copy (36 of 400 draws of a four-cycle ``hresetn``)
+     - the copy is cleared by the same reset before software can read it, so the record is lost to software; the interface says that such a record is counted
+     - interface (Registers, REPORTS_LOST)

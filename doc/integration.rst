@@ -263,7 +263,8 @@ two-flop synchroniser on ``clk``. After ``rst_n`` rises the synchroniser release
 ``hresetn`` resets the AHB slave directly and must be released synchronously to ``hclk``, as AHB requires. The
 slave takes an access in the first ``hclk`` cycle after ``hresetn`` rises.
 
-Both clocks must run while either reset is asserted, for at least four cycles of each. The two resets count as
+Each reset must stay asserted for at least four cycles of each clock, which is 80.3 ns at the nominal ``hclk``,
+and both clocks must run meanwhile. The two resets count as
 applied together when one of them falls before the second rising edge of ``clk`` after the other rises. No stream
 port accepts or offers a transfer while ``rst_n`` is asserted, and an LLR packet cut short by ``rst_n`` ends
 without ``llr_tlast``. What each reset alone does is in the interface specification (Resets).

@@ -49,7 +49,8 @@ port                dir  width  clock  use
 ``scan_out``        out  12            scan chain outputs
 ==================  ===  =====  =====  ==========================================================
 
-Both clocks must run while their resets are asserted, for at least four cycles of each.
+Each reset must stay asserted for at least four cycles of each clock (80.3 ns, four ``hclk`` cycles), and both
+clocks must run meanwhile.
 
 Sample stream
 -------------
@@ -225,7 +226,8 @@ the cycle after a write to the same register returns the new value.
    * - 0x028
      - REPORTS_LOST
      - RO
-     - 15:0 records that did not reach the AHB copy
+     - 15:0 records that did not reach the AHB copy, and a record taken in the last ``hclk`` cycle before
+       ``hresetn``, whose acknowledge the reset stops
      - 0
    * - 0x02C
      - CYCLES
@@ -283,7 +285,9 @@ Resets
   accepts or offers a transfer;
 * clears the clk-side counters and the report sequence number;
 * keeps the detector's applied configuration, which therefore still equals what the registers last applied. An
-  apply written while ``rst_n`` is asserted stays pending and is sent after the release.
+  apply that was in flight when ``rst_n`` fell is sent again after the release with the values it carried, and an
+  apply written while ``rst_n`` is asserted stays pending and is sent after the release. Shadow writes without an
+  apply go only with the next apply.
 
 An LLR packet that ``rst_n`` cuts short ends without ``llr_tlast``. The decoder shares ``rst_n``, so it drops its
 own part. The sample source does not share it, and resynchronises as described above. After ``rst_n`` rises, the

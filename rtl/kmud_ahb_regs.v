@@ -215,17 +215,22 @@ module kmud_ahb_regs #(
 
     // Apply requests.
     // An apply that was in flight when the link went into reset may not have arrived, so it is sent again
-    // after the release with the shadow values of that moment.
+    // after the release with the values it carried, which config_data still holds. Shadow writes made since
+    // then go only with the next APPLY, which also supersedes the resend.
     reg  apply_wanted;
+    reg  resend_wanted;
     reg  apply_in_flight;
     wire apply_write = write_ctrl & ahb_hwdata[0];
-    wire apply_send = apply_wanted & ~apply_in_flight & link_ready;
+    wire apply_send = (apply_wanted | resend_wanted) & ~apply_in_flight & link_ready;
+    wire apply_load = apply_send & apply_wanted;
 
     always @(posedge hclk or negedge hresetn) begin
         if (!hresetn) begin
             apply_wanted <= 1'b0;
+            resend_wanted <= 1'b0;
         end else begin
-            apply_wanted <= apply_write | (apply_wanted & ~apply_send) | (apply_in_flight & ~link_ready);
+            apply_wanted <= apply_write | (apply_wanted & ~apply_send);
+            resend_wanted <= (resend_wanted & ~apply_send) | (apply_in_flight & ~link_ready);
         end
     end
 
@@ -244,9 +249,9 @@ module kmud_ahb_regs #(
         end
     end
 
-    // Held while the request is in flight
+    // Held while the request is in flight, and through a link reset for its resend
     always @(posedge hclk) begin
-        if (apply_send) begin
+        if (apply_load) begin
             config_data <= {min_energy, timeout, pilot_len, pilot_period};
         end
     end
@@ -303,7 +308,7 @@ module kmud_ahb_regs #(
         case (access_addr)
             ADDR_ID:                ahb_hrdata = {16'h4B4D, 8'h01, 4'h0, LANES_FIELD};
             ADDR_CTRL:              ahb_hrdata = {30'd0, irq_enable, 1'b0};
-            ADDR_STATUS:            ahb_hrdata = {29'd0, report_exists, ~detector_ready, apply_wanted | apply_in_flight};
+            ADDR_STATUS:            ahb_hrdata = {29'd0, report_exists, ~detector_ready, apply_wanted | resend_wanted | apply_in_flight};
             ADDR_IRQ:               ahb_hrdata = {31'd0, irq_flag};
             ADDR_PILOT:             ahb_hrdata = {6'd0, pilot_len, 6'd0, pilot_period};
             ADDR_TIMEOUT:           ahb_hrdata = {8'd0, timeout};

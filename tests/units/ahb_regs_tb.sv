@@ -150,13 +150,19 @@ module ahb_regs_tb;
     bit          draw_failed;
     int          in_flight_draws = 0;
     int          differing_draws = 0;
+    int          unapplied_draws = 0;
 
     // Requests sent by copy A while its link is out of reset
     int sends = 0;
+    realtime last_send;
 
     always @(config_toggle_a) begin
         if (link_a) begin
             sends++;
+        end
+        // A change while rst_n and hresetn are high is a send, never the link reset's clear
+        if (rst_n_a && hresetn) begin
+            last_send = $realtime;
         end
     end
 
@@ -217,6 +223,9 @@ module ahb_regs_tb;
 
         for (int draw = 0; draw < draws; draw++) begin
             logic [59:0] shadow;
+            logic [59:0] unapplied;
+            int          sends_at_apply;
+            realtime     fall;
             logic [31:0] status;
             logic        in_flight;
             real         lead;
@@ -245,6 +254,9 @@ module ahb_regs_tb;
             end
             write_shadow(shadow);
             write(ADDR_CTRL, 32'd1);
+            @(posedge hclk);
+            #1;
+            sends_at_apply = sends;
             repeat ($urandom_range(1) ? $urandom_range(4) : $urandom_range(14)) @(posedge hclk);
 
             // rst_n falls just before edge Hk in copy A and just after it in copy B
@@ -253,6 +265,7 @@ module ahb_regs_tb;
             @(posedge hclk);
             #(HCLK_PERIOD - lead);
             in_flight = config_toggle_a != config_ack_a;
+            fall = $realtime;
             rst_n_a = 1'b0;
             @(posedge hclk);
             #(lag);
@@ -263,12 +276,25 @@ module ahb_regs_tb;
             if (differing != "") differing_draws++;
             in_flight_draws += in_flight;
 
-            // While rst_n is asserted, maybe a new apply, and the apply must read pending until its copy arrives
+            // While rst_n is asserted, maybe a new apply or shadow writes without one, which must not be sent,
+            // and the apply must read pending until its copy arrives
             repeat ($urandom_range(4, 10)) @(posedge hclk);
-            if ($urandom_range(2) == 0) begin
-                write_shadow(shadow);
-                write(ADDR_CTRL, 32'd1);
-            end
+            case ($urandom_range(3))
+                0: begin
+                    write_shadow(shadow);
+                    write(ADDR_CTRL, 32'd1);
+                end
+                1: begin
+                    // Only where the last apply went out well before the fall: one still pending, or sent as
+                    // the link fell, may take the shadow values of the moment it is sent
+                    if (in_flight && sends > sends_at_apply && last_send < fall - HCLK_PERIOD / 2) begin
+                        unapplied = shadow;
+                        write_shadow(unapplied);
+                        unapplied_draws++;
+                    end
+                end
+                default: ;
+            endcase
             read(ADDR_STATUS, status);
             if (applied_a !== shadow && status[0] !== 1'b1) begin
                 report_failure($sformatf("STATUS reads %h while rst_n is asserted and the apply of %h has not arrived (applied %h); registers that differed at the edge:%s",
@@ -294,8 +320,8 @@ module ahb_regs_tb;
         end
 
         if (failures == 0) begin
-            $display("%0d draws from seed %0d, %0d with an apply in flight at the fall, %0d with copies that differed at the edge",
-                     draws, first_seed, in_flight_draws, differing_draws);
+            $display("%0d draws from seed %0d, %0d with an apply in flight at the fall, %0d with shadow writes in the reset, %0d with copies that differed at the edge",
+                     draws, first_seed, in_flight_draws, unapplied_draws, differing_draws);
             $display("UNITS PASS ahb_regs");
         end else begin
             $display("UNITS FAIL ahb_regs: %0d of %0d draws failed", failures, draws);
