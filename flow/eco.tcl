@@ -50,6 +50,15 @@ for {set round 1} {$round <= $eco_rounds && $missed} {incr round} {
     insert_buffer -buffer_cell $macro_pin_buffer -load_pins [get_pins $pin] \
       -location [list [db_microns $x] [db_microns $y]] -buffer_name macro_pin_buffer -net_name macro_pin_net
   }
+
+  # A buffer behind each driver whose load misses its capacitance limit on the extracted wires, beside the
+  # driver. repair_design times on estimated wires and passed revision B's soft_rd_en[2], which the
+  # extraction put 0.01 pF over its flop's 0.30 pF in run D.
+  foreach pin [cap_driver_pins] {
+    lassign [[$block findITerm $pin] getAvgXY] found x y
+    insert_buffer -buffer_cell $macro_pin_buffer -net [get_nets -of_objects [get_pins $pin]] \
+      -location [list [db_microns $x] [db_microns $y]] -buffer_name cap_buffer -net_name cap_net
+  }
   repair_design -slew_margin $slew_margin -cap_margin $cap_margin
   repair_timing -setup -setup_margin $setup_margin
   repair_timing -hold -hold_margin $hold_margin

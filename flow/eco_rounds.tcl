@@ -38,6 +38,13 @@ proc report_limits {} {
 set sram_input_slew 0.48
 set macro_pin_buffer sg13g2_buf_4
 
+# Drivers whose load misses their capacitance limit on the extracted wires
+proc cap_driver_pins {} {
+  set text ""
+  sta::with_output_to_variable text { report_check_types -max_capacitance -violators }
+  lmap {line pin} [regexp -all -inline -line {^(\S+)[ \t].*VIOLATED} $text] { set pin }
+}
+
 proc sram_slew_pins {} {
   set pins {}
   foreach pin [get_pins -of_objects [get_cells -filter "ref_name =~ RM_IHPSG13_*"] -filter "direction == input"] {
