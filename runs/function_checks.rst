@@ -234,3 +234,65 @@ The sign-off command's mutant check was not run again for these proofs, since ne
 Coverage (``--only coverage`` at commit 4a33f2f, 29 s) passed its three items: the eleven runs reach at least 90 % of
 the RTL's lines and of its branches. Three points in constant functions, or in code that parameters switch off, are
 not counted. It runs in CI from here on.
+
+Proof of 20, the settled link reset without its reset
+-----------------------------------------------------
+
+The sign-off command's mutant check of the register slave of the reset-crossing repair (commit ac63acc, the same
+in ``rtl/`` up to b8a1e2a) caught 28 of 30 mutants over all modules and 18 of 20 in control logic, in 529 s. Its
+survivor 20 takes the asynchronous reset off the second flop of ``u_link_ready_sync``, the copy of the link reset
+that the register slave settles in ``hclk`` under ``hresetn``. That flop still loads the first stage at every edge,
+and ``hresetn`` clears the first stage, so the mutant's ``link_ready`` differs from the RTL's only between the fall
+of ``hresetn`` and the first ``hclk`` edge inside the reset, where it can stay 1.
+
+In that interval every register that reads ``link_ready`` is held by ``hresetn``, except ``apply_in_flight``,
+which has no reset. With ``link_ready`` at 1 and no acknowledge arriving, it keeps its value at the first edge,
+so an apply in flight stays marked for one more edge, and both copies clear it at the second. If ``hresetn`` is
+held that long the flag is 0 in both before the release and no output differs. After a reset of a single edge the
+mutant instead sends the apply again once ``link_ready`` rises, which the interface rules out, since both clocks
+run for at least four cycles of each while a reset is asserted.
+
+The proof ``link_ready`` (``make proof-link-ready``, part of ``make proofs``) puts two register slaves side by
+side on the same inputs. Its script ties the reset pin of that one flop in the second copy to its inactive level,
+as the sign-off command's mutant does, and abc pdr proves that the two copies give equal ``ahb_hrdata``,
+``ahb_hreadyout``, ``ahb_hresp``, ``ahb_irq``, ``config_toggle``, ``config_data``, ``report_ack_toggle`` and
+``status_ack_toggle`` in every cycle. It assumes the following:
+
+* Once ``hresetn`` falls, it stays low for at least four ``hclk`` edges (``LINK_READY_EDGES``).
+* The model powers up with ``hresetn`` low, and the registers that ``hresetn`` does not clear power up equal in
+  both copies. These are ``apply_in_flight``, ``config_data``, the two flops of the detector reset's synchroniser
+  and the three toggles that only the link reset clears. The mutant's flop powers up free.
+
+Every other input is free in every cycle, ``link_reset_n``, ``detector_reset_n`` and the detector's toggles and
+data included. The link reset may even stay high while ``hresetn`` is low, which the top never does. The model
+takes one step per ``hclk`` cycle, and reads both asynchronous resets as async2sync models them, so a reset that
+falls inside a cycle counts from the start of that cycle. Before the fall the two copies still hold equal
+registers, and every output is a register or is decoded from registers, so that part of the cycle shows no
+difference either. The script checks
+that the flops without a reset are the nine it expects (each copy's ``apply_in_flight``, ``config_data`` and two
+synchroniser flops, and the harness's edge count), so a new one in the RTL stops it.
+
+==========================  ================  ================  ===========
+``hresetn`` held low for    copies            result            time
+==========================  ================  ================  ===========
+4 edges (the rule)          RTL and mutant    proved            21 to 30 s
+2 edges                     RTL and mutant    proved            23 s
+1 edge                      RTL and mutant    fails by step 5   3 s
+1 edge                      RTL and RTL       proved            26 s
+==========================  ================  ================  ===========
+
+These runs used the register slave of the mutant check.
+
+The rule was seen to fail with ``LINK_READY_EDGES=1``, where it printed ``FAIL  proof link_ready`` on
+``config_toggle`` and ``config_data``. In its trace the model powers up in reset with an apply in flight and the
+mutant's flop at 1, and ``hresetn`` rises after one edge. The mutant's flag outlives that edge and marks the
+apply for a resend, and when ``link_ready`` rises two edges later the mutant toggles ``config_toggle`` and loads
+``config_data`` while the RTL does neither. With the tie-off taken out of the script, so that both copies are the
+RTL, the same one-edge run proves, so the failure is the mutant's. Outside the rule, an assertion that the two
+copies' ``apply_in_flight`` are equal fails at step 1 under the rule of four edges, so the mutant's flag does
+differ inside the behaviours that the proof covers.
+
+The proof rests on the two power-up assumptions and on async2sync's reading of the resets, as above. Resets of one
+edge, which break the interface's rule, do change the outputs, and the proof does not cover them. 20 stays in the
+sign-off command's count, which takes only its own proofs. ``make proofs`` with this rule passed in 402 s
+(``link_ready`` 21 s). The mutant check was not run again for the proof.

@@ -1,11 +1,11 @@
-# Proofs with SymbiYosys that three mutants of the RTL change no output (tests/proofs/). Each runs in its own
+# Proofs with SymbiYosys that four mutants of the RTL change no output (tests/proofs/). Each runs in its own
 # folder on copies of the RTL, and sby exits 0 only when every property is proved.
 
 PROOF_DIR := $(BUILD)/proofs
 
-.PHONY: proofs proof-older-order proof-track-grant proof-span-countdown
+.PHONY: proofs proof-older-order proof-track-grant proof-span-countdown proof-link-ready
 
-proofs: proof-older-order proof-track-grant proof-span-countdown
+proofs: proof-older-order proof-track-grant proof-span-countdown proof-link-ready
 
 # Age order written in every clock (mutant 92): the slot manager with its own asserts taken out and the proof
 # appended, fed by the intake
@@ -83,3 +83,23 @@ proof-span-countdown:
 	  && test $$(grep -c 'DONE (PASS, rc=0)' sby.log) -eq 4 \
 	  || { grep -E 'DONE|failed' sby.log | tail -n 5; echo "FAIL  proof span_countdown"; exit 1; }; \
 	  echo "pass  proof span_countdown (LANES 1, 2 and 3, and the cover), $$(( $$(date +%s) - start )) s"
+
+# Settled link reset's second flop without its reset (mutant 20): the register slave beside a copy in which the
+# script ties that flop's reset pin off, with equal outputs whenever hresetn stays low for LINK_READY_EDGES hclk
+# edges once it falls. Every other input is free. The rule was seen to fail with LINK_READY_EDGES=1.
+LINK_READY_DIR   := $(PROOF_DIR)/link_ready
+LINK_READY_EDGES ?= 4
+
+proof-link-ready:
+	@rm -rf $(LINK_READY_DIR) && mkdir -p $(LINK_READY_DIR)
+	cp rtl/kmud_sync.v $(LINK_READY_DIR)/sync.v
+	cp rtl/kmud_ahb_regs.v $(LINK_READY_DIR)/ahb_regs.v
+	cp tests/proofs/link_ready.v $(LINK_READY_DIR)/
+	sed -e 's/^chparam -set RESET_EDGES 4 link_ready$$/chparam -set RESET_EDGES $(LINK_READY_EDGES) link_ready/' \
+	    tests/proofs/link_ready.sby > $(LINK_READY_DIR)/link_ready.sby
+	@grep -qxF 'chparam -set RESET_EDGES $(LINK_READY_EDGES) link_ready' $(LINK_READY_DIR)/link_ready.sby \
+	  || { echo "FAIL  proof link_ready: the edge count was not set"; exit 1; }
+	@start=$$(date +%s); cd $(LINK_READY_DIR) && sby -f link_ready.sby > sby.log 2>&1 \
+	  && grep -q 'DONE (PASS, rc=0)' sby.log \
+	  || { grep -E 'DONE|failed' sby.log | tail -n 5; echo "FAIL  proof link_ready"; exit 1; }; \
+	  echo "pass  proof link_ready ($(LINK_READY_EDGES) edges of hresetn), $$(( $$(date +%s) - start )) s"
