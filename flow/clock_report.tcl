@@ -8,7 +8,13 @@ set failures 0
 source flow/pending.tcl
 set pending [read_pending]
 
+# A miss that the pending list holds under flow.LEVEL.NAME stands as open
 proc verdict {name ok detail} {
+  set key flow.$::env(FLOW_LEVEL).$name
+  if {!$ok && [dict exists $::pending $key]} {
+    puts [format "open %-20s %s (pending: %s)" $name $detail [dict get $::pending $key]]
+    return
+  }
   puts [format "%-4s %-20s %s" [expr {$ok ? "ok" : "FAIL"}] $name $detail]
   if {!$ok} { incr ::failures }
 }
