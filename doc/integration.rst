@@ -12,32 +12,31 @@ strip along the east edge for the decoder. Every north, south and west pin stays
 move in with the edge. The chip takes one revision or the other, never both, because both carry the same cell name
 (``kangri_mud``) in their LEF, Liberty and GDS.
 
-Every layout figure in this note comes from run C, the layout of commit 5ed75ee that ``make`` builds, and its
-recorded whole sign-off runs (record signoff_runc: SIGNOFF PASS on both revisions). A figure from another run names
-it. Release 1.1 (commit 7c5dfda) holds that layout's sources and passed its release runs on both revisions (record
-release_1_1). Its views were written with the plain extraction at both corners, and its slow timing model gives
-output ports up to 0.30 ns more setup slack than the block has at sign-off's slow corner, and its fast model up
-to 0.07 ns more hold slack. The views of this note are
-written with each corner's scaled extraction (record views_readback), and the chip should take those.
+Every layout figure in this note comes from run D, the layout that ``make`` builds at commit @RUNDCOMMIT@, and its
+recorded whole sign-off runs (record run_d). A figure from another run names it. Run D replaces release 1.1's
+layout (run C, commit 7c5dfda) and the estimator's ECO'd levels of release 1.2's runs, and no release holds it yet.
 
-Estimator ECO
--------------
+Changes since release 1.1
+-------------------------
 
-A functional ECO of the estimator is made on both revisions (specification, Burst gain after the ECO). It
-changes only the estimator's burst fit, which widens the frequency offset range from 1e-4 to 5e-4 turns a symbol
-on each user (record estimator_eco_range). Nothing changes at the ports: the pins, their order, the register map,
-the latency of 11 clocks and the iteration's 3,301 clocks at one lane stay as they are, and so do the outline,
-macros and power grid, since the ECO is made on each revision's routed database. ``make eco`` builds the ECO'd
-revisions into ``build/kangri_mud_eco/`` and ``build/kangri_mud_revb_eco/`` with the same views as below, and
-``make eco-pin-compare`` finds no pin moved between the frozen and the ECO'd lists. Both ECO'd revisions are
-proved equal to the patched RTL and meet sign-off's slack. Revision B's passes its whole sign-off run, and the
-base's has not finished one yet (record function_eco). Until a release carries them, the chip should use the
-frozen revisions' views. The ECO'd levels' port timing is not the frozen levels': of 36 port
-slacks read back at the slow corner, the base's ``rpt_data[0]`` setup slack falls by 0.305 ns and
-``ahb_hrdata[0]``'s by 0.216 ns, and revision B's ``llr_tready`` by 0.219 ns and ``scan_in[0]`` by 0.193 ns, with
-their hold slacks rising (record views_readback). A chip that takes an ECO'd level must take its views. Those views
-read back whole except their SPEF, which holds no net for 15 (base) and 10 (revision B) clock-tree leaf buffers that
-the ECO left without load; they change no timing and draw their inputs' clock power (open in signoff/pending).
+The pins, their order, the outline, the macros' places, the power grid, the register map, the latency of 11
+clocks and the iteration's 3,301 clocks at one lane are those of release 1.1. The base's floorplan stage writes the
+same 478 pin places at 7c5dfda and at run D's commit (record run_d), and ``make pin-compare`` holds revision B to
+the base. What changes:
+
+* The estimator's burst fit is the centroid fit (specification, Centroid fit), which widens the frequency offset
+  range from 1e-4 to 5e-4 turns a symbol on each user (record estimator_eco_range). Release 1.2's runs made it as a
+  functional ECO on release 1.1's databases; run D builds it from the RTL.
+* The reset crossings are repaired (design review R53, R55 to R57). Seen at the ports: after a link reset is
+  released, an apply or a report offer starts two cycles later than before; STATUS bit 1 follows ``rst_n`` through
+  two ``hclk`` flops; an apply in flight when ``rst_n`` falls is sent again with the values it carried; and the
+  both-resets overlap needs ``clk`` for two more rising edges. Each reset must stay asserted for at least four
+  cycles of each clock (Resets, below).
+* An extrinsic beat taken at the edge that issues a burst's last cancellation group is written, where it was
+  dropped (R54).
+* The netlist is larger (about 2.00 mm2 of cells in the scan netlist against 1.912 mm2), so the utilization in the
+  unchanged outlines is 62.26 % (base) and 67.37 % (revision B), and the port timing and the views are new: the
+  chip takes run D's views, and no older ones.
 
 Deliverables
 ------------
@@ -104,16 +103,15 @@ own, and without the derate they come out 0.17 ns early. The setup and hold arcs
 derates. With ideal clocks the timer subtracts the model's clock tree path and so takes the block's registers to be
 clocked at the ideal edge, the usual view of a chip before its own tree is built.
 
-Both revisions' models were read back against their routed databases (record views_readback). In 36 port checks at
-each corner they agree within 0.010 ns, and the model's slack is never larger than the block's by as much as 0.001
-ns.
+Both revisions' models of run D were read back against their routed databases by ``make views-check`` (method in
+record views_readback). In 36 port checks at each corner they agree within 0.009 ns at slow and 0.002 ns at fast.
 
 Pins
 ----
 
 Signal pins are 0.72 um deep and 0.20 um wide, on Metal3 on the east and west edges and on Metal4 on the north and
 south edges. Coordinates are pin centres in microns from the block's south-west corner, and the pitch is in microns
-too (run C, ``<level>_pins.csv``).
+too (run D, ``<level>_pins.csv``, the same places as release 1.1's).
 
 =====  ======  =====================  =======  ==============================================
 edge   layer   range (um)             pitch    ports, in order
@@ -194,20 +192,20 @@ run in phase (see Scan).
 
 Each clock has its own tree inside the block, rooted at its pin. The chip should balance its own registers on each
 clock to the block's mean register arrival, because the port budgets count from it. The clock report gives the
-arrivals at the registers, midway between early and late, with the flow's plain extraction (run C,
+arrivals at the registers, midway between early and late, with the flow's plain extraction (run D,
 ``build/<level>/clock_report.log``, ``make clock-report``):
 
 ==========  =====  ======  ========================  ========================
 revision    clock  corner  min / mean / max (ns)     spread (ns)
 ==========  =====  ======  ========================  ========================
-base        clk    slow    2.569 / 2.804 / 2.986     0.418
-base        clk    fast    1.143 / 1.227 / 1.286     0.144
-base        hclk   slow    1.293 / 1.313 / 1.335     0.042
-base        hclk   fast    0.601 / 0.609 / 0.616     0.016
-revision B  clk    slow    2.245 / 2.429 / 2.607     0.362
-revision B  clk    fast    0.984 / 1.067 / 1.131     0.148
-revision B  hclk   slow    1.293 / 1.306 / 1.320     0.026
-revision B  hclk   fast    0.601 / 0.606 / 0.609     0.009
+base        clk    slow    2.450 / 2.645 / 2.885     0.435
+base        clk    fast    1.082 / 1.151 / 1.247     0.165
+base        hclk   slow    1.185 / 1.200 / 1.217     0.032
+base        hclk   fast    0.539 / 0.543 / 0.546     0.007
+revision B  clk    slow    2.990 / 3.200 / 3.303     0.312
+revision B  clk    fast    1.294 / 1.378 / 1.438     0.144
+revision B  hclk   slow    1.422 / 1.434 / 1.449     0.027
+revision B  hclk   fast    0.633 / 0.641 / 0.656     0.023
 ==========  =====  ======  ========================  ========================
 
 Sign-off took its own extraction, with 12 % more capacitance at the slow corner, and found mean arrivals of 3.025
@@ -218,8 +216,8 @@ and 2.559 ns and 1.224 and 1.270 ns for revision B. They span more than the regi
 clock pins set them.
 
 The SRAM clock pins are taken from the tree about 0.5 ns ahead of the registers, so that the SRAM read has time to
-reach the capture registers at the macro pins. The lead over the mean register arrival is 0.364 to 0.632 ns at slow
-and 0.161 to 0.243 ns at fast (base), and 0.333 to 0.618 ns and 0.140 to 0.254 ns (revision B). It is internal and
+reach the capture registers at the macro pins. The lead over the mean register arrival is 0.325 to 0.559 ns at slow
+and 0.140 to 0.231 ns at fast (base), and 0.296 to 0.613 ns and 0.123 to 0.257 ns (revision B). It is internal and
 needs nothing from the chip.
 
 Port budgets
@@ -322,12 +320,13 @@ Checks on the hand-off
 
 ``make pin-compare`` compares the two revisions' pin lists. Every north, south and west pin must have the same
 coordinates and layer, and every east pin must stand on revision B's east edge at the same height and in the same
-order. On run C's views it compared 121 north, 30 south, 36 west and 291 east pins, and the largest move was 0.000
-um, with the east edge 218.40 um in (record pin_compare).
+order. On run D's views it compared 121 north, 30 south, 36 west and 291 east pins, and the largest move was 0.000
+um, with the east edge 218.40 um in (method in record pin_compare).
 
 ``make views-check`` reads every view of both revisions back in fresh sessions (record views_readback). The LEF is
 read with the kit's technology LEF and checked against the pin list and the netlist's ports. The netlist links
 against the kit's cells. The routed database with the hand-off SPEF of each corner and the SDC gives the flow's own last
-figures again (base setup +0.207 ns at slow and hold +0.085 ns at fast, revision B +0.106 and +0.069 ns). The timing model of each corner, as the only cell of a
-wrapper, gives the routed block's port slacks within 0.010 ns. The GDS is not read back by these checks, and
+figures again (run D: base setup +0.054 ns at slow and hold +0.054 ns at fast, revision B +0.061 and +0.097 ns).
+The timing model of each corner, as the only cell of a wrapper, gives the routed block's port slacks within 0.009
+ns. The GDS is not read back by these checks, and
 sign-off's DRC and LVS read it.

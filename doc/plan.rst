@@ -767,7 +767,7 @@ The RTL is frozen at commit 4a33f2f. Its frozen scan netlist (``build/kangri_mud
 standard cells with 1.912 mm2 of cell area, and the 18 macros. At 61 % the base core is 2880.96 x 2396.52 um in a
 die of 2904.96 x 2420.52 um, and at 66 % revision B's core is 2662.56 x 2396.52 um in a die of 2686.56 x 2420.52
 um (figures of ``make floorplan`` on that netlist, measured within 0.01 % by ``make check-layout``). From here on
-an RTL change needs a reason from a report, a review item or a failing test. Three came after it: the centroid fit
-(review item R29) and the repairs of review items R53 and R54. The outlines stay those of the freeze, which the
+an RTL change needs a reason from a report, a review item or a failing test. Such changes came after it: the centroid fit
+(review item R29) and the repairs of review items R53 to R57. The outlines stay those of the freeze, which the
 chip's floorplan holds, so the current netlist stands above 61 % and 66 % in them (``make check-layout`` reports
 the figure, and ``signoff/pending`` lists it).

@@ -438,6 +438,83 @@ Area is the standard-cell area without macros. Each row names the record that ex
      - router 0; KLayout 0
      - +16,147, -7,835 cells
      - function_eco
+   * - release 1.2's whole run
+     - aa49a10
+     - base, ECO'd
+     - sign-off, recorded: SIGNOFF PASS
+     - +0.152 flow, +0.182 sign-off
+     - 0
+     - +0.101
+     - 294 (1,322 at GR)
+     - router 0; KLayout 0
+     - 154,403, 2.212 mm2
+     - release_1_2
+   * - run D, first layout of the centroid fit in the RTL
+     - ae6278e
+     - base
+     - flow to views
+     - +0.211
+     - 0
+     - +0.068
+     - 236 after routing (220 at GR)
+     - router 0
+     - 149,976, 2.164 mm2
+     - run_d
+   * - run D, first layout of the centroid fit in the RTL
+     - ae6278e
+     - revision B
+     - flow to views
+     - +0.111
+     - 0
+     - +0.083
+     - 266 after routing (234 at GR)
+     - router 0
+     - 149,640, 2.171 mm2 after routing
+     - run_d
+   * - run D's second layout, before R57 and the capacitance buffer
+     - 82fa077
+     - base
+     - flow to views
+     - +0.222
+     - 0
+     - +0.095
+     - 175 (161 at GR, 154 after routing)
+     - router 0
+     - 151,021, 2.181 mm2
+     - run_d
+   * - run D's second layout, before R57 and the capacitance buffer
+     - 82fa077
+     - revision B
+     - flow to views
+     - +0.318
+     - 0
+     - +0.059
+     - 229 (205 at GR, 196 after routing)
+     - router 0; one capacitance miss (0.31 pF on 0.30)
+     - 149,951, 2.170 mm2
+     - run_d
+   * - run D
+     - 521f9b5
+     - base
+     - flow to views
+     - +0.054
+     - 0
+     - +0.054
+     - 231 (224 at GR, 243 after routing)
+     - router 0
+     - 150,170, 2.168 mm2
+     - run_d
+   * - run D
+     - 521f9b5
+     - revision B
+     - flow to views
+     - +0.061
+     - 0
+     - +0.097
+     - 321 after routing (249 at GR)
+     - router 0
+     - 149,804, 2.161 mm2
+     - run_d
 
 The model runs that changed the estimator (estimator_fit), and the sign-off command's function checks
 (function_checks: bench 15 of 15, mutants 29 of 30 and 15 of 20 in control, since then 30 of 30 and 16 of 20 with
