@@ -5,8 +5,3 @@
 set reset_bound [expr {$::kmud_mode in {shift flow} ? 20.0 : 8.0}]
 set_max_delay $reset_bound -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
-
-# The assertion of rst_n reaches outputs through the registers' clear pins, and with test_mode also
-# around the synchronisers. An asynchronous assertion has no clock to be timed against; its release is
-# timed above and through the synchronisers.
-set_false_path -from [get_ports rst_n] -to [all_outputs]
