@@ -244,7 +244,7 @@ flow-ci:
 FORCE:
 
 # Continuous integration, the README's test command: the model, the cases, the bench in the simulator at one to
-# three lanes, the short four-state run, the unit runs of the reset crossings, the proofs of three mutants, the
+# three lanes, the short four-state run, the unit runs of the reset crossings, the proofs of four mutants, the
 # sign-off command's function checks with coverage, and the flow of both levels with its own checks.
 .PHONY: ci signoff-ci
 signoff-ci:

@@ -296,3 +296,8 @@ The proof rests on the two power-up assumptions and on async2sync's reading of t
 edge, which break the interface's rule, do change the outputs, and the proof does not cover them. 20 stays in the
 sign-off command's count, which takes only its own proofs. ``make proofs`` with this rule passed in 402 s
 (``link_ready`` 21 s). The mutant check was not run again for the proof.
+
+The sign-off runs of run D (record run_d) drew the same mutants on the final RTL, whose
+register slave also holds R57's repair, and left the same four survivors: 15, 20, 93 and 109. 93 and 109 are the
+mutants 92 and 108 of the earlier draws (the age order and user 1's track grant), with the same places and
+changes, and ``make proofs`` covers all four.

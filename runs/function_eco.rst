@@ -1,6 +1,10 @@
 Functional ECO of the estimator on the routed levels
 ====================================================
 
+This record describes the ECO as it ran up to commit 6d96059, from the files named below at their places then
+(they are now in ``eco/``). The ECO's patches are in the RTL since commit 28f0fd3, and run D (record run_d) lays
+out both levels from that RTL, which replaces the ECO'd levels.
+
 The ECO stage (``make eco``, eco/eco.mk and flow/function_eco.tcl) starts from each level's routed and
 timing-ECO'd database of run C. It synthesizes the patched RTL copy with the frozen script and compares the fan-in
 cones of every register, macro input and output port of the two synthesized netlists (flow/eco_cones.py). An

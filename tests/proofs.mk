@@ -7,7 +7,7 @@ PROOF_DIR := $(BUILD)/proofs
 
 proofs: proof-older-order proof-track-grant proof-span-countdown proof-link-ready
 
-# Age order written in every clock (mutant 92): the slot manager with its own asserts taken out and the proof
+# Age order written in every clock (mutant 93, 92 in the draws before the reset repair): the slot manager with its own asserts taken out and the proof
 # appended, fed by the intake
 proof-older-order:
 	@rm -rf $(PROOF_DIR)/older_order && mkdir -p $(PROOF_DIR)/older_order
@@ -31,7 +31,7 @@ define track_grant_units
 	  || { echo "FAIL  $(2): the grants in the top and in the proof differ"; exit 1; }; done
 endef
 
-# User 1's track write never refused (mutant 108), checked only to 120 clocks from a reset and so not a proof:
+# User 1's track write never refused (mutant 109, once 108), checked only to 120 clocks from a reset and so not a proof:
 # the slot manager, feeder and estimator with the top's grants and every other input free. Not part of proofs,
 # since each lane count takes about 20 minutes. The task cover of track_grant.sby found no trace in 38 minutes and
 # is left out.
@@ -45,7 +45,7 @@ bound-track-grant:
 	  || { grep -E 'DONE|failed' sby.log | tail -n 5; echo "FAIL  bound track_grant"; exit 1; }; \
 	  echo "pass  bound track_grant (LANES 1, 2 and 3, 120 clocks from a reset), $$(( $$(date +%s) - start )) s"
 
-# User 1's track write never refused (mutant 108), proved by k-induction at LANES 1, 2 and 3: the harness of
+# User 1's track write never refused (mutant 109, once 108), proved by k-induction at LANES 1, 2 and 3: the harness of
 # bound-track-grant with the invariants of track_grant_induction.v, whose ports track_grant_probes.ys ties to the
 # units' registers. The tasks run one after the other.
 proof-track-grant:
