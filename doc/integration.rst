@@ -12,7 +12,7 @@ strip along the east edge for the decoder. Every north, south and west pin stays
 move in with the edge. The chip takes one revision or the other, never both, because both carry the same cell name
 (``kangri_mud``) in their LEF, Liberty and GDS.
 
-Every layout figure in this note comes from run D, the layout that ``make`` builds at commit @RUNDCOMMIT@, and its
+Every layout figure in this note comes from run D, the layout that ``make`` builds at commit 08bfc45, and its
 recorded whole sign-off runs (record run_d). A figure from another run names it. Run D replaces release 1.1's
 layout (run C, commit 7c5dfda) and the estimator's ECO'd levels of release 1.2's runs, and no release holds it yet.
 
