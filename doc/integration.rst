@@ -208,11 +208,10 @@ revision B  hclk   slow    1.422 / 1.434 / 1.449     0.027
 revision B  hclk   fast    0.633 / 0.641 / 0.656     0.023
 ==========  =====  ======  ========================  ========================
 
-Sign-off took its own extraction, with 12 % more capacitance at the slow corner, and found mean arrivals of 3.025
-ns (``clk``) and 1.436 ns (``hclk``) at slow and 1.280 and 0.665 ns at fast for the base, and 2.600, 1.431, 1.113
-and 0.668 ns for revision B. The timing model gives minimum and maximum clock tree paths at zero input slew of
-2.063 and 2.907 ns (``clk``) and 1.214 and 1.280 ns (``hclk``) for a rising edge at slow for the base, and 1.733
-and 2.559 ns and 1.224 and 1.270 ns for revision B. They span more than the register arrivals above, and we did not trace which
+Sign-off takes its own extraction, with 12 % more capacitance at the slow corner, and its arrivals were not
+tabulated for run D. The timing model gives minimum and maximum clock tree paths at zero input slew of 1.993 and
+2.851 ns (``clk``) and 1.165 and 1.222 ns (``hclk``) for a rising edge at slow for the base, and 2.626 and 3.420 ns
+and 1.394 and 1.448 ns for revision B. They span more than the register arrivals above, and we did not trace which
 clock pins set them.
 
 The SRAM clock pins are taken from the tree about 0.5 ns ahead of the registers, so that the SRAM read has time to

@@ -2,8 +2,8 @@ Reset crossings and the matcher's first clock
 =============================================
 
 Two faults were found in the RTL after both levels and both ECO'd levels had been signed off (review items R53
-and R54). Both are repaired in the RTL of commit ac63acc and fd4406a, and both levels are laid out again from it
-(record run_d).
+and R54). Both are repaired in the RTL of commits ac63acc and fd4406a, a review of that repair found R57 to R59,
+and R57 is repaired in 0fc3988. Both levels are laid out again from that RTL (record run_d).
 
 The link reset
 --------------
@@ -45,6 +45,27 @@ and no run covers it.
 
 The bench (36 runs), the four-state run, the three proofs and both unit runs pass on ac63acc. Apply sends and
 report offers start two cycles later after a link release than before, which no interface figure fixes.
+
+A review of the repair, which simulated the register slave, the report queue and the intake with the top's reset
+synchronisers, found an older fault (R57): the apply in flight at ``rst_n`` was sent again with the shadow values
+of its moment, so a PILOT written during the reset without an apply reached the detector. The resend now carries
+the values of the apply in flight, which the held data keeps, and only a new apply loads the shadow registers
+(0fc3988). The unit run of the register slave writes shadow registers without an apply during the reset in the
+draws whose last apply went out before the fall:
+
+==================  ==========================  ==========================  ==========================
+test, 10,000 draws  RTL of commit 28f0fd3       RTL of commit ac63acc       RTL of commit 0fc3988
+==================  ==========================  ==========================  ==========================
+ahb_regs            538 draws fail              326 draws fail              pass (90,000 draws over
+                                                                            four seeds)
+==================  ==========================  ==========================  ==========================
+
+Its first versions failed a few draws on the repaired RTL, where the harness had counted the toggle's clear by the
+link reset as a send, or an apply written in the edge of the previous one's send as already gone. Both were faults
+of the harness, which now counts only changes while both resets are high and reads the send count one edge after
+the apply is written. The same review found that a 32 ns ``rst_n`` could mix a status snapshot (R58) and that a
+record taken in the last ``hclk`` cycle before ``hresetn`` is counted lost (R59). Both are stated in the interface
+now, and no run draws a reset shorter than four cycles of each clock.
 
 The matcher's first clock
 -------------------------
