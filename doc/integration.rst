@@ -160,12 +160,12 @@ chip's own grid has what the block leaves:
 ==========  ======================  ======================  ======================  ======================
 rail        base, block             base, left to chip      revision B, block       revision B, left to chip
 ==========  ======================  ======================  ======================  ======================
-VDD         0.661 % (7.94 mV)       1.839 % (22.06 mV)      0.646 % (7.75 mV)       1.854 % (22.25 mV)
-VSS         0.666 % (7.99 mV)       1.834 % (22.01 mV)      0.595 % (7.14 mV)       1.905 % (22.86 mV)
+VDD         0.621 % (7.45 mV)       1.879 % (22.55 mV)      0.642 % (7.70 mV)       1.858 % (22.30 mV)
+VSS         0.521 % (6.25 mV)       1.979 % (23.75 mV)      0.556 % (6.68 mV)       1.944 % (23.32 mV)
 ==========  ======================  ======================  ======================  ======================
 
-These drops are estimates at the typical corner with the workload's activity (sign-off record signoff_runc). A chip
-that keeps both revisions open should plan on 1.834 % (22.01 mV) for its own grid down to the straps. Because the
+These drops are estimates at the typical corner with the workload's activity (run D's sign-off, record run_d). A
+chip that keeps both revisions open should plan on 1.858 % (22.30 mV) for its own grid down to the straps. Because the
 block's figure assumes a supply along each strap, the chip's TopMetal2 should cross every strap, and its drop along
 a strap between two crossings counts against the chip's share.
 
@@ -178,8 +178,8 @@ therefore belong to the chip. The chip's fill must bring the block's area to the
 (TM1.c, TM1.d). Several of the kit's 800 x 800 um windows fall wholly inside the block. We did not measure the
 block's own layer densities. The SRAM layouts are the kit's, and their density was not checked either.
 
-Fill adds capacitance that the hand-off SPEFs do not contain. The block's setup slack at sign-off is +0.168 ns
-(base) and +0.329 ns (revision B). The chip should extract the block with its fill for its final timing, or keep
+Fill adds capacitance that the hand-off SPEFs do not contain. The block's setup slack at sign-off is +0.368 ns
+(base) and +0.287 ns (revision B). The chip should extract the block with its fill for its final timing, or keep
 that slack in hand.
 
 Clocks
@@ -310,9 +310,9 @@ group                              pins   y (um)                  base x     rev
 What the chip sees unchanged: the ports and cell name, every north, south and west pin with its coordinates and
 layer, the die height, the supply straps that remain (the base's 35 westmost straps of each net, at the same x),
 the port budgets and constraints, the scan chains, and the function, which is proved equal to the RTL on both
-revisions. What changes: the width and the east pins' x, the clock insertion delays (``clk`` 2.429 against 2.804 ns
+revisions. What changes: the width and the east pins' x, the clock insertion delays (``clk`` 3.200 against 2.645 ns
 mean at slow), the timing model's values, the SPEF, the static drop and the GDS. Revision B has its own sign-off
-(record signoff_runc: SIGNOFF PASS, setup +0.329 ns at the slow corner and hold +0.079 ns at the fast corner).
+(record run_d: SIGNOFF PASS, setup +0.287 ns at the slow corner and hold +0.105 ns at the fast corner).
 
 Checks on the hand-off
 ----------------------

@@ -59,4 +59,39 @@ measured against the adjusted capacity, and detailed routing and the ECO leave n
 Checks and sign-off
 -------------------
 
-@SIGNOFF@
+``make THREADS=8 SIGNOFF_OPTIONS="--record -j 8" signoff`` at commit 08bfc45 rebuilt both levels (with the same
+DEFs, byte for byte, as at 521f9b5), ran the project's own checks and then the sign-off command's whole run on each
+level in turn, recording its figures in ``runs/signoff.csv``.
+
+The project's own checks all pass or stand open as ``signoff/pending`` lists them: the layout check (utilization
+on both levels and revision B's region density open), the flow check (overflow open), the clock report (the tree's
+aim on both, revision B's SRAM lead open), both equivalence links on both levels, the scan shift through 12 chains
+of 1,167 or 1,168 flops on both, the bench at one, two and three lanes (36 runs), the four-state run, the unit
+runs of the reset crossings, the four mutant proofs, the pin comparison (478 pins, none moved) and the read-back
+of every view (models within 0.009 ns of the block).
+
+=============================  =====================  =====================
+figure                         base                   revision B
+=============================  =====================  =====================
+verdict                        SIGNOFF PASS, 29       SIGNOFF PASS, 29
+setup slack, slow corner       +0.368 ns              +0.287 ns
+hold slack, fast corner        +0.102 ns              +0.105 ns
+static IR drop, VDD and VSS    0.621 %, 0.521 %       0.642 %, 0.556 %
+power, typical corner          111.1 mW (estimate)    110.4 mW (estimate)
+wire length                    9.364 m                9.343 m
+coverage, lines and branches   96.5 %, 92.6 %         96.5 %, 92.6 %
+mutants, all and control       28 of 30, 18 of 20     28 of 30, 18 of 20
+offset figure (goal 20)        9 per mille            9 per mille
+DRC (main and extra), LVS      pass, pass             pass, pass
+time                           about 78 minutes       about 72 minutes
+=============================  =====================  =====================
+
+The surviving mutants are 15, 20, 93 and 109, each proved to change no output by ``make proofs`` (record
+function_checks). The rtl check notes that 1,899 of 46,832 compare points rest on 20,000 random cycles rather than
+a proof. Excerpts: signoff_rund_base and signoff_rund_revb.
+
+A first whole run of the base, at commit ab8b5d1 on the layout of 521f9b5, failed one check: the exception
+``set_false_path -from [get_ports rst_n] -to [all_outputs]`` matched no path in either mode, since STATUS's
+detector-in-reset bit is now read through flops. Every other check that ended passed (slack, gatesim, mutants, IR,
+routing, LVS), and the run was stopped during DRC once the exception was removed (c0e398a). The layout rebuilt
+after that change came out with the same DEFs, byte for byte.

@@ -515,6 +515,28 @@ Area is the standard-cell area without macros. Each row names the record that ex
      - router 0
      - 149,804, 2.161 mm2
      - run_d
+   * - run D, whole recorded run
+     - 08bfc45
+     - base
+     - sign-off, recorded: SIGNOFF PASS
+     - +0.054 flow, +0.368 sign-off
+     - 0
+     - +0.102
+     - 231
+     - router 0; KLayout 0
+     - 150,170, 2.168 mm2
+     - run_d
+   * - run D, whole recorded run
+     - 08bfc45
+     - revision B
+     - sign-off, recorded: SIGNOFF PASS
+     - +0.061 flow, +0.287 sign-off
+     - 0
+     - +0.105
+     - 321 after routing
+     - router 0; KLayout 0
+     - 149,804, 2.161 mm2
+     - run_d
 
 The model runs that changed the estimator (estimator_fit), and the sign-off command's function checks
 (function_checks: bench 15 of 15, mutants 29 of 30 and 15 of 20 in control, since then 30 of 30 and 16 of 20 with

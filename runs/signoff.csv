@@ -2,21 +2,22 @@ name,figure,value
 kangri_mud,bench_iteration_cycles,3301
 kangri_mud,bench_lanes,1
 kangri_mud,bench_llr_latency_cycles,11
-kangri_mud,cell_area_um2,2.1202e+06
+kangri_mud,bench_offset_rise_permille,9
+kangri_mud,cell_area_um2,2.16813e+06
 kangri_mud,core_area_um2,6.89339e+06
 kangri_mud,die_area_um2,7.03151e+06
 kangri_mud,die_aspect,1.20014
-kangri_mud,excepted_endpoints,8347
-kangri_mud,exceptions,13
-kangri_mud,hold_slack_ns,0.109743
+kangri_mud,excepted_endpoints,6504
+kangri_mud,exceptions,12
+kangri_mud,hold_slack_ns,0.10172
 kangri_mud,iteration_rate_cycles,3301
 kangri_mud,max_delays_ns,45
 kangri_mud,period_ns,8
-kangri_mud,power_mw,113.215
-kangri_mud,setup_slack_ns,0.168042
-kangri_mud,synth_cells,125684
-kangri_mud,timed_endpoints,62864
-kangri_mud,wire_length_um,9.45727e+06
+kangri_mud,power_mw,111.145
+kangri_mud,setup_slack_ns,0.36756
+kangri_mud,synth_cells,131704
+kangri_mud,timed_endpoints,64496
+kangri_mud,wire_length_um,9.3643e+06
 kangri_mud_eco,bench_iteration_cycles,3301
 kangri_mud_eco,bench_lanes,1
 kangri_mud_eco,bench_llr_latency_cycles,11
@@ -39,20 +40,21 @@ kangri_mud_eco,wire_length_um,1.02186e+07
 kangri_mud_revb,bench_iteration_cycles,3301
 kangri_mud_revb,bench_lanes,1
 kangri_mud_revb,bench_llr_latency_cycles,11
-kangri_mud_revb,cell_area_um2,2.09538e+06
+kangri_mud_revb,bench_offset_rise_permille,9
+kangri_mud_revb,cell_area_um2,2.16072e+06
 kangri_mud_revb,core_area_um2,6.37081e+06
 kangri_mud_revb,die_area_um2,6.50287e+06
-kangri_mud_revb,excepted_endpoints,8347
-kangri_mud_revb,exceptions,13
-kangri_mud_revb,hold_slack_ns,0.07923
+kangri_mud_revb,excepted_endpoints,6504
+kangri_mud_revb,exceptions,12
+kangri_mud_revb,hold_slack_ns,0.104715
 kangri_mud_revb,iteration_rate_cycles,3301
 kangri_mud_revb,max_delays_ns,45
 kangri_mud_revb,period_ns,8
-kangri_mud_revb,power_mw,109.511
-kangri_mud_revb,setup_slack_ns,0.328569
-kangri_mud_revb,synth_cells,125684
-kangri_mud_revb,timed_endpoints,62864
-kangri_mud_revb,wire_length_um,9.12998e+06
+kangri_mud_revb,power_mw,110.396
+kangri_mud_revb,setup_slack_ns,0.287134
+kangri_mud_revb,synth_cells,131704
+kangri_mud_revb,timed_endpoints,64496
+kangri_mud_revb,wire_length_um,9.34282e+06
 kangri_mud_revb_eco,bench_iteration_cycles,3301
 kangri_mud_revb_eco,bench_lanes,1
 kangri_mud_revb_eco,bench_llr_latency_cycles,11
